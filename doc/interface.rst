@@ -1,0 +1,139 @@
+======================
+Alloa-RTT interfaces
+======================
+
+Top ports
+=========
+
+Every port except ``axi_clk`` and the ``s_axi_*`` group is synchronous to
+``clk``. A transfer happens on a rising edge where valid and ready are both
+high. Valid never waits for ready, and a raised valid stays raised with its
+data unchanged until the transfer.
+
+===================  =====  ======  ==========================================
+port                 dir    width   meaning
+===================  =====  ======  ==========================================
+``clk``              in     1       core clock, 680 ps
+``rst_n``            in     1       core reset, active low, synchronous
+``axi_clk``          in     1       AXI4-Lite clock, ``clk`` divided by two
+``axi_rst_n``        in     1       AXI4-Lite reset, active low, synchronous
+``leaf_valid``       in     1       leaf transfer offered
+``leaf_ready``       out    1       leaf transfer accepted (from a register)
+``leaf_data``        in     160     triangle record
+``leaf_last``        in     1       last transfer of a leaf
+``leaf_end``         in     1       last leaf of its ray group
+``leaf_null``        in     1       transfer carries no triangle
+``leaf_group``       in     4       ray group of the leaf
+``ray_valid``        in     1       ray transfer offered
+``ray_ready``        out    1       ray transfer accepted (from a register)
+``ray_data``         in     144     ray record, bit 138 marks the group's last
+``hit_valid``        out    1       result offered
+``hit_ready``        in     1       result accepted
+``hit_data``         out    64      hit result record
+``s_axi_awvalid``    in     1       write address valid
+``s_axi_awready``    out    1       write address ready
+``s_axi_awaddr``     in     12      write byte address
+``s_axi_wvalid``     in     1       write data valid
+``s_axi_wready``     out    1       write data ready
+``s_axi_wdata``      in     32      write data
+``s_axi_wstrb``      in     4       write byte strobes
+``s_axi_bvalid``     out    1       write response valid
+``s_axi_bready``     in     1       write response ready
+``s_axi_bresp``      out    2       write response
+``s_axi_arvalid``    in     1       read address valid
+``s_axi_arready``    out    1       read address ready
+``s_axi_araddr``     in     12      read byte address
+``s_axi_rvalid``     out    1       read data valid
+``s_axi_rready``     in     1       read data ready
+``s_axi_rdata``      out    32      read data
+``s_axi_rresp``      out    2       read response
+``scan_en``          in     1       scan shift enable
+``scan_in``          in     37      scan chain inputs
+``scan_out``         out    37      scan chain outputs
+===================  =====  ======  ==========================================
+
+A ``leaf_null`` transfer must also carry ``leaf_last`` and ``leaf_end``: it is
+a leaf of its own that ends a group which reached no triangle.
+
+Tile ports
+==========
+
+``rtt_tile`` is placed eight times. Its pins are on its east edge (the hub
+side; the east tiles are mirrored). All pins are synchronous to ``clk``.
+Cycle numbers are those of the pipeline table in the specification.
+
+===================  =====  ===========  =====================================
+port                 dir    width        meaning
+===================  =====  ===========  =====================================
+``clk``              in     1            core clock
+``rst_n``            in     1            tile reset from the hub, synchronous
+``bc_valid``         in     1            broadcast entry present (cycle 3)
+``bc_seq``           in     6            stream sequence number
+``bc_epoch``         in     2            stream epoch
+``bc_slot``          in     1            ray register of the entry's group
+``bc_group``         in     4            ray group
+``bc_null``          in     1            entry carries no triangle
+``bc_end``           in     1            last entry of its group
+``bc_tri``           in     160          triangle record
+``rl_valid``         in     1            ray load for this tile
+``rl_tester``        in     TB           tester within the tile
+``rl_slot``          in     1            ray register to load
+``rl_live``          in     1            the lane holds a ray
+``rl_ray``           in     138          ray record
+``refuse_valid``     out    1            entry refused (cycle 15)
+``refuse_seq``       out    6            refused entry
+``refuse_epoch``     out    2            epoch of the refused entry
+``room``             out    1            room for T replays and a group end
+``res_valid``        out    1            result or group end offered
+``res_ready``        in     1            hub accepts it
+``res_end``          out    1            a group end, not a result
+``res_data``         out    56           ``{ray ID, triangle ID, distance}``;
+                                         for an end, bits 55:52 hold the group
+``stat_tests``       out    TB+1         tests completed this cycle
+``stat_replay``      out    1            the exact unit finished a replay
+``scan_en``          in     1            scan shift enable
+``scan_in``          in     4            scan chain inputs
+``scan_out``         out    4            scan chain outputs
+===================  =====  ===========  =====================================
+
+``TB`` is ``TESTER_BITS`` and ``T`` is ``TESTERS_PER_TILE`` from
+``alloa_pkg``. A result on the ``res_*`` pins is always a hit; misses from
+the exact unit are not sent. A ray load driven in cycle ``c`` is seen by
+broadcast entries driven in cycle ``c + 2`` and later. All outputs come from
+registers.
+
+Registers
+=========
+
+The AXI4-Lite slave decodes a 12-bit byte address; registers are 32 bits at
+word addresses. It takes one write and one read at a time. ``awvalid`` and
+``wvalid`` may come in either order, and the write response follows once
+both have been accepted. Byte strobes apply to ``CONTROL`` and ``SCRATCH``.
+A write to a read-only or unmapped address changes nothing and is answered
+``SLVERR``; a read of an unmapped address returns zero with ``SLVERR``.
+
+=======  ============  ======  =================================================
+offset   name          access  contents
+=======  ============  ======  =================================================
+0x000    ``ID``        RO      0x52545401
+0x004    ``CONTROL``   RW      bit 0 ``PAUSE``: hold the leaf reader before its
+                               next read. Bit 1 ``CLEAR``: writing 1 clears
+                               every counter (reads as 0). Reset value 0.
+0x008    ``STATUS``    RO      bit 0 core in reset, bit 1 leaf buffer empty,
+                               bit 2 every group free, bit 3 reader paused
+0x010    ``CYCLES``    RO      cycles from the first broadcast after a clear to
+                               the latest broadcast, both included
+0x014    ``BROADCASTS``  RO    entries broadcast, re-reads included
+0x018    ``TESTS``     RO      ray-triangle tests completed, each exactly once
+                               (live lanes of every non-null entry)
+0x01C    ``REPLAYS``   RO      replays finished by the exact units
+0x020    ``REWINDS``   RO      rewinds of the leaf reader
+0x024    ``RESULTS``   RO      results delivered on the hit port
+0x028    ``HITS``      RO      results delivered with the hit flag set
+0x02C    ``SCRATCH``   RW      free for software, reset value 0
+=======  ============  ======  =================================================
+
+Counters are 32 bits and wrap. They count in the ``clk`` domain and return to
+zero on a core reset or a ``CLEAR``. When a write and a read of one register
+are accepted in the same ``axi_clk`` cycle, the read returns the value from
+before the write.

@@ -1,0 +1,428 @@
+=============================
+Alloa-RTT design specification
+=============================
+
+Alloa-RTT tests rays against triangles for one shader core of a mobile GPU.
+The traversal unit on the north edge sends triangles a leaf at a time and rays
+in groups of up to sixteen. The top level keeps both in SRAM, broadcasts one
+triangle per cycle to eight identical tester tiles, and collects the closest
+hit of every ray in a hit table that drains south to the load-store unit.
+Each tile holds one ray per tester, two testers per tile, so the unit runs
+sixteen ray-triangle tests per cycle at 1.47 GHz.
+
+A tester only filters. It works on coordinates truncated to 12 bits and
+settles the pairs that certainly miss. Every other pair, a possible hit or an
+ambiguous case, goes to the tile's replay queue and its exact unit, which
+decides the hit and its distance in full-width integers and rounds the
+distance once to FP32.
+
+This document is the plan of record. Port and register tables are in
+doc/interface.rst, and the review of the plan is in doc/design_review.rst.
+
+Levels, clocks and sizes
+========================
+
+We harden two levels. ``rtt_tile`` is the tile, placed eight times as one
+hardened block (``u_tile_0`` to ``u_tile_7``, west to east). ``alloa_rtt`` is
+the top and holds the ten SRAMs, the broadcast, the hit table and the
+AXI4-Lite slave.
+
+========================  =====================================================
+item                      value
+========================  =====================================================
+``clk``                   680 ps (1.47 GHz) at SS, 0.63 V, 100 C
+``axi_clk``               1360 ps, ``clk`` divided by two outside the block;
+                          every ``axi_clk`` rising edge coincides with a
+                          ``clk`` rising edge
+resets                    ``rst_n`` and ``axi_rst_n``, active low, synchronous
+                          to their own clocks
+modes                     ``func``, and ``shift`` with both clocks at 5 ns and
+                          ``scan_en`` high
+uncertainty               setup 20 ps, hold 8 ps, every clock and mode
+``TESTERS_PER_TILE``      2 (accepted range 1 to 2), in ``alloa_pkg``
+lanes                     ``8 * TESTERS_PER_TILE``; lane ``T*k + t`` is tester
+                          ``t`` of tile ``k``
+========================  =====================================================
+
+The two clocks are related, so paths between them are ordinary synchronous
+paths and the block has no synchronizer.
+
+Data formats
+============
+
+Triangle
+--------
+
+A triangle is 160 bits: three vertices of three signed 16-bit coordinates in
+the leaf's frame, then a 16-bit ID.
+
+===========  =======================================
+bits         field
+===========  =======================================
+15:0         ``v0.x``
+31:16        ``v0.y``
+47:32        ``v0.z``
+63:48        ``v1.x``
+79:64        ``v1.y``
+95:80        ``v1.z``
+111:96       ``v2.x``
+127:112      ``v2.y``
+143:128      ``v2.z``
+159:144      triangle ID (unsigned)
+===========  =======================================
+
+Coordinates are plain two's complement integers. The unit is whatever the
+traversal unit chose for the leaf; only ratios matter to the result.
+
+Ray
+---
+
+A ray is 138 bits, plus the last-ray mark on the port.
+
+===========  ==============================================================
+bits         field
+===========  ==============================================================
+7:0          ray ID ``{group[3:0], lane[3:0]}``
+23:8         origin x, signed 16-bit, same unit as the vertices
+39:24        origin y
+55:40        origin z
+57:56        dominant axis ``kz`` (0 x, 1 y, 2 z; 3 is taken as 2)
+73:58        shear ``Sx``, signed Q1.14 (``Dx/Dz``)
+89:74        shear ``Sy``, signed Q1.14 (``Dy/Dz``)
+105:90       shear ``Sz``, signed Q1.14 (``1/Dz``)
+137:106      maximum distance ``tmax``, FP32
+138          last ray of its group (port only)
+143:139      zero
+===========  ==============================================================
+
+The other two axes follow ``kz`` cyclically: ``kx = (kz+1) mod 3`` and
+``ky = (kz+2) mod 3``. No winding swap is needed, because both orientations
+are accepted (no back-face culling).
+
+A Q1.14 value ``s`` stands for ``s / 2^14``, so every shear lies in
+``[-2, 2)``. A ray whose dominant axis really dominates has ``|Sx|`` and
+``|Sy|`` at most 1.
+
+Hit result
+----------
+
+===========  ==============================================================
+bits         field
+===========  ==============================================================
+31:0         distance, FP32 (zero for a miss)
+47:32        triangle ID (zero for a miss)
+55:48        ray ID
+56           hit
+63:57        zero
+===========  ==============================================================
+
+The exact test
+==============
+
+The exact unit defines the result. For one ray and one triangle, with all
+arithmetic on exact integers:
+
+1. Translate: ``A = v0 - O``, ``B = v1 - O``, ``C = v2 - O`` (17 bits each
+   component).
+2. Shear, with 14 fraction bits kept:
+
+   * ``Ax = A[kx]*2^14 - Sx*A[kz]`` and ``Ay = A[ky]*2^14 - Sy*A[kz]``
+     (34 bits), and ``Az = Sz*A[kz]`` (33 bits); the same for B and C.
+
+3. Edge functions (69 bits, 28 fraction bits):
+
+   * ``U = Cx*By - Cy*Bx``
+   * ``V = Ax*Cy - Ay*Cx``
+   * ``W = Bx*Ay - By*Ax``
+
+4. The pair can hit only if ``U``, ``V`` and ``W`` are all at least zero or
+   all at most zero, and ``det = U + V + W`` (71 bits) is not zero.
+5. Distance numerator (104 bits, 42 fraction bits):
+   ``T = U*Az + V*Bz + W*Cz``. The pair misses when ``T`` is not zero and
+   its sign differs from that of ``det`` (the hit lies behind the origin).
+6. The distance is ``t = |T| / |det| * 2^-14``, rounded once to FP32,
+   nearest even. The pair hits when the rounded ``t`` is at most ``tmax``.
+
+The ranges need no special cases. ``|T|`` is below ``2^103`` and at least
+``2^-42`` in real terms when not zero, and ``|det|`` lies between ``2^-28``
+and ``2^43``, so a nonzero ``t`` lies between ``2^-85`` and ``2^89``: it is
+always a normal FP32 number, never a denormal or an overflow. ``T = 0`` gives
+``t = +0.0``.
+
+The comparison with ``tmax`` is made on the bit patterns. A ``tmax`` with its
+sign bit set (including ``-0.0``) lets no triangle hit. Otherwise the pair
+hits when ``bits(t) <= bits(tmax)`` as unsigned numbers, which is the numeric
+order for non-negative floats; ``+inf`` and any NaN with a clear sign bit
+therefore accept every distance.
+
+Closest hit
+-----------
+
+A ray's closest hit is its least ``(distance, triangle ID)`` pair, compared as
+``{bits(t), ID}`` unsigned. The order of replays therefore never changes a
+result, and applying the same hit twice changes nothing.
+
+Rounding
+--------
+
+The quotient needs 24 significant bits, a round bit and a sticky bit. We
+normalize ``|T|`` and ``|det|`` by their leading ones, so the quotient of the
+two mantissas lies in ``[1/2, 2)``, and form 26 quotient bits with a sticky
+bit from the remainder. Nearest-even rounding then adds one at the round
+position when the round bit is set and either the sticky bit or the last kept
+bit is set; a carry out of the mantissa raises the exponent.
+
+The 12-bit filter
+=================
+
+A tester works in units of 32 of the leaf's frame, so a translated coordinate
+keeps its top 12 of 17 bits. Every step rounds toward minus infinity
+(an arithmetic right shift), and each rounding error is bounded, so the
+tester can tell a certain miss from an uncertain case. It never declares a
+hit.
+
+Steps, for one ray and one triangle:
+
+1. ``a = (v - O) >>> 5`` for every component (12 bits), permuted by ``kz``.
+2. Truncated shears ``s = S >>> 4`` (12 bits, Q1.10).
+3. ``X = (a[kx]*2^10 - sx*a[kz]) >>> 10``, ``Y`` alike with ``sy``,
+   ``Z = (sz*a[kz]) >>> 10``. ``X`` and ``Y`` lie in ``[-6144, 6144]``
+   (14 bits) and ``Z`` in ``[-4096, 4096]`` (14 bits).
+4. ``U``, ``V``, ``W`` as in the exact test, on these values (29 bits).
+5. Bounds: ``EU = 6*(|Cx| + |By| + |Cy| + |Bx|) + 72``, ``EV`` and ``EW``
+   alike with their own operands, and ``ED = EU + EV + EW``.
+6. Edge miss: some edge function is certainly negative (``U < -EU``) and
+   some is certainly positive (``V > EV``).
+7. ``det = U + V + W``. Its sign is certain when ``|det| > ED``.
+8. ``T = U*Za + V*Zb + W*Zc`` and
+   ``ET = 5*(|U| + |V| + |W|) + (ED << k)``, where ``k`` is the least
+   integer with ``max(|Za|, |Zb|, |Zc|) + 5 <= 2^k``.
+9. With the sign of ``det`` certain, let ``Tlow = |T| - ET`` taken with the
+   sign of ``det`` (``T*sign(det) - ET``) and ``Dhigh = |det| + ED``.
+   The pair is culled behind the origin when ``T*sign(det) < -ET``, and
+   beyond ``tmax`` when ``16*Tlow > tq*Dhigh``.
+10. The verdict is a settled miss for an edge miss, either cull, a ray whose
+    ``tmax`` has its sign bit set, an empty lane or a null entry. Otherwise
+    the pair goes to the replay queue.
+
+``tq`` is computed once per ray when it is loaded: ``tq = floor(tmax/2) + 1``
+as a 16-bit unsigned number. When ``tmax`` is infinite, a NaN, or at least
+131070, the far cull is off for that ray.
+
+Why the bounds hold
+-------------------
+
+Let primes mark the exact values in the tester's units (real numbers, the
+exact test divided by 32 and by ``2^14`` where it keeps fractions).
+
+* Truncating a translated coordinate loses ``d`` in ``[0, 31/32]`` units.
+* Truncating a shear loses ``e`` in ``[0, 2^-10)``.
+* ``X' - X`` is ``d_x - S*d_z - e*a[kz]`` before the last shift, and the
+  shift adds up to one more unit below. With ``|S| < 2`` and
+  ``|a| <= 2048``, ``|X' - X| < 1 + 2 + 2 + 1 = 6``. For ``Z``, with no
+  ``d_x`` term, ``|Z' - Z| < 5``.
+* For a product, ``|x'y' - xy| <= 6|x| + 6|y| + 36``, so
+  ``|U' - U| <= EU``, and the same for ``V`` and ``W``.
+* For ``T``, ``|U'Z' - UZ| <= 5|U| + EU*(|Z| + 5)``; summed over the three
+  terms and with ``|Z| + 5 <= 2^k``, ``|T' - T| <= ET``.
+* The exact distance is ``t = 32*T'/det'``. ``tq >= tmax/2`` and
+  ``2*tq >= tmax + ulp(tmax)/2``, so ``16*Tlow > tq*Dhigh`` gives
+  ``t > tmax + ulp/2``, and ``t`` then rounds above ``tmax``. The cull never
+  drops a pair that the exact unit would accept after rounding.
+
+``model/alloa_model.py`` implements both tests; its self-check compares the
+filter against the exact test on random and edge-case pairs and fails if the
+filter ever settles a pair that the exact test accepts.
+
+Pipeline
+========
+
+Cycles count from the leaf-buffer read. Each stage is one register.
+
+=======  ==========  ========================================================
+cycle    where       step
+=======  ==========  ========================================================
+0        hub         leaf-buffer read issued (one bank, three macros)
+1        hub         SRAM data registered beside the macros
+2        hub edge    broadcast register, one copy for each half of the strip
+3        tile        tile input register (``bc_*`` pins valid in cycle 3)
+4        tester      translate, permute, truncate to 12 bits
+5-6      tester      shear: carry-save register in 5, final add in 6
+7-8      tester      edge functions, split the same way
+9        tester      sign tests with bounds, determinant
+10-11    tester      ``T`` in carry-save form, added in 11
+12       tester      culls
+13       tester      spare register
+14       tile        verdict: settled, queued for replay, or refused
+15       tile        refusal register (``refuse_*`` pins valid in cycle 15)
+16       hub         refusal registered at the hub
+17       hub         earliest read of the rewound stream
+=======  ==========  ========================================================
+
+The verdict comes 14 cycles after the read, and nothing in a tester ever
+stops, so a triangle is always settled within the 16-cycle bound.
+
+The broadcast stream
+====================
+
+The hub reads the leaf buffer in order and gives every entry it broadcasts a
+6-bit sequence number, ``seq``, that counts the stream modulo 64, and a 2-bit
+``epoch``. A broadcast entry carries the triangle, ``seq``, ``epoch``, the ray
+register that holds its group (``slot``), the group, a null flag and an end
+flag.
+
+Refusal and rewind
+------------------
+
+At the verdict a tile knows the exact occupancy of its replay queue. It
+queues a triangle's replays (none, one or two) only if all fit, and it queues
+a group end only if its end FIFO has room. Otherwise it refuses the entry:
+it reports ``seq`` and ``epoch`` on its refusal pins and then drops every
+entry of that epoch.
+
+The hub acts on the first refusal of the current epoch. It moves its read
+position back to the refused entry, advances ``epoch``, and pauses until
+every tile reports room for ``TESTERS_PER_TILE`` replays and a group end.
+Refusals that carry an older epoch are ignored; they refer to entries that
+the rewound stream covers anyway. Two epoch bits are enough, because every
+refusal of an epoch reaches the hub before the next epoch can be refused.
+
+Each tile keeps ``next_seq``, the first entry it has not processed, and
+decides at the verdict stage. It processes an entry only when its ``seq``
+equals ``next_seq``, and, in the current epoch, only if it has not refused.
+An entry of a new epoch with that ``seq`` makes the new epoch current. A tile
+that refused thus resumes at the refused entry, and a tile that had run ahead
+skips what it has already done. The rewound stream starts at the earliest
+refused entry and runs without gaps, so it always meets every tile's
+``next_seq``. Every tile therefore
+processes every entry exactly once: no test, replay, counter increment or
+group end is ever repeated.
+
+The rewind reaches back at most 17 entries, because the hub stops reading at
+the first refusal it registers.
+
+Leaf buffer
+-----------
+
+The leaf buffer has two banks of 256 entries, each two ``fakeram_256x64``
+and one ``fakeram7_256x32``. One bank fills from the leaf port while the
+other is read. A null transfer takes an entry like a triangle (its data is
+not written). Each bank keeps a list of up to 16 parts. A part is a run of
+entries of one leaf, with its group, its length, and flags for the leaf's
+end, the group's end and null. A leaf that crosses from one bank into the
+other becomes two parts, and only the second carries the end flags. The leaf
+port is held when the filling bank is full or its part list is.
+
+The banks swap when the read bank has been read to its end and the filling
+bank holds the end of a leaf or is full. The reader then starts on the new
+bank and the writer turns to the old one.
+
+A bank is written only when no rewind can reach it: the read position is not
+in that bank, and its last read is at least 18 cycles old. A rewind into a
+bank therefore blocks its refill again until the re-reads are done and are 18
+cycles old. When the read bank held 18 or more entries this never delays the
+refill in normal operation.
+
+Stalls stand ahead of every SRAM read, and read data is registered in the
+cycle it appears, so a pause never holds a macro's output.
+
+Ray buffer and ray registers
+----------------------------
+
+Rays are written to the ray buffer (one ``fakeram_256x128`` and one
+``fakeram7_256x32``, address = ray ID) as they arrive. A group is complete
+when its ray marked last has been written. A lane-valid bit per slot records
+which lanes of a group hold a ray.
+
+Each tester has two ray registers. The hub loads the next group's rays over
+the ray-load bus into the free register of every tester, one lane per cycle,
+as soon as the group is complete and its first entry is in the leaf buffer.
+Ray loads have priority over ray writes at the single-port ray buffer. A
+register is free again once the last entry of its group is past the rewind
+horizon (17 cycles after that entry's read, with no refusal). The reader
+starts a group only when its rays are in every tester; an empty lane loads
+as not live, and its tester settles every triangle as a miss.
+
+Group ends and retire
+---------------------
+
+The last entry of a group's last leaf carries the end flag. Each tile puts a
+group end into its end FIFO behind the replays queued so far, and releases
+it to the result pins once all of those replays are done and their results
+have left. An end costs no exact-unit time and no queue entry. A group that
+reached no leaf ends with a ``leaf_null`` transfer, which costs one
+broadcast slot.
+
+When the hub has collected the end of the oldest open group from all eight
+tiles, and no result of that group remains in the commit pipeline, the group
+retires: its live lanes are read from the hit table one per cycle and sent
+south, every ray with exactly one result. The group is free again once its
+last result has been delivered.
+
+Hit table
+---------
+
+Tile results are registered at the hub and arbitrated round-robin into one
+commit stream, which also alternates fairly with retire reads. The hit table
+is two ``fakeregfile_128x64`` two-port macros, banked by the top bit of the
+ray ID. An entry holds the distance in bits 31:0 and the triangle ID in bits
+47:32. A valid bit per slot, cleared when a ray is written, marks an entry
+that has never been written, so no SRAM write is spent on clearing.
+
+A commit reads its entry in cycle 0, registers the read data in cycle 1, and
+compares and writes in cycle 2, keeping the lesser ``(distance, ID)``. The
+read misses the writes of the two commits ahead of it, so the compare takes
+the newest value for the same slot from those two writes, and back-to-back
+commits to one ray proceed at one per cycle.
+
+Rules for the traversal unit
+============================
+
+The traversal unit must keep three rules. The bench checks all three, and the
+message model holds them as invariants.
+
+1. Every ray of a group is sent before the group's first leaf.
+2. All leaves of a group are sent one after another, up to the leaf with
+   ``leaf_end``, before any leaf of another group.
+3. No ray of a group is sent again until every result of that group has been
+   delivered.
+
+Without them the ports can deadlock. The hub protects itself against the
+third: a ray for a group that is still open is held with ``ray_ready`` low.
+
+Resets
+======
+
+``rst_n`` resets the core: the leaf and ray buffers empty, every group is
+free, every tile and its queue are cleared and the counters return to zero.
+The AXI4-Lite slave and its ``CONTROL`` register are untouched. ``leaf_ready``
+and ``ray_ready`` stay low and ``hit_valid`` low while the core is in reset
+and until the reset has reached every tile (four cycles after ``rst_n``
+rises). Reads of the counters during a core reset return zero.
+
+``axi_rst_n`` resets the AXI4-Lite slave and ``CONTROL``. The core keeps
+running. The AXI ready outputs are low during the reset, and an access in
+the first ``axi_clk`` cycle after it ends is accepted normally.
+
+Registers
+=========
+
+The AXI4-Lite slave runs on ``axi_clk`` and holds ``CONTROL``. The counters
+run on ``clk``. Control bits cross to ``clk`` as levels or as a clear pulse
+that is harmless when seen twice, and counter values are read directly
+across the related clocks, so the bridge is plain registers. The register
+map is in doc/interface.rst.
+
+Clocks, power and test
+======================
+
+Clock gates sit behind one wrapper on the kit's ICG cell, with the test
+enable on ``scan_en``. They gate the tester stages on an empty slot, the
+exact unit when idle, the replay queue entries and the top's counters.
+
+Every flop that has a reset uses a synchronous one, because the kit's scan
+flops have no asynchronous reset. The tile has four scan chains and the top
+four of its own on ``clk`` and one on ``axi_clk``. Every tile chain runs to
+its own top ports: ``scan_in[4:0]`` and ``scan_out[4:0]`` are the top's own
+chains (4 on ``axi_clk``), and ``scan_in[5+4*k+c]`` is chain ``c`` of tile
+``k``.
