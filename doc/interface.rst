@@ -99,8 +99,9 @@ port                 dir    width        meaning
 ``TB`` is ``TESTER_BITS`` and ``T`` is ``TESTERS_PER_TILE`` from
 ``alloa_pkg``. A result on the ``res_*`` pins is always a hit; misses from
 the exact unit are not sent. A ray load driven in cycle ``c`` is seen by
-broadcast entries driven in cycle ``c + 2`` and later. All outputs come from
-registers.
+broadcast entries driven in cycle ``c + 2`` and later. ``rl_ray`` is
+undefined when ``rl_live`` is low, and ``bc_tri`` is undefined on a null
+entry. All outputs come from registers.
 
 Registers
 =========
@@ -137,3 +138,13 @@ Counters are 32 bits and wrap. They count in the ``clk`` domain and return to
 zero on a core reset or a ``CLEAR``. When a write and a read of one register
 are accepted in the same ``axi_clk`` cycle, the read returns the value from
 before the write.
+
+The slave decodes address bits 11:2 and ignores bits 1:0. Unused bits of
+``CONTROL`` and ``STATUS`` read as zero, and a write to ``CONTROL`` without
+byte 0 strobed is answered ``OKAY`` and changes nothing. A write takes effect
+at the edge where the later of its address and its data is accepted, so a read
+accepted in any later cycle returns the new value. ``STATUS`` bit 0 is set
+from the first cycle in which ``rst_n`` is low until the hub leaves the core
+reset, and counter reads return zero over the same span. During the AXI reset
+the ready and valid outputs of the slave are low, and in the first
+``axi_clk`` cycle after it they follow the slave's state again.

@@ -314,14 +314,19 @@ other becomes two parts, and only the second carries the end flags. The leaf
 port is held when the filling bank is full or its part list is.
 
 The banks swap when the read bank has been read to its end and the filling
-bank holds the end of a leaf or is full. The reader then starts on the new
-bank and the writer turns to the old one.
+bank is full, or holds the end of a leaf and either holds 18 or more entries
+or has nothing waiting behind it at the leaf port. The reader then starts on
+the new bank with no bubble, and the writer turns to the old one. The
+18-entry condition keeps a busy port from swapping in a bank of a few entries
+at a time: without it a port running at full rate settled at banks of one
+leaf and about 8 tests per cycle in the stream's unit bench.
 
-A bank is written only when no rewind can reach it: the read position is not
-in that bank, and its last read is at least 18 cycles old. A rewind into a
-bank therefore blocks its refill again until the re-reads are done and are 18
-cycles old. When the read bank held 18 or more entries this never delays the
-refill in normal operation.
+An entry is written only when no rewind can reach it: its last read is at
+least 18 cycles old, and no entry of its bank waits for a re-read. A rewind
+into a bank therefore blocks its refill until the re-reads are done. The rule
+is kept per entry, so the writer follows the reader through the old bank
+18 cycles behind it. Kept per bank, it would stall the writer for 17 cycles
+at every swap (11 tests per cycle in the same bench).
 
 Stalls stand ahead of every SRAM read, and read data is registered in the
 cycle it appears, so a pause never holds a macro's output.
@@ -337,6 +342,9 @@ which lanes of a group hold a ray.
 Each tester has two ray registers. The hub loads the next group's rays over
 the ray-load bus into the free register of every tester, one lane per cycle,
 as soon as the group is complete and its first entry is in the leaf buffer.
+A group is loaded once per use: a per-group loaded bit, cleared when the
+group is freed, keeps a group that is sent again too early from being loaded
+with its old rays.
 Ray loads have priority over ray writes at the single-port ray buffer. A
 register is free again once the last entry of its group is past the rewind
 horizon (17 cycles after that entry's read, with no refusal). The reader
