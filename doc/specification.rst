@@ -123,31 +123,33 @@ The exact unit defines the result. For one ray and one triangle, with all
 arithmetic on exact integers:
 
 1. Translate: ``A = v0 - O``, ``B = v1 - O``, ``C = v2 - O`` (17 bits each
-   component).
+   component, magnitude below ``2^16``).
 2. Shear, with 14 fraction bits kept:
 
    * ``Ax = A[kx]*2^14 - Sx*A[kz]`` and ``Ay = A[ky]*2^14 - Sy*A[kz]``
-     (34 bits), and ``Az = Sz*A[kz]`` (33 bits); the same for B and C.
+     (33 bits, magnitude below ``1.5 * 2^31``), and ``Az = Sz*A[kz]``
+     (32 bits); the same for B and C.
 
-3. Edge functions (69 bits, 28 fraction bits):
+3. Edge functions (66 bits, 28 fraction bits):
 
    * ``U = Cx*By - Cy*Bx``
    * ``V = Ax*Cy - Ay*Cx``
    * ``W = Bx*Ay - By*Ax``
 
 4. The pair can hit only if ``U``, ``V`` and ``W`` are all at least zero or
-   all at most zero, and ``det = U + V + W`` (71 bits) is not zero.
-5. Distance numerator (104 bits, 42 fraction bits):
+   all at most zero, and ``det = U + V + W`` (67 bits) is not zero.
+5. Distance numerator (98 bits, 42 fraction bits):
    ``T = U*Az + V*Bz + W*Cz``. The pair misses when ``T`` is not zero and
    its sign differs from that of ``det`` (the hit lies behind the origin).
 6. The distance is ``t = |T| / |det| * 2^-14``, rounded once to FP32,
    nearest even. The pair hits when the rounded ``t`` is at most ``tmax``.
 
-The ranges need no special cases. ``|T|`` is below ``2^103`` and at least
-``2^-42`` in real terms when not zero, and ``|det|`` lies between ``2^-28``
-and ``2^43``, so a nonzero ``t`` lies between ``2^-85`` and ``2^89``: it is
-always a normal FP32 number, never a denormal or an overflow. ``T = 0`` gives
-``t = +0.0``.
+The ranges need no special cases. As integers, ``|T|`` is below ``2^97``
+and ``|det|`` below ``2^66``, and both are at least 1 when not zero, so a
+nonzero ``t`` lies between ``2^-80`` and ``2^83``. It is always a normal FP32
+number, never a denormal or an overflow. ``T = 0`` gives ``t = +0.0``. The
+plan's first estimate of the widths (34, 69, 71 and 104 bits) was an upper
+bound; the exact unit uses the widths above.
 
 The comparison with ``tmax`` is made on the bit patterns. A ``tmax`` with its
 sign bit set (including ``-0.0``) lets no triangle hit. Otherwise the pair
@@ -168,7 +170,8 @@ Rounding
 The quotient needs 24 significant bits, a round bit and a sticky bit. We
 normalize ``|T|`` and ``|det|`` by their leading ones, so the quotient of the
 two mantissas lies in ``[1/2, 2)``, and form 26 quotient bits with a sticky
-bit from the remainder. Nearest-even rounding then adds one at the round
+bit that is set when the quotient is inexact (a nonzero remainder, or
+numerator bits below those that the division consumed). Nearest-even rounding then adds one at the round
 position when the round bit is set and either the sticky bit or the last kept
 bit is set; a carry out of the mantissa raises the exponent.
 

@@ -1,0 +1,287 @@
+// Unit bench of rtt_exact against the model's vectors
+module exact_bench;
+
+  localparam int INTERVAL = 16;
+  localparam int AGAIN = 40;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [159:0] in_tri = '0;
+  logic [137:0] in_ray = '0;
+  logic         out_valid;
+  logic         out_ready = 1'b0;
+  logic         out_hit;
+  logic [31:0]  out_dist;
+  logic [15:0]  out_tri_id;
+  logic [7:0]   out_ray_id;
+
+  always #1 clk = ~clk;
+
+  rtt_exact u_exact (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_tri     (in_tri),
+    .in_ray     (in_ray),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_hit    (out_hit),
+    .out_dist   (out_dist),
+    .out_tri_id (out_tri_id),
+    .out_ray_id (out_ray_id)
+  );
+
+  // Vectors
+  // +vectors=FILE in the format of alloa_model.py vectors; +sustained=N pairs
+  // go in back to back, the rest with +gap percent of gaps while out_ready
+  // drops in +stall percent of cycles.
+  logic [159:0] tri_words [$];
+  logic [137:0] ray_words [$];
+  logic         expect_hit [$];
+  logic [31:0]  expect_dist [$];
+  int           total;
+  int           sustained;
+  int           gap_percent;
+  int           stall_percent;
+
+  initial begin
+    string        path;
+    int           file;
+    int           fields;
+    logic [159:0] tri_word;
+    logic [139:0] ray_word;
+    logic [15:0]  tq;
+    int           far_off;
+    int           no_hit;
+    int           replay;
+    int           hit;
+    logic [31:0]  distance;
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $fatal(1, "exact bench: no +vectors=FILE");
+    end
+    if (!$value$plusargs("sustained=%d", sustained)) begin
+      sustained = 200;
+    end
+    if (!$value$plusargs("gap=%d", gap_percent)) begin
+      gap_percent = 30;
+    end
+    if (!$value$plusargs("stall=%d", stall_percent)) begin
+      stall_percent = 5;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "exact bench: cannot open %s", path);
+    end
+    while (!$feof(file)) begin
+      fields = $fscanf(file, "%h %h %h %d %d %d %d %h\n", tri_word, ray_word, tq, far_off, no_hit, replay, hit, distance);
+      if (fields == 8) begin
+        tri_words.push_back(tri_word);
+        ray_words.push_back(ray_word[137:0]);
+        expect_hit.push_back(hit != 0);
+        expect_dist.push_back(distance);
+      end else if (fields > 0) begin
+        $fatal(1, "exact bench: bad line %0d in %s", tri_words.size() + 1, path);
+      end
+    end
+    $fclose(file);
+    total = tri_words.size();
+    if (total == 0) begin
+      $fatal(1, "exact bench: no vectors in %s", path);
+    end
+    if (sustained > total) begin
+      sustained = total;
+    end
+  end
+
+  // Round state, set by the sequence at the end
+  int cycle = 0;
+  int round_count = 0;
+  int next_index = 0;
+  int sent = 0;
+  int checked = 0;
+  int errors = 0;
+  int hits = 0;
+  bit sending = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Replays in
+  int last_taken_cycle = -1;
+  int first_taken_cycle = -1;
+  int sustained_last_cycle = -1;
+  int interval_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      if (in_valid && in_ready) begin
+        if (round_count == total && sent > 0 && sent < sustained && cycle - last_taken_cycle != INTERVAL) begin
+          interval_errors++;
+          if (interval_errors <= 5) begin
+            $display("ERROR: replay %0d taken %0d cycles after the one before", sent, cycle - last_taken_cycle);
+          end
+        end
+        if (round_count == total && sent == 0) begin
+          first_taken_cycle = cycle;
+        end
+        if (round_count == total && sent == sustained - 1) begin
+          sustained_last_cycle = cycle;
+        end
+        last_taken_cycle = cycle;
+        sent++;
+      end
+      if (!in_valid || in_ready) begin
+        if (sending && next_index < round_count
+            && (next_index < sustained || $urandom_range(99) >= gap_percent)) begin
+          in_valid <= 1'b1;
+          in_tri <= tri_words[next_index];
+          in_ray <= ray_words[next_index];
+          next_index <= next_index + 1;
+        end else begin
+          in_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Results out
+  int          stall_left = 0;
+  logic        held_valid = 1'b0;
+  logic [57:0] held_result;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (out_valid && out_ready && checked >= sent) begin
+        errors++;
+        $display("ERROR: a result at cycle %0d with no replay outstanding", cycle);
+      end else if (out_valid && out_ready) begin
+        logic [159:0] tri_word;
+        logic [137:0] ray_word;
+        tri_word = tri_words[checked];
+        ray_word = ray_words[checked];
+        if (out_hit !== expect_hit[checked] || out_tri_id !== tri_word[159:144]
+            || out_ray_id !== ray_word[7:0]
+            || (expect_hit[checked] && out_dist !== expect_dist[checked])) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("ERROR: pair %0d: got hit %0d dist %08h tri %04h ray %02h, want hit %0d dist %08h tri %04h ray %02h",
+                     checked, out_hit, out_dist, out_tri_id, out_ray_id, expect_hit[checked],
+                     expect_dist[checked], tri_word[159:144], ray_word[7:0]);
+          end
+        end
+        if (round_count == total) begin
+          hits += int'(out_hit);
+        end
+        checked++;
+      end
+      // A waiting result must hold still
+      if (held_valid && held_result !== {out_valid, out_hit, out_dist, out_tri_id, out_ray_id}) begin
+        errors++;
+        $display("ERROR: result changed while it waited at cycle %0d", cycle);
+      end
+      held_valid <= out_valid && !out_ready;
+      held_result <= {out_valid, out_hit, out_dist, out_tri_id, out_ray_id};
+      if (round_count == total && checked < sustained) begin
+        out_ready <= 1'b1;
+      end else if (stall_left > 0) begin
+        out_ready <= 1'b0;
+        stall_left <= stall_left - 1;
+      end else if ($urandom_range(99) < stall_percent) begin
+        out_ready <= 1'b0;
+        stall_left <= $urandom_range(60);
+      end else begin
+        out_ready <= 1'b1;
+      end
+    end else begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  // Ticks of the unit's own clock
+  int unit_ticks = 0;
+
+  always @(posedge u_exact.clk_unit) begin
+    unit_ticks++;
+  end
+
+  // Sequence
+  // Round one sends every pair, round two the first AGAIN after a reset.
+  task automatic start_round(input int count);
+    next_index = 0;
+    sent = 0;
+    checked = 0;
+    round_count = count;
+    sending = 1'b1;
+  endtask
+
+  task automatic finish_round(input string name);
+    int limit;
+    limit = cycle + 200 + round_count * INTERVAL * 8;
+    wait (checked == round_count || cycle > limit);
+    repeat (2 * INTERVAL) @(posedge clk);
+    if (checked != round_count) begin
+      $display("ERROR: %s: %0d of %0d results after %0d cycles", name, checked, round_count, cycle);
+      errors++;
+    end
+    sending = 1'b0;
+  endtask
+
+  initial begin
+    int  ticks;
+    real rate;
+    wait (total > 0);
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    start_round(total);
+    finish_round("round one");
+
+    // The clock stops once the unit is idle
+    ticks = unit_ticks;
+    repeat (4 * INTERVAL) @(posedge clk);
+    if (unit_ticks != ticks) begin
+      $display("ERROR: the unit's clock ticked %0d times while idle", unit_ticks - ticks);
+      errors++;
+    end
+
+    // A one-cycle reset while replays are in flight drops them all
+    start_round(AGAIN);
+    wait (sent >= 3);
+    repeat (7) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    sending = 1'b0;
+    if (sent - checked < 2) begin
+      $display("ERROR: only %0d replays were in flight at the reset", sent - checked);
+      errors++;
+    end
+    sent = checked;
+    repeat (6 * INTERVAL) @(posedge clk);
+    start_round(AGAIN);
+    finish_round("round two");
+
+    if (sustained > 1 && sustained_last_cycle > first_taken_cycle) begin
+      rate = real'(sustained_last_cycle - first_taken_cycle) / real'(sustained - 1);
+    end else begin
+      rate = 0.0;
+    end
+    if (errors > 0 || interval_errors > 0) begin
+      $display("exact bench FAILED: %0d errors, %0d interval errors", errors, interval_errors);
+      $fatal(1);
+    end
+    $display("exact bench passed: %0d pairs, %0d hits, %0d back to back at one per %.2f cycles",
+             total, hits, sustained, rate);
+    $finish;
+  end
+
+endmodule
