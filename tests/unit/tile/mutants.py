@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Breaks one rule of the tile at a time in a copy of rtl/ and runs the tile
+bench on it. Every broken rule must make the bench fail."""
+
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+BENCH = os.path.join(ROOT, "tests", "unit", "tile", "run.sh")
+
+# Name: file, text as written, text of the broken rule
+MUTANTS = {
+    "ignore_refused": ("rtt_tile_stream.sv",
+                       "(verdict.epoch != current_epoch || !refused)", "1'b1"),
+    "epoch_never_new": ("rtt_tile_stream.sv",
+                        "(verdict.epoch != current_epoch || !refused)", "!refused"),
+    "ignore_seq": ("rtt_tile_stream.sv",
+                   "verdict_valid && verdict.seq == next_seq", "verdict_valid"),
+    "advance_on_refuse": ("rtt_tile_stream.sv",
+                          "      if (accept) begin\n        next_seq",
+                          "      if (1'b1) begin\n        next_seq"),
+    "refuse_keeps_epoch": ("rtt_tile_stream.sv",
+                           "current_epoch <= verdict.epoch;", "current_epoch <= current_epoch;"),
+    "end_full_ignored": ("rtt_tile_stream.sv", "!(verdict.last && end_full)", "1'b1"),
+    "replays_fit_ignored": ("rtt_tile_stream.sv",
+                            "replays_fit = queue_space[k];", "replays_fit = 1'b1;"),
+    "verdict_one_early": ("rtt_tile_stream.sv",
+                          "assign verdict_valid = stage_valid[STAGES];",
+                          "assign verdict_valid = stage_valid[STAGES-1];"),
+    "verdict_slot_wrong": ("rtt_tile_stream.sv",
+                           "assign verdict_slot  = verdict.slot;",
+                           "assign verdict_slot  = stage[STAGES-1].slot;"),
+    "no_hit_ignored": ("rtt_tile_stream.sv", "& test_live & ~test_no_hit;", "& test_live;"),
+    "room_stale": ("rtt_tile_stream.sv",
+                   "room         <= queue_space_next && !end_full_next;",
+                   "room         <= queue_space[T] && !end_full;"),
+    "queue_space_plus_one": ("rtt_replay_queue.sv",
+                             "count_pushed <= COUNT_BITS'(REPLAY_DEPTH - k);",
+                             "count_pushed <= COUNT_BITS'(REPLAY_DEPTH + 1 - k);"),
+    "port_swap": ("rtt_replay_queue.sv",
+                  "ray_q <= port_ray[i % T];", "ray_q <= port_ray[(i + 1) % T];"),
+    "pop_head_wrong_way": ("rtt_replay_queue.sv",
+                           "head <= {head[REPLAY_DEPTH-2:0], head[REPLAY_DEPTH-1]};",
+                           "head <= {head[0], head[REPLAY_DEPTH-1:1]};"),
+    "tq_off_by_one": ("rtt_ray_registers.sv",
+                      "filter_tq = filter_half + 16'd1;", "filter_tq = filter_half;"),
+    "filter_early": ("rtt_ray_registers.sv",
+                     "assign filter_write = filter_valid &&", "assign filter_write = load_valid &&"),
+    "end_tag_without_own": ("rtt_end_fifo.sv",
+                            "assign entry_tag    = queued + TAG_BITS'(entry_replays);",
+                            "assign entry_tag    = queued;"),
+    "end_head_no_bypass": ("rtt_end_fifo.sv", "if (push && count_kept == '0) begin", "if (1'b0) begin"),
+    "end_no_priority": ("rtt_tile_results.sv",
+                        "assign exact_ready = !spare_valid && !end_due;",
+                        "assign exact_ready = !spare_valid;"),
+    "result_drops_hold": ("rtt_tile_results.sv",
+                          "assign output_free = !res_valid || res_ready;",
+                          "assign output_free = 1'b1;"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="mutants to run (all by default)")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "tile", "mutants"))
+    parser.add_argument("--seeds", default="1 2")
+    args = parser.parse_args()
+
+    survivors = []
+    for name in args.names or list(MUTANTS):
+        if name not in MUTANTS:
+            print(f"{name}: no such mutant")
+            survivors.append(name)
+            continue
+        path, written, broken = MUTANTS[name]
+        folder = os.path.join(os.path.realpath(args.work), name)
+        shutil.rmtree(folder, ignore_errors=True)
+        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
+        source = os.path.join(folder, "rtl", path)
+        with open(source) as handle:
+            text = handle.read()
+        if text.count(written) != 1:
+            print(f"{name}: the text to break is not in {path} exactly once")
+            survivors.append(name)
+            continue
+        with open(source, "w") as handle:
+            handle.write(text.replace(written, broken))
+
+        env = dict(os.environ, TILE_RTL_DIR=os.path.join(folder, "rtl"),
+                   TILE_BENCH_DIR=os.path.join(folder, "bench"))
+        run = subprocess.run([BENCH, *args.seeds.split()], env=env, capture_output=True, text=True)
+        lines = [line for line in run.stdout.splitlines() if "ERROR" in line or "Error" in line]
+        if run.returncode != 0:
+            print(f"{name}: caught, {lines[0].strip() if lines else 'bench failed'}")
+        else:
+            print(f"{name}: NOT CAUGHT")
+            survivors.append(name)
+
+    caught = len(args.names or MUTANTS) - len(survivors)
+    print(f"{caught} passed, {len(survivors)} failed")
+    return 1 if survivors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
