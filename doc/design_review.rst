@@ -136,8 +136,8 @@ state at each landing is in the README and in runs/.
        against a new leaf and share the group's end.
      - high
      - The reuse rule covers the whole group: no ray of a group is taken
-       until every result of the group has been delivered, and the hub
-       holds such a ray with ``ray_ready`` low.
+       until every result of the group has been delivered. The hub keeps
+       such a ray in its port buffer, unwritten, until the group is free.
      - bench check of rule 3 on its own stimulus; ``review`` offers a ray
        of a retiring group early and checks that it waits
    * - 15

@@ -145,6 +145,8 @@ byte 0 strobed is answered ``OKAY`` and changes nothing. A write takes effect
 at the edge where the later of its address and its data is accepted, so a read
 accepted in any later cycle returns the new value. ``STATUS`` bit 0 is set
 from the first cycle in which ``rst_n`` is low until the hub leaves the core
-reset, and counter reads return zero over the same span. During the AXI reset
-the ready and valid outputs of the slave are low, and in the first
-``axi_clk`` cycle after it they follow the slave's state again.
+reset, and counter reads return zero over the same span. The ready and valid
+outputs of the slave come from registers. They are low from the first
+``axi_clk`` edge of the AXI reset on, and the readies rise in the second cycle
+after the reset, so an access offered in the first cycle after it is accepted
+one cycle later.

@@ -399,7 +399,11 @@ message model holds them as invariants.
    delivered.
 
 Without them the ports can deadlock. The hub protects itself against the
-third: a ray for a group that is still open is held with ``ray_ready`` low.
+third. A ray for a group that is still open waits at the head of the ray
+port's two-entry buffer and is not written until the group is free, and
+``ray_ready`` falls once the buffer is full. Because ``ray_ready`` comes from
+a register and cannot depend on the ray being offered, up to two such rays
+are taken into the buffer before the port stops.
 
 Resets
 ======
@@ -412,8 +416,9 @@ and until the reset has reached every tile (four cycles after ``rst_n``
 rises). Reads of the counters during a core reset return zero.
 
 ``axi_rst_n`` resets the AXI4-Lite slave and ``CONTROL``. The core keeps
-running. The AXI ready outputs are low during the reset, and an access in
-the first ``axi_clk`` cycle after it ends is accepted normally.
+running. The AXI ready outputs are low during the reset and come from
+registers, so an access offered in the first ``axi_clk`` cycle after the
+reset ends is accepted one cycle later.
 
 Registers
 =========

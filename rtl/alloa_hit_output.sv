@@ -1,0 +1,90 @@
+// Output queue of the hit port: a head register on the port and three entries behind it
+module alloa_hit_output
+  import alloa_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   hit_enable,
+
+  input  logic                   result_valid,
+  input  logic                   result_hit,
+  input  logic [RAY_ID_BITS-1:0] result_ray,
+  input  logic                   result_last,
+  input  logic [47:0]            read_data,
+
+  output logic                   hit_valid,
+  input  logic                   hit_ready,
+  output logic [HIT_BITS-1:0]    hit_data,
+
+  output logic [3:0]             queue_used,
+  output logic                   last_delivered,
+  output logic [3:0]             last_group
+);
+
+  localparam int BACK = 3;
+  localparam int ENTRY_BITS = 1 + 1 + RAY_ID_BITS + 48;
+
+  logic [ENTRY_BITS-1:0] head;
+  logic                  head_valid;
+  logic                  head_valid_next;
+  logic [ENTRY_BITS-1:0] back [BACK];
+  logic [1:0]            back_count;
+  logic [1:0]            read_slot;
+  logic [1:0]            write_slot;
+  logic [ENTRY_BITS-1:0] incoming;
+  logic                  pop;
+  logic                  head_free;
+  logic                  take_back;
+  logic                  push_back;
+
+  // Entry: last flag, hit flag, ray ID, triangle ID and distance
+  assign incoming = {result_last, result_hit, result_ray, result_hit ? read_data : 48'b0};
+
+  assign hit_data = {{(HIT_BITS - 57){1'b0}}, head[56:0]};
+  assign pop = hit_valid && hit_ready;
+
+  assign last_delivered = pop && head[ENTRY_BITS-1];
+  assign last_group = head[55:52];
+
+  assign queue_used = {back_count == 2'd3, back_count >= 2'd2, back_count != 2'd0, head_valid};
+
+  // Moves; hit_ready reaches only the head register and the counts
+  assign head_free = !head_valid || pop;
+  assign take_back = head_free && back_count != 2'd0;
+  assign push_back = result_valid && !(head_free && back_count == 2'd0);
+  assign head_valid_next = head_free ? (back_count != 2'd0 || result_valid) : 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      hit_valid <= 1'b0;
+      back_count <= '0;
+      read_slot <= '0;
+      write_slot <= '0;
+    end else begin
+      head_valid <= head_valid_next;
+      hit_valid <= head_valid_next && hit_enable;
+      back_count <= back_count + 2'(push_back) - 2'(take_back);
+      if (take_back) begin
+        read_slot <= (read_slot == 2'(BACK - 1)) ? 2'd0 : read_slot + 2'd1;
+      end
+      if (push_back) begin
+        write_slot <= (write_slot == 2'(BACK - 1)) ? 2'd0 : write_slot + 2'd1;
+      end
+    end
+  end
+
+  // Entries; the free slot takes every result, whether or not it stays there
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head <= take_back ? back[read_slot] : incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      back[write_slot] <= incoming;
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Round-robin choice among the tile buffers, and the hit table read port
+//
+// Each cycle we pick one tile buffer head, round-robin. A group end is taken
+// at once, as it needs no table read. A result needs the read port for the
+// next cycle, and so does a retire read of a hit; when both ask, the port
+// alternates between them. A retire read of a miss needs no port.
+module alloa_result_arbiter
+  import alloa_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic [TILES-1:0]                   head_valid,
+  input  logic [TILES-1:0]                   head_end,
+  input  logic [TILES-1:0][RESULT_BITS-1:0]  head_data,
+  output logic [TILES-1:0]                   pop,
+
+  output logic                               commit_valid,
+  output logic                               end_valid,
+  output logic [RESULT_BITS-1:0]             winner_data,
+
+  input  logic                               retire_request,
+  input  logic                               retire_needs_port,
+  output logic                               retire_grant
+);
+
+  logic [TILES-1:0] last_winner;
+  logic [TILES-1:0] after_last;
+  logic [TILES-1:0] upper_request;
+  logic [TILES-1:0] winner;
+  logic             any_valid;
+  logic             winner_end;
+  logic             commit_request;
+  logic             port_contest;
+  logic             commit_grant;
+  logic             retire_turn;
+
+  // Round-robin winner
+  always_comb begin
+    after_last = '0;
+    for (int i = TILES - 2; i >= 0; i--) begin
+      after_last[i + 1] = after_last[i] | last_winner[i];
+    end
+  end
+
+  assign upper_request = head_valid & after_last;
+
+  always_comb begin
+    winner = '0;
+    for (int i = TILES - 1; i >= 0; i--) begin
+      if (head_valid[i]) begin
+        winner = '0;
+        winner[i] = 1'b1;
+      end
+    end
+    for (int i = TILES - 1; i >= 0; i--) begin
+      if (upper_request[i]) begin
+        winner = '0;
+        winner[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    winner_data = '0;
+    for (int i = 0; i < TILES; i++) begin
+      winner_data = winner_data | ({RESULT_BITS{winner[i]}} & head_data[i]);
+    end
+  end
+
+  assign any_valid = |head_valid;
+  assign winner_end = |(winner & head_end);
+
+  // Read port
+  assign commit_request = any_valid && !winner_end;
+  assign port_contest = commit_request && retire_request && retire_needs_port;
+  assign commit_grant = commit_request && !(port_contest && retire_turn);
+  assign retire_grant = retire_request && !(retire_needs_port && commit_grant);
+
+  assign commit_valid = commit_grant;
+  assign end_valid = any_valid && winner_end;
+  assign pop = (commit_grant || end_valid) ? winner : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_winner <= '0;
+      last_winner[TILES - 1] <= 1'b1;
+      retire_turn <= 1'b0;
+    end else begin
+      if (|pop) begin
+        last_winner <= winner;
+      end
+      if (commit_grant) begin
+        retire_turn <= 1'b1;
+      end else if (retire_grant && retire_needs_port) begin
+        retire_turn <= 1'b0;
+      end
+    end
+  end
+
+endmodule
