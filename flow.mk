@@ -1,0 +1,78 @@
+# Layout flow of both levels; the rules that run the tools are in tools/tools.mk
+
+BUILD := build
+THREADS ?= 8
+LEVELS := rtt_tile alloa_rtt
+
+# Sources, package first
+PACKAGE := rtl/alloa_pkg.sv
+rtt_tile_RTL := $(PACKAGE) $(sort $(filter-out $(PACKAGE) rtl/rtt_sram% rtl/rtt_regfile%,$(wildcard rtl/rtt_*.sv)))
+alloa_rtt_RTL := $(PACKAGE) $(sort $(filter-out $(PACKAGE),$(wildcard rtl/*.sv)))
+rtt_tile_SDC := sdc/rtt_tile.sdc
+alloa_rtt_SDC := sdc/alloa_rtt.sdc
+rtt_tile_BLACKBOXES :=
+alloa_rtt_BLACKBOXES := rtt_tile
+rtt_tile_CLOCKS := clk
+alloa_rtt_CLOCKS := clk axi_clk
+rtt_tile_RESETS := rst_n
+alloa_rtt_RESETS := rst_n axi_rst_n
+
+# The top reads each tile by the views of the placed tile
+TILE_VIEWS := $(BUILD)/rtt_tile/views/rtt_tile.lef \
+  $(foreach corner,SS TT FF,$(BUILD)/rtt_tile/views/rtt_tile_$(corner).lib)
+rtt_tile_VIEWS :=
+alloa_rtt_VIEWS := $(TILE_VIEWS)
+
+# Stages: name, script, then the stage it starts from
+STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_placed
+1_floorplan_SCRIPT = flow/$(1)_floorplan.tcl
+2_grid_SCRIPT = flow/$(1)_grid.tcl
+3_scan_swap_SCRIPT = flow/scan_swap.tcl
+4_global_place_SCRIPT = flow/global_place.tcl
+5_scan_stitch_SCRIPT = flow/scan_stitch.tcl
+6_placed_SCRIPT = flow/detail_place.tcl
+1_floorplan_FROM = $(BUILD)/$(1)/synth/netlist.v
+2_grid_FROM = $(BUILD)/$(1)/1_floorplan.odb
+3_scan_swap_FROM = $(BUILD)/$(1)/2_grid.odb
+4_global_place_FROM = $(BUILD)/$(1)/3_scan_swap.odb
+5_scan_stitch_FROM = $(BUILD)/$(1)/4_global_place.odb
+6_placed_FROM = $(BUILD)/$(1)/5_scan_stitch.odb
+FLOW_COMMON := flow/common.tcl flow/kit.tcl
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# Content stamps: a stage runs again only when what it reads has changed
+define level_stamps
+$(BUILD)/$(1)/stamps/synth.sha: $($(1)_RTL) $($(1)_SDC) tools/synth.tcl flow/kit.tcl FORCE
+	@flow/stamp $$@ $($(1)_RTL) $($(1)_SDC) tools/synth.tcl flow/kit.tcl
+$(foreach stage,$(STAGES),
+$(BUILD)/$(1)/stamps/$(stage).sha: $(call $(stage)_FROM,$(1)) $(call $(stage)_SCRIPT,$(1)) flow/$(1).tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $($(1)_SDC) $($(1)_VIEWS) FORCE
+	@flow/stamp $$@ $(call $(stage)_FROM,$(1)) $(call $(stage)_SCRIPT,$(1)) flow/$(1).tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $($(1)_SDC) $($(1)_VIEWS)
+)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
+
+$(BUILD)/rtt_tile/stamps/views.sha: $(BUILD)/rtt_tile/6_placed.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC) FORCE
+	@flow/stamp $@ $(BUILD)/rtt_tile/6_placed.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC)
+
+# Pictures of the placed levels
+$(BUILD)/%/placed.png: $(BUILD)/%/6_placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=6_placed PICTURE=$@ openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+
+# Floorplan and scan targets of the placed levels
+check-floorplan-%: $(BUILD)/%/6_placed.odb flow/check_floorplan.tcl
+	LEVEL=$* openroad -exit flow/check_floorplan.tcl > $(BUILD)/$*/logs/check_floorplan.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/logs/check_floorplan.log; exit 1; }
+	@tail -1 $(BUILD)/$*/logs/check_floorplan.log
+
+# Constraints and taps of the placed levels, by the sign-off command
+early-%: $(BUILD)/%/6_placed.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/6_placed.def
+
+.PHONY: early check-floorplan pictures
+early: early-rtt_tile early-alloa_rtt
+check-floorplan: check-floorplan-rtt_tile check-floorplan-alloa_rtt
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)

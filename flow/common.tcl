@@ -1,0 +1,87 @@
+# Set-up shared by every layout stage: level settings, views, stage database
+
+set level $::env(LEVEL)
+set build build/$level
+source flow/kit.tcl
+source flow/$level.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# Views at one corner, the slow one unless CORNER names another
+set corner SS
+if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs { read_lef $lef }
+foreach lef [kit_macro_lefs] { read_lef $lef }
+foreach lef $block_lefs { read_lef $lef }
+foreach lib [kit_libs $corner $layout_vts] { read_liberty $lib }
+foreach lib [kit_macro_libs] { read_liberty $lib }
+foreach lib $block_libs { read_liberty [string map [list @CORNER@ $corner] $lib] }
+set_dont_use $kit_dont_use_layout
+
+proc read_constraints {} {
+  global sdc platform
+  set ::scan_free 1
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  if {[llength $::signal_wire_layers]} { set_wire_rc -signal -layers $::signal_wire_layers }
+  set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
+}
+
+proc open_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+file mkdir $build/reports
+
+# Driving pin of a net, or NULL
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The clock port that reaches a net through buffers, inverters and clock gates
+proc clock_port {net} {
+  global clock_of
+  if {[info exists clock_of($net)]} { return $clock_of($net) }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set port [$bterm getName] }
+  }
+  set driver [expr {$port eq "" ? [driver_of $net] : "NULL"}]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[regexp {^(ICG|BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set port [clock_port [$input getNet]]
+          break
+        }
+      }
+    }
+  }
+  set clock_of($net) $port
+  return $port
+}
+
+# Flip-flops, plain or scan, by the clock port that reaches them
+proc flops_by_clock {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set port [expr {$net eq "NULL" ? "" : [clock_port $net]}]
+    dict lappend found $port $inst
+  }
+  return $found
+}

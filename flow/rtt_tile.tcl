@@ -1,0 +1,53 @@
+# rtt_tile layout settings
+
+set top rtt_tile
+set netlist build/rtt_tile/synth/netlist.v
+set sdc sdc/rtt_tile.sdc
+set block_lefs {}
+set block_libs {}
+
+# Outline
+# The core is sized from the synthesized cell area, with the scan swap counted
+# flop by flop and 7% more for the clock tree, hold buffers and repair after
+# routing, to reach 68% once routed. The placed design stands near 65%.
+set routed_utilization 0.68
+set later_growth 1.07
+
+# A tall tile keeps the hub's wires to the far tiles short: at 2.6 the
+# farthest tile pins are about 265 um from the hub and the strip stays 4.4:1.
+set height_per_width 2.6
+set core_margin 1.08
+
+# Pins on the hub side
+set pin_layer M4
+set pin_span 0.92
+
+# Routing; wire estimates from the platform's mean over the layers
+set min_layer M2
+set min_clock_layer M4
+set max_layer M5
+set signal_wire_layers {}
+
+# Power grid: M1 and M2 rails, M5 straps and pins, nothing above M5
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# Taps within 25 um of every cell, under the kit's 30
+set tap_distance 25
+
+# Placement and repair
+# SLVT on the tester's latest paths, about 6% of the cells
+set layout_vts {R L SL}
+set recover_power 0
+set place_density 0.70
+set repair_effort normal
+set max_wire_length 0
+
+# Scan: chains by clock port
+set scan_chains {clk {0 1 2 3}}
+set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_enable scan_en
