@@ -76,3 +76,19 @@ early-%: $(BUILD)/%/6_placed.odb
 early: early-rtt_tile early-alloa_rtt
 check-floorplan: check-floorplan-rtt_tile check-floorplan-alloa_rtt
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
+
+# Placed worst slack, negative only where signoff/pending lists it
+check-slack-%: $(BUILD)/%/6_placed.odb flow/check_slack.py
+	python3 flow/check_slack.py $* $(BUILD)/$*/reports/6_slack.txt signoff/pending
+
+.PHONY: check-slack
+check-slack: check-slack-rtt_tile check-slack-alloa_rtt
+
+# Small copies of the pictures for runs/, committed with this rule
+rtt_tile_PICTURE_WIDTH := 400
+alloa_rtt_PICTURE_WIDTH := 1200
+runs/%_placed.png: $(BUILD)/%/placed.png
+	convert $< -resize $($*_PICTURE_WIDTH)x -colors 16 -strip $@
+
+.PHONY: run-pictures
+run-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)

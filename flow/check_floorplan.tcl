@@ -301,5 +301,38 @@ set flops [dict size $scan_flops]
 check [expr {![llength $direct] && [llength [$enable_net getITerms]] <= 16 && $se_pins >= $flops && !$inverted}] \
   "$scan_enable drives [llength [$enable_net getITerms]] cells, [llength $direct] of them no buffer, and reaches $se_pins SE pins ($flops flops, $inverted inverted)"
 
+# Macros inside the die, on the placement grid, and clear of each other
+set outside {}
+set overlaps {}
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend outside [$inst getName]
+  }
+  foreach other $blocks {
+    if {$other eq $inst || [$other getName] < [$inst getName]} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend overlaps "[$inst getName]/[$other getName]"
+    }
+  }
+}
+check [expr {![llength $outside] && ![llength $overlaps]}] \
+  "[llength $blocks] macros inside the die and apart[expr {[llength $outside] ? ", outside: [lrange $outside 0 4]" : ""}][expr {[llength $overlaps] ? ", overlapping: [lrange $overlaps 0 4]" : ""}]"
+set unplaced [lmap inst [$block getInsts] { expr {[$inst isPlaced] ? [continue] : [$inst getName]} }]
+check [expr {![llength $unplaced]}] "every instance placed[expr {[llength $unplaced] ? ", not: [lrange $unplaced 0 4]" : ""}]"
+
+# Every supply pin of every instance on a supply net
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+check [expr {![llength $loose]}] "every supply pin on a supply net[expr {[llength $loose] ? ", [llength $loose] not: [lrange $loose 0 4]" : ""}]"
+
 puts "check_floorplan $level: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

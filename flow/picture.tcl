@@ -14,11 +14,13 @@ foreach net [$block getNets] {
   foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
 
-# About 2000 pixels along the longer side of the die, or of AREA in um
+# PIXELS (2000 unless set) along the longer side of the die, or of AREA in um
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 if {[info exists ::env(AREA)]} { set area $::env(AREA) }
 lassign $area left bottom right top
 set longer [expr {max($right - $left, $top - $bottom)}]
-save_image -area $area -resolution [expr {$longer / 2000.0}] $::env(PICTURE)
+set pixels 2000
+if {[info exists ::env(PIXELS)]} { set pixels $::env(PIXELS) }
+save_image -area $area -resolution [expr {$longer / double($pixels)}] $::env(PICTURE)

@@ -1,0 +1,43 @@
+# Alloa-RTT: checks, flow and sign-off
+# The tools behind synthesis, layout and equivalence are named in tools/.
+
+PYTHON ?= python3
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow.mk
+include tests/unit/tester/tester.mk
+
+.PHONY: ci model model-check cases units bench function function-% signoff-% mutants-%
+
+# Everything CI runs, in order
+ci: model-check function-rtt_tile function-alloa_rtt units \
+    synth-rtt_tile synth-alloa_rtt place-rtt_tile views-rtt_tile place-alloa_rtt \
+    check-floorplan check-slack early equivalence pictures
+
+# Reference model self-check
+model-check:
+	$(PYTHON) model/alloa_model.py selftest
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -f murphi/model.mk model
+
+# Bench cases, generated from the reference model
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# Unit benches
+units: tester-unit
+	tests/unit/stream/run_tests.sh
+	tests/unit/tile/run.sh 1 2
+	tests/unit/tile/run.sh --real 2
+	tests/unit/exact/run.sh 1
+	$(MAKE) -C tests/unit/results all
+
+# Design, bench and mutants by the sign-off command
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function
+
+# Whole sign-off of one level
+signoff-%:
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
