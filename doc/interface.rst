@@ -52,8 +52,15 @@ port                 dir    width   meaning
 ``scan_out``         out    37      scan chain outputs
 ===================  =====  ======  ==========================================
 
-A ``leaf_null`` transfer must also carry ``leaf_last`` and ``leaf_end``: it is
-a leaf of its own that ends a group which reached no triangle.
+Every transfer of a leaf carries the same ``leaf_group``, and the hub takes
+``leaf_end`` from the transfer with ``leaf_last``. A ``leaf_null`` transfer
+must also carry ``leaf_last`` and ``leaf_end``. It is a leaf of its own that
+ends its group without a triangle, either a group that reached no leaf or one
+whose earlier leaves did not carry ``leaf_end``.
+
+Groups retire in the order of their last leaves, so results leave the hit
+port group by group in that order. Within a group the order of lanes is
+free.
 
 Tile ports
 ==========
@@ -113,26 +120,27 @@ both have been accepted. Byte strobes apply to ``CONTROL`` and ``SCRATCH``.
 A write to a read-only or unmapped address changes nothing and is answered
 ``SLVERR``; a read of an unmapped address returns zero with ``SLVERR``.
 
-=======  ============  ======  =================================================
-offset   name          access  contents
-=======  ============  ======  =================================================
-0x000    ``ID``        RO      0x52545401
-0x004    ``CONTROL``   RW      bit 0 ``PAUSE``: hold the leaf reader before its
-                               next read. Bit 1 ``CLEAR``: writing 1 clears
-                               every counter (reads as 0). Reset value 0.
-0x008    ``STATUS``    RO      bit 0 core in reset, bit 1 leaf buffer empty,
-                               bit 2 every group free, bit 3 reader paused
-0x010    ``CYCLES``    RO      cycles from the first broadcast after a clear to
-                               the latest broadcast, both included
-0x014    ``BROADCASTS``  RO    entries broadcast, re-reads included
-0x018    ``TESTS``     RO      ray-triangle tests completed, each exactly once
-                               (live lanes of every non-null entry)
-0x01C    ``REPLAYS``   RO      replays finished by the exact units
-0x020    ``REWINDS``   RO      rewinds of the leaf reader
-0x024    ``RESULTS``   RO      results delivered on the hit port
-0x028    ``HITS``      RO      results delivered with the hit flag set
-0x02C    ``SCRATCH``   RW      free for software, reset value 0
-=======  ============  ======  =================================================
+=======  ================  ======  =================================================
+offset   name              access  contents
+=======  ================  ======  =================================================
+0x000    ``ID``            RO      0x52545401
+0x004    ``CONTROL``       RW      bit 0 ``PAUSE``: hold the leaf reader before its
+                                   next read. Bit 1 ``CLEAR``: writing 1 clears
+                                   every counter (reads as 0). Reset value 0.
+0x008    ``STATUS``        RO      bit 0 core in reset, bit 1 leaf buffer empty,
+                                   bit 2 every group free, bit 3 ``PAUSE`` seen
+                                   by the core
+0x010    ``CYCLES``        RO      cycles from the first broadcast after a clear to
+                                   the latest broadcast, both included
+0x014    ``BROADCASTS``    RO      entries broadcast, re-reads included
+0x018    ``TESTS``         RO      ray-triangle tests completed, each exactly once
+                                   (live lanes of every non-null entry)
+0x01C    ``REPLAYS``       RO      replays finished by the exact units
+0x020    ``REWINDS``       RO      rewinds of the leaf reader
+0x024    ``RESULTS``       RO      results delivered on the hit port
+0x028    ``HITS``          RO      results delivered with the hit flag set
+0x02C    ``SCRATCH``       RW      free for software, 0 after an AXI reset
+=======  ================  ======  =================================================
 
 Counters are 32 bits and wrap. They count in the ``clk`` domain and return to
 zero on a core reset or a ``CLEAR``. When a write and a read of one register

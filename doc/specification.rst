@@ -1,6 +1,6 @@
-=============================
+==============================
 Alloa-RTT design specification
-=============================
+==============================
 
 Alloa-RTT tests rays against triangles for one shader core of a mobile GPU.
 The traversal unit on the north edge sends triangles a leaf at a time and rays
@@ -191,7 +191,7 @@ Steps, for one ray and one triangle:
 3. ``X = (a[kx]*2^10 - sx*a[kz]) >>> 10``, ``Y`` alike with ``sy``,
    ``Z = (sz*a[kz]) >>> 10``. ``X`` and ``Y`` lie in ``[-6144, 6144]``
    (14 bits) and ``Z`` in ``[-4096, 4096]`` (14 bits).
-4. ``U``, ``V``, ``W`` as in the exact test, on these values (29 bits).
+4. ``U``, ``V``, ``W`` as in the exact test, on these values (28 bits).
 5. Bounds: ``EU = 6*(|Cx| + |By| + |Cy| + |Bx|) + 72``, ``EV`` and ``EW``
    alike with their own operands, and ``ED = EU + EV + EW``.
 6. Edge miss: some edge function is certainly negative (``U < -EU``) and
@@ -200,8 +200,8 @@ Steps, for one ray and one triangle:
 8. ``T = U*Za + V*Zb + W*Zc`` and
    ``ET = 5*(|U| + |V| + |W|) + (ED << k)``, where ``k`` is the least
    integer with ``max(|Za|, |Zb|, |Zc|) + 5 <= 2^k``.
-9. With the sign of ``det`` certain, let ``Tlow = |T| - ET`` taken with the
-   sign of ``det`` (``T*sign(det) - ET``) and ``Dhigh = |det| + ED``.
+9. With the sign of ``det`` certain, let ``Tlow = T*sign(det) - ET`` and
+   ``Dhigh = |det| + ED``.
    The pair is culled behind the origin when ``T*sign(det) < -ET``, and
    beyond ``tmax`` when ``16*Tlow > tq*Dhigh``.
 10. The verdict is a settled miss for an edge miss, either cull, a ray whose
@@ -428,6 +428,71 @@ run on ``clk``. Control bits cross to ``clk`` as levels or as a clear pulse
 that is harmless when seen twice, and counter values are read directly
 across the related clocks, so the bridge is plain registers. The register
 map is in doc/interface.rst.
+
+Floorplan
+=========
+
+The unit is a strip between the traversal unit (north) and the load-store
+unit (south). From west to east it holds a narrow column with the AXI4-Lite
+slave, tiles T0 to T3, the hub with the ten SRAMs, and tiles T4 to T7, which
+are mirrored (MY) so that every tile's pins face the hub.
+
+Tile outline
+------------
+
+The tile's core is sized from its synthesized area so that it is at 68% once
+routed. We count every flop at the area of its scan twin (8,996 um2 for the
+first full tile), add 7% for the clock tree, hold buffers and repair after
+routing, and divide by 0.68, which gives 14,155 um2. With a height of 2.6
+times the width the core is 73.82 x 192.24 um and the die, with 1.08 um
+margins, 75.98 x 194.40 um. The taller tile keeps the far tiles close to the
+hub while the strip stays above 4:1. Placed, the tile stands at 65%.
+
+All 401 tile pins are on the east edge on M4, from north to south: broadcast,
+ray load, clock, reset and scan inputs, then the results. The clock pin is
+near the middle of the edge.
+
+Strip
+-----
+
+==============================  =======================================
+item                            size
+==============================  =======================================
+AXI column                      16.2 um wide
+tile                            75.98 x 194.40 um (die)
+channels (nine)                 10.8 um, repeaters only
+hub                             135.44 um wide
+strip core                      856.71 x 194.40 um
+strip die                       858.87 x 196.56 um, 4.37 to 1
+==============================  =======================================
+
+In the hub, the six leaf-buffer SRAMs stand in facing pairs along the north
+edge, nearest the leaf and ray pins, and the ray buffer and the hit table
+stand along the south edge, nearest the hit pins. Every SRAM has its pins on
+one edge, and every pair faces a channel of logic between its two macros.
+The counters that the AXI slave reads sit in a region at the hub's west side,
+and the slave itself in its own column at the west end, so that its 680 ps
+of input and output delay meets registers at the pins.
+
+Tile port budgets
+-----------------
+
+The broadcast and ray-load registers stand at the hub's edge, and the
+farthest tile pins are about 271 um away (the plan estimated 240 um for a
+smaller tile). Over M6 with repeaters in the channels we estimate 200 to
+250 ps from the clock edge to the far tile's pins, including the register's
+clock-to-output delay. That leaves the tile its own budget from pin to input
+register, and sets these budgets, counted from the mean clock arrival as
+every block budget is:
+
+====================================================  =========  =========
+tile ports                                            input      output
+====================================================  =========  =========
+``bc_*``, ``rl_*``                                    400 ps
+``res_ready``, ``rst_n``, ``scan_en``, ``scan_in``    340 ps
+``refuse_*``, ``room``, ``res_*``, ``stat_*``                    450 ps
+``scan_out``                                                     340 ps
+====================================================  =========  =========
 
 Clocks, power and test
 ======================
