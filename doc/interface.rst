@@ -158,3 +158,43 @@ outputs of the slave come from registers. They are low from the first
 ``axi_clk`` edge of the AXI reset on, and the readies rise in the second cycle
 after the reset, so an access offered in the first cycle after it is accepted
 one cycle later.
+
+Requests that meet
+==================
+
+Several requests can reach one entry or one memory in the same cycle. The
+outcome is fixed in every case below, and the bench relies on none of the
+orders that are left free.
+
+======================================  ======================================
+requests                                outcome
+======================================  ======================================
+a commit and a retire read on one       cannot happen: a group retires only
+hit-table entry                         when all eight ends are in and none of
+                                        its results is left in the commit
+                                        pipeline
+two commits to one entry in a row       both count: the second compares with
+                                        the first one's result, forwarded
+a ray write and a ray load on the       the load goes first and the write
+ray buffer                              waits a cycle
+a refill and a rewind re-read on one    the re-read goes first: no entry of a
+bank                                    bank with a re-read pending is written
+a leaf-buffer read and a write on one   cannot happen: a bank is never read
+bank                                    and written in one cycle
+an AXI write and read of one register   the read returns the value from
+in one cycle                            before the write
+an AXI write and read of one register   free: the read may return the old or
+in nearby cycles                        the new value
+an access during a reset of its         not accepted: the readies are low
+domain
+an access in the first cycle after a    accepted once the readies rise, four
+core reset                              ``clk`` cycles after ``rst_n``
+an access in the first cycle after an   accepted one cycle later, in the
+AXI reset                               second ``axi_clk`` cycle
+a counter read during a core reset      returns zero
+a ray of a group that is still open     waits in the port buffer, unwritten,
+                                        until the group is free
+results of different groups             leave in the order of the groups'
+                                        last leaves
+results of one group                    free order of lanes
+======================================  ======================================
