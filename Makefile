@@ -6,8 +6,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow.mk
 include tests/unit/tester/tester.mk
+include murphi/model.mk
 
-.PHONY: ci model model-check cases units bench function function-% signoff-% mutants-%
+.PHONY: ci model-check cases units bench function function-% signoff-% mutants-%
 
 # Everything CI runs, in order
 ci: model-check function-rtt_tile function-alloa_rtt units \
@@ -17,10 +18,6 @@ ci: model-check function-rtt_tile function-alloa_rtt units \
 # Reference model self-check
 model-check:
 	$(PYTHON) model/alloa_model.py selftest
-
-# Protocol models, outside CI
-model:
-	$(MAKE) -f murphi/model.mk model
 
 # Bench cases, generated from the reference model
 cases:

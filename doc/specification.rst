@@ -293,16 +293,25 @@ refusal of an epoch reaches the hub before the next epoch can be refused.
 Each tile keeps ``next_seq``, the first entry it has not processed, and
 decides at the verdict stage. It processes an entry only when its ``seq``
 equals ``next_seq``, and, in the current epoch, only if it has not refused.
-An entry of a new epoch with that ``seq`` makes the new epoch current. A tile
-that refused thus resumes at the refused entry, and a tile that had run ahead
-skips what it has already done. The rewound stream starts at the earliest
+Every entry whose epoch differs from the tile's current one makes that epoch
+current and clears the tile's refusal, whether or not the tile processes it.
+A tile that refused thus resumes at the refused entry, and a tile that had
+run ahead skips what it has already done.
+
+The message model showed why the epoch must follow every entry and not only
+the one at ``next_seq``. With ``PAUSE`` holding the reader right after each
+refused entry, four rewinds in a row can bring the two epoch bits back to a
+value at which a tile still has its old refusal set, and that tile then drops
+the group's last entry and never returns the group's end. The rewound stream starts at the earliest
 refused entry and runs without gaps, so it always meets every tile's
 ``next_seq``. Every tile therefore
 processes every entry exactly once: no test, replay, counter increment or
 group end is ever repeated.
 
-The rewind reaches back at most 17 entries, because the hub stops reading at
-the first refusal it registers.
+The hub registers a refusal in cycle 16 and the read issued in that cycle
+still goes out, so the first rewound read is in cycle 17 and the rewind
+reaches back at most 17 entries. The hub keeps the leaf-buffer address and
+part of its last 17 reads to restart from.
 
 Leaf buffer
 -----------
@@ -350,7 +359,10 @@ group is freed, keeps a group that is sent again too early from being loaded
 with its old rays.
 Ray loads have priority over ray writes at the single-port ray buffer. A
 register is free again once the last entry of its group is past the rewind
-horizon (17 cycles after that entry's read, with no refusal). The reader
+horizon (17 cycles after that entry's read, with no refusal). Replays that
+are still queued then no longer need it, because every replay entry carries
+its own copy of the ray; the message model shows that a replay which read
+its tester's register instead would meet the next group's rays. The reader
 starts a group only when its rays are in every tester; an empty lane loads
 as not live, and its tester settles every triangle as a miss.
 
@@ -382,9 +394,11 @@ that has never been written, so no SRAM write is spent on clearing.
 
 A commit reads its entry in cycle 0, registers the read data in cycle 1, and
 compares and writes in cycle 2, keeping the lesser ``(distance, ID)``. The
-read misses the writes of the two commits ahead of it, so the compare takes
-the newest value for the same slot from those two writes, and back-to-back
-commits to one ray proceed at one per cycle.
+read misses the writes of its own cycle and the next, so the compare takes
+the newest value for the slot from the writes of the two cycles before it,
+whether or not a retire read came in between, and back-to-back commits to
+one ray proceed at one per cycle. A commit in its write cycle still counts as
+in the commit pipeline when a group's retire is decided.
 
 Rules for the traversal unit
 ============================
@@ -398,8 +412,8 @@ message model holds them as invariants.
 3. No ray of a group is sent again until every result of that group has been
    delivered.
 
-Without them the ports can deadlock. The hub protects itself against the
-third. A ray for a group that is still open waits at the head of the ray
+Breaking the first or second rule can deadlock the ports (the message model
+shows it for the second). The hub enforces the third. A ray for a group that is still open waits at the head of the ray
 port's two-entry buffer and is not written until the group is free, and
 ``ray_ready`` falls once the buffer is full. Because ``ray_ready`` comes from
 a register and cannot depend on the ray being offered, up to two such rays
@@ -493,6 +507,67 @@ tile ports                                            input      output
 ``refuse_*``, ``room``, ``res_*``, ``stat_*``                    450 ps
 ``scan_out``                                                     340 ps
 ====================================================  =========  =========
+
+Model checking
+==============
+
+The stream rules and the hit-table pipeline were model-checked in Murphi
+(``make model``, outside CI) while their RTL was written. Each model runs at
+the smallest size at which requests collide, and ``murphi/run.sh`` also runs
+a set of deliberately broken variants, each of which must fail with its own
+message.
+
+The message model (``murphi/stream.m``) has two tiles of one tester, a
+replay queue and an end FIFO of one entry each, two banks of a few entries,
+sequence numbers and epochs as specified, two ray registers per tester, and
+a traversal unit that sends any traffic that keeps the three rules. It checks
+that every triangle of a group is tested exactly once against every live
+lane, that a group retires only after its replays have drained and every
+tile's end has come back exactly once, that no entry is overwritten while a
+rewind can reach it, that results reach the right ray, and that the unit
+never deadlocks. It leaves out the second tester (so "all of a triangle's
+replays fit" is not exercised), part-list capacity, counters and resets,
+replays that miss, the ray-load timing, and a ``hit_ready`` that goes low;
+the tile pipeline is cut to two stages ahead of the verdict.
+
+The pipeline model (``murphi/hit_table.m``) runs the commit pipeline cycle
+by cycle on one macro of three slots in two groups, with two distance
+values, the read port shared with retire reads, and valid bits cleared by ray
+writes. It checks that every slot ends with the least of its commits, that a
+retire reads that value, and that back-to-back commits to one ray proceed at
+one per cycle.
+
+======================  ==========  =======
+case                    states      seconds
+======================  ==========  =======
+message model           800,462     164
+same, deep group of 6   889,535     26
+refill at 17 cycles     603,142     24
+pipeline model          2,770,860   91
+======================  ==========  =======
+
+What the models decided:
+
+* The epoch rule as first written could hang the unit (see "Refusal and
+  rewind"). The rule now follows every entry's epoch.
+* A ray register may be reloaded past the rewind horizon only because replay
+  entries carry their own ray.
+* 17 cycles is the least safe refill age with a registered read position; 16
+  fails. The specification keeps 18.
+* Breaking rule 2 deadlocks the ports; a breach of rule 3 only stalls the ray
+  port while the hub holds the ray.
+* Forwarding counts the writes of the two cycles before the compare, not the
+  two commits before it: with a retire read between two commits to one slot,
+  the earlier write is two cycles back.
+
+The bench's ``models`` run drives such cases from the ports: a tile's lanes
+aimed at stacked triangles make it replay, since every true hit replays, and
+a tile with no live lane never does. It holds rewinds across a group change
+and across a bank swap and a refusal of a group's last entry. The epoch
+counterexample (four rewinds, each with ``PAUSE`` held right after the
+refused entry) and the register-reuse case are not in the bench yet, because
+the refusals cannot be timed from the ports without a model of every tile's
+queue.
 
 Clocks, power and test
 ======================

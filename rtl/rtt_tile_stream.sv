@@ -157,6 +157,7 @@ module rtt_tile_stream
   logic [TESTER_BITS:0]  replay_count;
   logic [TESTER_BITS:0]  live_count;
   logic                  replays_fit;
+  logic                  new_epoch;
   logic                  in_order;
   logic                  processed;
   logic                  fits;
@@ -186,8 +187,13 @@ module rtt_tile_stream
     end
   end
 
+  // Every entry of a new epoch makes that epoch current and clears the
+  // refusal, processed or not. Taking only the entry at next_seq would let a
+  // reader paused inside a rewound stream wrap the two epoch bits past a tile
+  // that never saw the epochs between, which then drops its next entry.
+  assign new_epoch = verdict_valid && verdict.epoch != current_epoch;
   assign in_order  = verdict_valid && verdict.seq == next_seq;
-  assign processed = in_order && (verdict.epoch != current_epoch || !refused);
+  assign processed = in_order && (new_epoch || !refused);
   assign fits      = replays_fit && !(verdict.last && end_full);
   assign accept    = processed && fits;
   assign refuse    = processed && !fits;
@@ -197,7 +203,7 @@ module rtt_tile_stream
       current_epoch <= '0;
       next_seq      <= '0;
       refused       <= 1'b0;
-    end else if (processed) begin
+    end else if (new_epoch || processed) begin
       current_epoch <= verdict.epoch;
       refused       <= refuse;
       if (accept) begin
