@@ -33,7 +33,7 @@ units: tester-unit
 
 # Design, bench and mutants by the sign-off command
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/$*.function
 
 # Whole sign-off of one level
 signoff-%:
