@@ -190,6 +190,7 @@ module alloa_tb;
   int inst_phase [0:INSTANCES-1];
   int inst_rays [0:INSTANCES-1];
   int inst_first_ray [0:INSTANCES-1];
+  bit inst_early [0:INSTANCES-1];
   logic [15:0] inst_live [0:INSTANCES-1];
   logic [15:0] inst_expected [0:INSTANCES-1];
   logic [63:0] inst_expect [0:INSTANCES-1][0:LANES-1];
@@ -285,6 +286,7 @@ module alloa_tb;
       inst_expected[n] = '0;
       inst_phase[n] = -1;
       inst_group[n] = -1;
+      inst_early[n] = 1'b0;
     end
     for (int k = 0; k < ray_count; k++) begin
       logic [223:0] record;
@@ -300,6 +302,7 @@ module alloa_tb;
       end
       if (inst_rays[n] == 0) begin
         inst_first_ray[n] = k;
+        inst_early[n] = record[161:160] != 0;
         inst_group[n] = int'(record[7:4]);
         inst_phase[n] = field_phase(record);
       end
@@ -418,8 +421,10 @@ module alloa_tb;
     endcase
   end
 
-  // Scoreboard state shared by the drivers and the result monitor
+  // Scoreboard state shared by the drivers and the result monitor. An instance whose rays were
+  // offered early waits in group_next until the group's previous instance has all its results.
   int group_inst [0:GROUPS-1];
+  int group_next [0:GROUPS-1];
   int inst_rays_sent [0:INSTANCES-1];
   logic [15:0] inst_got [0:INSTANCES-1];
   int results_started = 0;
@@ -427,8 +432,10 @@ module alloa_tb;
   longint last_progress = 0;
 
   initial begin
-    for (int g = 0; g < GROUPS; g++)
+    for (int g = 0; g < GROUPS; g++) begin
       group_inst[g] = -1;
+      group_next[g] = -1;
+    end
     for (int n = 0; n < INSTANCES; n++) begin
       inst_rays_sent[n] = 0;
       inst_got[n] = '0;
@@ -465,10 +472,18 @@ module alloa_tb;
         ray_pos <= phase_ray_first[phase];
         ray_gap <= -1;
         results_started <= 0;
-        for (int i = 0; i < GROUPS; i++)
+        for (int i = 0; i < GROUPS; i++) begin
           group_inst[i] <= -1;
+          group_next[i] <= -1;
+        end
       end
     end else begin
+      for (int i = 0; i < GROUPS; i++)
+        if (group_next[i] >= 0 && inst_complete(group_inst[i])) begin
+          group_inst[i] <= group_next[i];
+          group_next[i] <= -1;
+        end
+
       pos = ray_pos;
       gap = ray_gap;
       offer = ray_valid;
@@ -476,8 +491,8 @@ module alloa_tb;
         record = records[ray_at[pos]];
         n = field_key(record);
         inst_rays_sent[n] <= inst_rays_sent[n] + 1;
-        if (pos == inst_first_ray[n] && record[161:160] != 0) begin
-          group_inst[inst_group[n]] <= n;
+        if (pos == inst_first_ray[n] && inst_early[n]) begin
+          group_next[inst_group[n]] <= n;
           started += inst_rays[n];
         end
         pos++;
@@ -493,14 +508,18 @@ module alloa_tb;
         if (field_phase(record) == phase) begin
           if (gap > 0) begin
             gap--;
-          end else if (pos != inst_first_ray[n] || record[160]) begin
+          end else if (pos != inst_first_ray[n]) begin
             offer = 1'b1;
-          end else if (record[161]) begin
-            offer = group_inst[g] < 0 || inst_got[group_inst[g]] != 0;
-          end else if (inst_complete(group_inst[g])) begin
-            offer = 1'b1;
-            group_inst[g] <= n;
-            started += inst_rays[n];
+          end else if (group_next[g] < 0) begin
+            if (record[160]) begin
+              offer = 1'b1;
+            end else if (record[161]) begin
+              offer = group_inst[g] < 0 || inst_got[group_inst[g]] != 0;
+            end else if (inst_complete(group_inst[g])) begin
+              offer = 1'b1;
+              group_inst[g] <= n;
+              started += inst_rays[n];
+            end
           end
         end
         if (offer)
@@ -593,6 +612,8 @@ module alloa_tb;
         g = int'(hit_data[55:52]);
         lane = int'(hit_data[51:48]);
         n = group_inst[g];
+        if (inst_complete(n) && group_next[g] >= 0)
+          n = group_next[g];
         if (n < 0 || inst_phase[n] != phase) begin
           fail($sformatf("hit port: result %h for group %0d, which has no rays outstanding", hit_data, g));
         end else if (!inst_live[n][lane]) begin
@@ -652,16 +673,30 @@ module alloa_tb;
   int reset_edges = 0;
   int release_edges = 0;
 
+  // Rays taken for a group that is still open, and the leaves that follow them, belong to the
+  // group's next instance and get their own state until the group is free. The hub holds such
+  // rays at the head of its two-entry port buffer, so they and every ray taken behind them are
+  // known to wait there. This state is written with blocking assignments because a ray or leaf
+  // and the group's last result can meet on one edge.
+  int early_state [0:GROUPS-1];
+  logic [15:0] early_lanes [0:GROUPS-1];
+  int port_held = 0;
+  int port_held_group = -1;
+
   initial
     for (int g = 0; g < GROUPS; g++) begin
       rule_state[g] = RULE_FREE;
       rule_lanes[g] = '0;
       rule_results[g] = '0;
+      early_state[g] = RULE_FREE;
+      early_lanes[g] = '0;
     end
 
   always @(posedge clk) begin
     int g;
     int lane;
+    int n;
+    bit next_instance;
 
     if (!rst_n) begin
       reset_edges <= reset_edges + 1;
@@ -673,8 +708,12 @@ module alloa_tb;
         rule_state[i] <= RULE_FREE;
         rule_lanes[i] <= '0;
         rule_results[i] <= '0;
+        early_state[i] = RULE_FREE;
+        early_lanes[i] = '0;
       end
       rule_open_group <= -1;
+      port_held = 0;
+      port_held_group = -1;
     end else begin
       reset_edges <= 0;
       if (release_edges < 8)
@@ -683,33 +722,59 @@ module alloa_tb;
         fail($sformatf("core reset: leaf_ready %b ray_ready %b hit_valid %b in cycle %0d after reset",
                        leaf_ready, ray_ready, hit_valid, release_edges + 1));
 
+      // Full port buffer
+      if (port_held >= 2 && ray_ready && !ray_valid)
+        fail($sformatf("ray port: ray_ready high while two rays wait for group %0d to be free", port_held_group));
+
       if (ray_valid && ray_ready) begin
         g = int'(ray_data[7:4]);
         lane = int'(ray_data[3:0]);
-        assert (rule_state[g] == RULE_FREE || rule_state[g] == RULE_RAYS)
-          else fail($sformatf("rule 3: ray %02h accepted while group %0d is still open", ray_data[7:0], g));
-        assert (!rule_lanes[g][lane] && ray_data[143:139] == 0)
-          else fail($sformatf("stimulus: ray %02h sent twice or with bits 143:139 set", ray_data[7:0]));
-        rule_lanes[g][lane] <= 1'b1;
-        rule_results[g] <= '0;
-        rule_state[g] <= ray_data[138] ? RULE_RAYS_DONE : RULE_RAYS;
+        n = field_key(records[ray_at[ray_pos]]);
+        next_instance = early_state[g] != RULE_FREE
+                        || (rule_state[g] != RULE_FREE && rule_state[g] != RULE_RAYS);
+        assert (port_held < 2)
+          else fail($sformatf("ray port: ray %02h accepted while two rays wait for group %0d to be free",
+                              ray_data[7:0], port_held_group));
+        assert (ray_data[143:139] == 0)
+          else fail($sformatf("stimulus: ray %02h sent with bits 143:139 set", ray_data[7:0]));
+        if (port_held > 0) begin
+          port_held++;
+        end else if (next_instance) begin
+          port_held = 1;
+          port_held_group = g;
+        end
+
+        if (next_instance) begin
+          assert (inst_early[n] && (early_state[g] == RULE_FREE || early_state[g] == RULE_RAYS))
+            else fail($sformatf("rule 3: ray %02h accepted while group %0d is still open", ray_data[7:0], g));
+          assert (!early_lanes[g][lane])
+            else fail($sformatf("stimulus: ray %02h sent twice", ray_data[7:0]));
+          early_lanes[g][lane] = 1'b1;
+          early_state[g] = ray_data[138] ? RULE_RAYS_DONE : RULE_RAYS;
+        end else begin
+          assert (!rule_lanes[g][lane])
+            else fail($sformatf("stimulus: ray %02h sent twice", ray_data[7:0]));
+          rule_lanes[g][lane] <= 1'b1;
+          rule_results[g] <= '0;
+          rule_state[g] <= ray_data[138] ? RULE_RAYS_DONE : RULE_RAYS;
+        end
       end
 
       if (leaf_valid && leaf_ready) begin
         g = int'(leaf_group);
-        assert (rule_state[g] == RULE_RAYS_DONE || rule_state[g] == RULE_LEAVES)
+        next_instance = rule_state[g] == RULE_ENDED && early_state[g] != RULE_FREE;
+        assert (next_instance ? early_state[g] == RULE_RAYS_DONE || early_state[g] == RULE_LEAVES
+                              : rule_state[g] == RULE_RAYS_DONE || rule_state[g] == RULE_LEAVES)
           else fail($sformatf("rule 1: leaf for group %0d before all of its rays", g));
         assert (rule_open_group < 0 || rule_open_group == g)
           else fail($sformatf("rule 2: leaf for group %0d inside the leaves of group %0d", g, rule_open_group));
         assert (!leaf_null || (leaf_last && leaf_end))
           else fail("stimulus: null transfer without leaf_last and leaf_end");
-        if (leaf_last && leaf_end) begin
-          rule_state[g] <= RULE_ENDED;
-          rule_open_group <= -1;
-        end else begin
-          rule_state[g] <= RULE_LEAVES;
-          rule_open_group <= g;
-        end
+        if (next_instance)
+          early_state[g] = (leaf_last && leaf_end) ? RULE_ENDED : RULE_LEAVES;
+        else
+          rule_state[g] <= (leaf_last && leaf_end) ? RULE_ENDED : RULE_LEAVES;
+        rule_open_group <= (leaf_last && leaf_end) ? -1 : g;
       end
 
       if (hit_valid && hit_ready) begin
@@ -718,10 +783,19 @@ module alloa_tb;
         if (rule_state[g] != RULE_ENDED)
           fail($sformatf("hit port: result for ray %02h before its group's last leaf", hit_data[55:48]));
         if ((rule_results[g] | (16'd1 << lane)) == rule_lanes[g]) begin
-          rule_state[g] <= RULE_FREE;
-          rule_lanes[g] <= '0;
+          // Group free, the next instance takes over
+          rule_state[g] <= early_state[g];
+          rule_lanes[g] <= early_lanes[g];
+          rule_results[g] <= '0;
+          early_state[g] = RULE_FREE;
+          early_lanes[g] = '0;
+          if (port_held_group == g) begin
+            port_held = 0;
+            port_held_group = -1;
+          end
+        end else begin
+          rule_results[g] <= rule_results[g] | (16'd1 << lane);
         end
-        rule_results[g] <= rule_results[g] | (16'd1 << lane);
       end
     end
   end
