@@ -311,7 +311,10 @@ group end is ever repeated.
 The hub registers a refusal in cycle 16 and the read issued in that cycle
 still goes out, so the first rewound read is in cycle 17 and the rewind
 reaches back at most 17 entries. The hub keeps the leaf-buffer address and
-part of its last 17 reads to restart from.
+part of its last 17 reads to restart from. It finds the refused entry by the
+age of its read, which is always 16 cycles when the refusal is registered,
+because nothing stalls between a read and the tiles' verdicts; an assertion
+checks the entry's ``seq`` against the tile's ``refuse_seq``.
 
 Leaf buffer
 -----------
@@ -439,9 +442,12 @@ Registers
 
 The AXI4-Lite slave runs on ``axi_clk`` and holds ``CONTROL``. The counters
 run on ``clk``. Control bits cross to ``clk`` as levels or as a clear pulse
-that is harmless when seen twice, and counter values are read directly
-across the related clocks, so the bridge is plain registers. The register
-map is in doc/interface.rst.
+that is harmless when seen twice. For a read of ``STATUS`` or a counter the
+slave registers a one-hot select on ``axi_clk``, the counters register the
+selected word on ``clk``, and the slave answers one ``axi_clk`` cycle later,
+so only one 32-bit word crosses the 340 um between the hub and the slave.
+The clocks are related, so the bridge is plain registers. The register map
+is in doc/interface.rst.
 
 Floorplan
 =========

@@ -1,10 +1,11 @@
 // AXI4-Lite register slave on axi_clk, with CONTROL handed to clk
 //
 // We take one write and one read at a time. A write is carried out at the
-// edge where both its address and its data have arrived, and a read is
-// answered from the register values just before its address edge, so a read
-// accepted with a write returns the old value. Counter values come straight
-// from their clk registers, which the related clocks allow.
+// edge where both its address and its data have arrived. ID, CONTROL and
+// SCRATCH are answered from their values just before the address edge, so a
+// read accepted with a write returns the old value. STATUS and the counters
+// are selected at the address edge and answered one cycle later from the
+// word that the counters register on clk in between.
 module alloa_axi
   import alloa_pkg::*;
 (
@@ -33,17 +34,9 @@ module alloa_axi
   output logic        pause,
   output logic        clear,
 
-  input  logic        core_in_reset,
-  input  logic        status_leaf_empty,
-  input  logic        status_groups_idle,
-  input  logic        status_paused,
-  input  logic [31:0] cycles,
-  input  logic [31:0] broadcasts,
-  input  logic [31:0] tests,
-  input  logic [31:0] replays,
-  input  logic [31:0] rewinds,
-  input  logic [31:0] results,
-  input  logic [31:0] hits
+  // core words: select STATUS, then CYCLES to HITS in address order
+  output logic [7:0]  read_select,
+  input  logic [31:0] read_word
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5254_5401;
@@ -87,10 +80,12 @@ module alloa_axi
   logic        control_clear;
   logic [31:0] scratch;
 
-  logic [9:0]  read_word;
+  logic [9:0]  read_address;
   logic [31:0] read_value;
   logic        read_mapped;
-  logic        read_counter;
+  logic [7:0]  core_select;
+  logic        core_address;
+  logic        core_wait;
 
   // Handshakes; every handshake output is a register that the reset clears
   assign aw_fire = s_axi_awvalid && s_axi_awready;
@@ -164,41 +159,42 @@ module alloa_axi
   end
 
   // Read channel
-  assign read_word = s_axi_araddr[11:2];
-
-  assign read_counter = read_word >= ADDR_CYCLES && read_word <= ADDR_HITS;
+  assign read_address = s_axi_araddr[11:2];
 
   always_comb begin
     read_value = '0;
     read_mapped = 1'b1;
-    case (read_word)
+    core_select = '0;
+    case (read_address)
       ADDR_ID:         read_value = ID_VALUE;
       ADDR_CONTROL:    read_value = {31'b0, control_pause};
-      ADDR_STATUS:     read_value = {28'b0, status_paused, status_groups_idle, status_leaf_empty, core_in_reset};
-      ADDR_CYCLES:     read_value = cycles;
-      ADDR_BROADCASTS: read_value = broadcasts;
-      ADDR_TESTS:      read_value = tests;
-      ADDR_REPLAYS:    read_value = replays;
-      ADDR_REWINDS:    read_value = rewinds;
-      ADDR_RESULTS:    read_value = results;
-      ADDR_HITS:       read_value = hits;
+      ADDR_STATUS:     core_select[0] = 1'b1;
+      ADDR_CYCLES:     core_select[1] = 1'b1;
+      ADDR_BROADCASTS: core_select[2] = 1'b1;
+      ADDR_TESTS:      core_select[3] = 1'b1;
+      ADDR_REPLAYS:    core_select[4] = 1'b1;
+      ADDR_REWINDS:    core_select[5] = 1'b1;
+      ADDR_RESULTS:    core_select[6] = 1'b1;
+      ADDR_HITS:       core_select[7] = 1'b1;
       ADDR_SCRATCH:    read_value = scratch;
       default:         read_mapped = 1'b0;
     endcase
-    if (read_counter && core_in_reset) begin
-      read_value = '0;
-    end
   end
 
-  assign rvalid_next = ar_fire || (s_axi_rvalid && !s_axi_rready);
+  assign core_address = |core_select;
+  assign core_wait = |read_select;
+  assign rvalid_next = (ar_fire && !core_address) || core_wait || (s_axi_rvalid && !s_axi_rready);
 
+  // The select lasts one cycle and also opens the clock gate of the core word.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_arready <= 1'b0;
+      read_select <= '0;
     end else begin
       s_axi_rvalid <= rvalid_next;
-      s_axi_arready <= !rvalid_next;
+      s_axi_arready <= !rvalid_next && !(ar_fire && core_address);
+      read_select <= ar_fire ? core_select : '0;
     end
   end
 
@@ -206,6 +202,8 @@ module alloa_axi
     if (ar_fire) begin
       s_axi_rdata <= read_value;
       s_axi_rresp <= read_mapped ? OKAY : SLVERR;
+    end else if (core_wait) begin
+      s_axi_rdata <= read_word;
     end
   end
 

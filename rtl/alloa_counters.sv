@@ -1,10 +1,11 @@
-// Event counters on clk, each behind its own clock gate
+// Event counters on clk, each behind its own clock gate, and the register readout
 //
 // Tile and stream events are registered as they arrive and the per-tile
 // counts are summed in a second register, so every counter adds at most one
-// small number per cycle. A core reset or CLEAR empties the staging
-// registers too. CYCLES takes the running span since the first broadcast
-// at every broadcast, so it ends on the latest one.
+// small number per cycle. CYCLES takes the running span since the first
+// broadcast at every broadcast, so it ends on the latest one. For a register
+// read the slave sends a one-hot select, and only the selected word,
+// registered here, crosses to the slave.
 module alloa_counters
   import alloa_pkg::*;
 (
@@ -20,19 +21,28 @@ module alloa_counters
   input  logic                                stat_result,
   input  logic                                stat_hit,
 
-  output logic [31:0]                         cycles,
-  output logic [31:0]                         broadcasts,
-  output logic [31:0]                         tests,
-  output logic [31:0]                         replays,
-  output logic [31:0]                         rewinds,
-  output logic [31:0]                         results,
-  output logic [31:0]                         hits
+  // readout: select STATUS, then CYCLES to HITS in address order
+  input  logic [7:0]                          read_select,
+  input  logic                                core_in_reset,
+  input  logic                                status_leaf_empty,
+  input  logic                                status_groups_idle,
+  input  logic                                status_paused,
+  output logic [31:0]                         read_word
 );
 
   localparam int TEST_SUM_BITS = $clog2(TILES * ((1 << (TESTER_BITS + 1)) - 1) + 1);
   localparam int REPLAY_SUM_BITS = $clog2(TILES + 1);
+  localparam int COUNTERS = 7;
 
   logic                                zero;
+
+  logic [31:0]                         cycles;
+  logic [31:0]                         broadcasts;
+  logic [31:0]                         tests;
+  logic [31:0]                         replays;
+  logic [31:0]                         rewinds;
+  logic [31:0]                         results;
+  logic [31:0]                         hits;
 
   logic                                broadcast_q;
   logic                                rewind_q;
@@ -57,6 +67,11 @@ module alloa_counters
   logic                                rewinds_clk;
   logic                                results_clk;
   logic                                hits_clk;
+
+  logic [31:0]                         status_word;
+  logic [COUNTERS-1:0][31:0]           counter_words;
+  logic [31:0]                         read_next;
+  logic                                read_clk;
 
   assign zero = !rst_n || clear;
 
@@ -217,6 +232,30 @@ module alloa_counters
     end else begin
       hits <= hits + 1'b1;
     end
+  end
+
+  // Register readout; counters read as zero while the core is in reset
+  assign status_word = {28'b0, status_paused, status_groups_idle, status_leaf_empty, core_in_reset};
+  assign counter_words = {hits, results, rewinds, replays, tests, broadcasts, cycles};
+
+  always_comb begin
+    read_next = read_select[0] ? status_word : '0;
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (read_select[index + 1] && !core_in_reset) begin
+        read_next = read_next | counter_words[index];
+      end
+    end
+  end
+
+  rtt_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (|read_select),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word <= read_next;
   end
 
 endmodule

@@ -28,6 +28,7 @@ module alloa_hit_output
   logic                  head_valid;
   logic                  head_valid_next;
   logic [ENTRY_BITS-1:0] back [BACK];
+  logic [ENTRY_BITS-1:0] back_head;
   logic [1:0]            back_count;
   logic [1:0]            read_slot;
   logic [1:0]            write_slot;
@@ -74,16 +75,29 @@ module alloa_hit_output
     end
   end
 
+  // Oldest entry; a slot index of 3 never occurs, and reads entry 0 so that
+  // no index runs past the array
+  always_comb begin
+    back_head = back[0];
+    for (int slot = 1; slot < BACK; slot++) begin
+      if (read_slot == 2'(slot)) begin
+        back_head = back[slot];
+      end
+    end
+  end
+
   // Entries; the free slot takes every result, whether or not it stays there
   always_ff @(posedge clk) begin
     if (head_free) begin
-      head <= take_back ? back[read_slot] : incoming;
+      head <= take_back ? back_head : incoming;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      back[write_slot] <= incoming;
+    for (int slot = 0; slot < BACK; slot++) begin
+      if (result_valid && write_slot == 2'(slot)) begin
+        back[slot] <= incoming;
+      end
     end
   end
 

@@ -29,9 +29,12 @@ module alloa_leaf_reader
 
   // refusals and room as registered at the hub (cycle 16)
   input  logic [TILES-1:0]                  refuse_valid,
-  input  logic [TILES-1:0][SEQ_BITS-1:0]    refuse_seq,
   input  logic [TILES-1:0][EPOCH_BITS-1:0]  refuse_epoch,
   input  logic                              room_all,
+
+  // refused entries on the tiles' pins (cycle 15), for the checks only
+  input  logic [TILES-1:0][SEQ_BITS-1:0]    refuse_seq,
+
   input  logic                              pause,
 
   // ray slots
@@ -61,6 +64,7 @@ module alloa_leaf_reader
   localparam int DEPTH = 18;
   localparam int REACH = 17;
   localparam int SAFE_AGE = 18;
+  localparam int REFUSAL_AGE = 16;
 
   typedef struct packed {
     logic                 bank;
@@ -93,9 +97,6 @@ module alloa_leaf_reader
   logic                   window_may_move;
 
   // Refusal
-  logic                   refused_any;
-  logic [SEQ_BITS-1:0]    refused_seq;
-  logic [EPOCH_BITS-1:0]  refused_epoch;
   logic                   rewind;
   logic [REACH-1:0]       match;
   logic [REACH-1:0]       match_span;
@@ -140,27 +141,25 @@ module alloa_leaf_reader
   logic                   data_null;
   logic                   data_end;
 
-  // Refusals of one cycle all name the entry at the tiles' verdict stage.
+  // A refusal of the current epoch rewinds the reader.
   always_comb begin
-    refused_any = 1'b0;
-    refused_seq = '0;
-    refused_epoch = '0;
-    for (int tile = 0; tile < TILES; tile++) begin
-      refused_any = refused_any | refuse_valid[tile];
-      refused_seq = refused_seq | (refuse_valid[tile] ? refuse_seq[tile] : '0);
-      refused_epoch = refused_epoch | (refuse_valid[tile] ? refuse_epoch[tile] : '0);
-    end
+    rewind = 1'b0;
+    for (int tile = 0; tile < TILES; tile++)
+      rewind = rewind | (refuse_valid[tile] & (refuse_epoch[tile] == epoch));
   end
 
-  assign rewind = refused_any & (refused_epoch == epoch);
   assign epoch_next = epoch + EPOCH_BITS'(rewind);
 
   // Refused entry in the window
+  // Nothing stalls between a read and the tiles' verdict, so every refusal names
+  // the entry whose last read is REFUSAL_AGE cycles old when the refusal is
+  // registered here. We find the entry by that age, which is settled at the start
+  // of the cycle, and leave its sequence number to the checks.
   always_comb begin
     logic run;
     run = 1'b0;
     for (int k = REACH - 1; k >= 0; k--) begin
-      match[k] = window_valid[k] & (window[k].seq == refused_seq);
+      match[k] = window_valid[k] & (window_age[k] == 5'(REFUSAL_AGE));
       run = run | match[k];
       match_span[k] = run;
     end
@@ -376,8 +375,24 @@ module alloa_leaf_reader
   assign drained = ~have_entry & ~(|pending);
 
   // Checks
-  logic [SEQ_BITS-1:0] rewind_distance;
-  assign rewind_distance = next_seq - refused_seq;
+  logic [SEQ_BITS-1:0]   match_seq;
+  logic [SEQ_BITS-1:0]   rewind_distance;
+  logic                  refused_any;
+  logic [EPOCH_BITS-1:0] refused_epoch;
+
+  always_comb begin
+    match_seq = '0;
+    refused_any = 1'b0;
+    refused_epoch = '0;
+    for (int k = 0; k < REACH; k++)
+      match_seq = match_seq | (match[k] ? window[k].seq : '0);
+    for (int tile = 0; tile < TILES; tile++) begin
+      refused_any = refused_any | refuse_valid[tile];
+      refused_epoch = refused_epoch | (refuse_valid[tile] ? refuse_epoch[tile] : '0);
+    end
+  end
+
+  assign rewind_distance = next_seq - match_seq;
 
   a_rewind_found: assert property (@(posedge clk) disable iff (!rst_n) rewind |-> (|match));
   a_rewind_reach: assert property (@(posedge clk) disable iff (!rst_n)
@@ -396,9 +411,13 @@ module alloa_leaf_reader
       (write_done && pending[k]) |-> !((window[k].bank == write_bank) && (window[k].address == write_address)));
   end
 
+  // Refusals of one cycle carry one epoch, and those of the current epoch name
+  // the entry found by its age.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_refusal_checks
-    a_one_entry: assert property (@(posedge clk) disable iff (!rst_n)
-      refuse_valid[tile] |-> (refuse_seq[tile] == refused_seq) && (refuse_epoch[tile] == refused_epoch));
+    a_one_epoch: assert property (@(posedge clk) disable iff (!rst_n)
+      refuse_valid[tile] |-> (refuse_epoch[tile] == refused_epoch));
+    a_refused_entry: assert property (@(posedge clk) disable iff (!rst_n)
+      (refuse_valid[tile] && (refuse_epoch[tile] == epoch)) |-> (match_seq == $past(refuse_seq[tile])));
   end
 
 endmodule

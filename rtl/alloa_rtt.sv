@@ -46,7 +46,9 @@ module alloa_rtt
   output logic [5+4*TILES-1:0]      scan_out
 );
 
-  logic                                core_rst_n;
+  logic                                stream_rst_n;
+  logic                                results_rst_n;
+  logic                                counters_rst_n;
   logic [TILES-1:0]                    tile_rst_n;
   logic                                core_in_reset;
 
@@ -103,28 +105,25 @@ module alloa_rtt
   logic                                status_groups_idle;
   logic                                status_paused;
 
-  logic [31:0]                         cycles;
-  logic [31:0]                         broadcasts;
-  logic [31:0]                         tests;
-  logic [31:0]                         replays;
-  logic [31:0]                         rewinds;
-  logic [31:0]                         results;
-  logic [31:0]                         hits;
+  logic [7:0]                          read_select;
+  logic [31:0]                         read_word;
 
   // Top chains are stitched after synthesis
   assign scan_out[4:0] = '0;
 
   alloa_reset u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .core_rst_n    (core_rst_n),
-    .tile_rst_n    (tile_rst_n),
-    .core_in_reset (core_in_reset)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .stream_rst_n   (stream_rst_n),
+    .results_rst_n  (results_rst_n),
+    .counters_rst_n (counters_rst_n),
+    .tile_rst_n     (tile_rst_n),
+    .core_in_reset  (core_in_reset)
   );
 
   alloa_stream u_stream (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (stream_rst_n),
     .scan_en            (scan_en),
     .leaf_valid         (leaf_valid),
     .leaf_ready         (leaf_ready),
@@ -430,7 +429,7 @@ module alloa_rtt
   // The hit port closes in the first cycle of a core reset, before the hub's reset arrives
   alloa_results u_results (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (results_rst_n),
     .hit_enable       (rst_n),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
@@ -447,23 +446,22 @@ module alloa_rtt
   );
 
   alloa_counters u_counters (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .clear          (clear),
-    .stat_broadcast (stat_broadcast),
-    .stat_rewind    (stat_rewind),
-    .stat_tests     (stat_tests),
-    .stat_replay    (stat_replay),
-    .stat_result    (hit_valid && hit_ready),
-    .stat_hit       (hit_valid && hit_ready && hit_data[56]),
-    .cycles         (cycles),
-    .broadcasts     (broadcasts),
-    .tests          (tests),
-    .replays        (replays),
-    .rewinds        (rewinds),
-    .results        (results),
-    .hits           (hits)
+    .clk                (clk),
+    .rst_n              (counters_rst_n),
+    .scan_en            (scan_en),
+    .clear              (clear),
+    .stat_broadcast     (stat_broadcast),
+    .stat_rewind        (stat_rewind),
+    .stat_tests         (stat_tests),
+    .stat_replay        (stat_replay),
+    .stat_result        (hit_valid && hit_ready),
+    .stat_hit           (hit_valid && hit_ready && hit_data[56]),
+    .read_select        (read_select),
+    .core_in_reset      (core_in_reset),
+    .status_leaf_empty  (status_leaf_empty),
+    .status_groups_idle (status_groups_idle),
+    .status_paused      (status_paused),
+    .read_word          (read_word)
   );
 
   alloa_axi u_axi (
@@ -489,17 +487,8 @@ module alloa_rtt
     .s_axi_rresp        (s_axi_rresp),
     .pause              (pause),
     .clear              (clear),
-    .core_in_reset      (core_in_reset),
-    .status_leaf_empty  (status_leaf_empty),
-    .status_groups_idle (status_groups_idle),
-    .status_paused      (status_paused),
-    .cycles             (cycles),
-    .broadcasts         (broadcasts),
-    .tests              (tests),
-    .replays            (replays),
-    .rewinds            (rewinds),
-    .results            (results),
-    .hits               (hits)
+    .read_select        (read_select),
+    .read_word          (read_word)
   );
 
 endmodule

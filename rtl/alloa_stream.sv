@@ -139,7 +139,6 @@ module alloa_stream
 
   // Tile reports (cycle 16)
   logic [TILES-1:0]                 refuse_valid_q;
-  logic [TILES-1:0][SEQ_BITS-1:0]   refuse_seq_q;
   logic [TILES-1:0][EPOCH_BITS-1:0] refuse_epoch_q;
   logic [TILES-1:0]                 room_q;
 
@@ -154,7 +153,6 @@ module alloa_stream
   end
 
   always_ff @(posedge clk) begin
-    refuse_seq_q <= refuse_seq;
     refuse_epoch_q <= refuse_epoch;
   end
 
@@ -228,9 +226,9 @@ module alloa_stream
     .read_bank      (read_bank),
     .swap           (swap),
     .refuse_valid   (refuse_valid_q),
-    .refuse_seq     (refuse_seq_q),
     .refuse_epoch   (refuse_epoch_q),
     .room_all       (&room_q),
+    .refuse_seq     (refuse_seq),
     .pause          (pause),
     .slot_ready     (slot_ready),
     .slot_read      (slot_read),

@@ -309,9 +309,27 @@ module tb_top;
     bready = 1'b0;
   endtask
 
+  task automatic read_response(output logic [31:0] data, output logic [1:0] response);
+    bit response_fire;
+    int waited = 0;
+    rready = 1'b1;
+    do begin
+      #1;
+      response_fire = rvalid;
+      data = rdata;
+      response = rresp;
+      @(negedge axi_clk);
+      waited++;
+      if (waited > 50) begin
+        fail("no read response");
+        response_fire = 1;
+      end
+    end while (!response_fire);
+    rready = 1'b0;
+  endtask
+
   task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     bit address_fire;
-    bit response_fire;
     int waited = 0;
     @(negedge axi_clk);
     arvalid = 1'b1;
@@ -329,15 +347,7 @@ module tb_top;
     end while (!address_fire);
     arvalid = 1'b0;
     repeat ($urandom_range(2)) @(negedge axi_clk);
-    rready = 1'b1;
-    do begin
-      #1;
-      response_fire = rvalid;
-      data = rdata;
-      response = rresp;
-      @(negedge axi_clk);
-    end while (!response_fire);
-    rready = 1'b0;
+    read_response(data, response);
   endtask
 
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [1:0] expected_response);
@@ -399,6 +409,8 @@ module tb_top;
     int seed;
     int tests_sent;
     int replays_sent;
+    logic [31:0] data;
+    logic [1:0] response;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -558,24 +570,24 @@ module tb_top;
     expect_read(CYCLES, 32'd3, OKAY);
 
     // Core reset alone: counters read zero from its first cycle on, even before
-    // they are cleared, and AXI and CONTROL are untouched
+    // they are cleared, and AXI and CONTROL are untouched. rst_n falls at the
+    // clk falling edge before the address edge, so the read is taken in the
+    // first cycle of the reset.
     @(negedge axi_clk);
-    rst_n = 1'b0;
     arvalid = 1'b1;
     araddr = BROADCASTS;
     #1;
     if (!arready) begin
       fail("slave busy before the core reset read");
     end
+    @(negedge clk);
+    rst_n = 1'b0;
     @(negedge axi_clk);
     arvalid = 1'b0;
-    rready = 1'b1;
-    #1;
-    if (!rvalid || rdata != 32'h0) begin
-      fail($sformatf("BROADCASTS read %h in the first cycle of a core reset", rdata));
+    read_response(data, response);
+    if (data != 32'h0) begin
+      fail($sformatf("BROADCASTS read %h in the first cycle of a core reset", data));
     end
-    @(negedge axi_clk);
-    rready = 1'b0;
     expect_read(BROADCASTS, 32'h0, OKAY);
     expect_read(STATUS, 32'h0000_0007, OKAY);
     expect_read(SCRATCH, 32'hCAFE_F00D, OKAY);
@@ -609,13 +621,10 @@ module tb_top;
     end
     @(negedge axi_clk);
     arvalid = 1'b0;
-    rready = 1'b1;
-    #1;
-    if (!rvalid || rdata != 32'd2) begin
-      fail($sformatf("BROADCASTS after an AXI reset read %h", rdata));
+    read_response(data, response);
+    if (data != 32'd2) begin
+      fail($sformatf("BROADCASTS after an AXI reset read %h", data));
     end
-    @(negedge axi_clk);
-    rready = 1'b0;
     expect_read(CONTROL, 32'h0, OKAY);
     expect_read(SCRATCH, 32'h0, OKAY);
 
