@@ -185,9 +185,19 @@ foreach inst [$block getInsts] {
 set cells [tcl::mathop::+ {*}[dict values $flavours]]
 set rvt [expr {double([dict get $flavours R]) / $cells}]
 set slvt [expr {double([dict get $flavours SL]) / $cells}]
-check [expr {$rvt >= 0.35 && $slvt <= 0.25}] \
-  [format "threshold mix of %d cells: RVT %.1f%% (at least 35), LVT %.1f%%, SLVT %.1f%% (at most 25)" \
-    $cells [expr {100 * $rvt}] [expr {100.0 * [dict get $flavours L] / $cells}] [expr {100 * $slvt}]]
+# The mix is a target for the recovered design. Before the Vt recovery it may
+# be missed only where signoff/pending lists LEVEL.vt_mix.
+set mix_listed 0
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] "\n"] {
+    if {[lindex $line 0] eq "$level.vt_mix"} { set mix_listed 1 }
+  }
+}
+set mix_met [expr {$rvt >= 0.35 && $slvt <= 0.25}]
+check [expr {$mix_met || $mix_listed}] \
+  [format "threshold mix of %d cells: RVT %.1f%% (at least 35), LVT %.1f%%, SLVT %.1f%% (at most 25)%s" \
+    $cells [expr {100 * $rvt}] [expr {100.0 * [dict get $flavours L] / $cells}] [expr {100 * $slvt}] \
+    [expr {$mix_met ? "" : ", missed and listed in signoff/pending"}]]
 
 # Scan chains: from each scan input through SI and QN, across buffers and
 # inverters, to its output. Each load comes with the inversions on its way.

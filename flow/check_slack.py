@@ -23,7 +23,7 @@ def main(level, report, pending):
         print(f"{level}: no worst slack in {report}")
         return 1
     slack = float(found.group(1))
-    key = f"{level}:placed_slack"
+    key = f"{level}.placed_slack"
     if slack >= 0:
         print(f"{level}: placed worst slack {slack:.1f} ps")
         return 0
