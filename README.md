@@ -21,19 +21,24 @@ listed in `signoff/pending` and in the table below.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 15.8 tests per cycle | 15.964 | bench `workload`, commit c1fa560 |
-| results against the reference model | bit for bit | 10 of 10 bench runs pass on RTL | bench, see runs/ |
-| tile cells | about 38,000 (estimate) | 51,434 synthesized | runs/first-synthesis.rst |
-| top cells, own logic | about 28,000 (estimate) | 19,316 synthesized | runs/first-synthesis.rst |
-| `TESTERS_PER_TILE` | 1 to 2, planned 2 | 2 | runs/first-synthesis.rst |
-| placed setup slack, tile (slow corner) | at least -34 ps | +1.4 ps | runs/placement.rst |
-| placed setup slack, top (slow corner) | at least -34 ps | see runs/placement.rst | runs/placement.rst |
-| tile utilization | 68% routed | 65.1% placed | runs/placement.rst |
-| strip aspect | at least 4:1 | 4.37:1 | runs/placement.rst |
-| channels between tiles | at most 12 um | 10.8 um | runs/placement.rst |
-| SLVT share, RVT share | at most 25%, at least 35% | tile 4.5%, 70.1%; top see runs/placement.rst | runs/placement.rst |
-| static IR drop | 1% tile, 2% top | not run yet | |
+| throughput, sustained workload | 15.8 tests per cycle | 15.964 | bench run `workload`, commit b0fdd7d |
+| results against the reference model, RTL | bit for bit | 10 of 10 bench runs pass | sign-off bench check, commit b0fdd7d |
+| results against the reference model, netlists | bit for bit | not run (gate-level runs come with the whole sign-off) | |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 25 of 30, top 24 of 30 and 16 of 20 | sign-off mutants check, commit e9ec843; listed in `signoff/pending` |
+| tile cells | about 38,000 (estimate) | 51,708 synthesized | run S1 and P2, `runs/first-synthesis.rst` |
+| top cells, own logic | about 28,000 (estimate) | 19,337 synthesized | run P2 |
+| `TESTERS_PER_TILE` | 1 to 2, planned 2 | 2 | `runs/first-synthesis.rst` |
+| placed setup slack, tile, slow corner | at least -34 ps at this step | +3.1 ps | run P2, `runs/placement.rst` |
+| placed setup slack, top, slow corner | at least -34 ps at this step | +28.5 ps | run P2 |
+| tile utilization | 68% routed | 65.1% placed | run P2 |
+| strip aspect | at least 4:1 | 4.37 to 1 | run P2 |
+| channels between tiles | at most 12 um | 10.8 um | run P2 |
+| SLVT and RVT shares, tile | at most 25%, at least 35% | 4.8%, 68.1% (placed) | run P2 |
+| SLVT and RVT shares, top | at most 25%, at least 35% | 28.4%, 50.4% (placed, before Vt recovery); listed in `signoff/pending` | run P2 |
+| placed netlists equal to the RTL | proved | both levels equivalent | run P2 |
 | setup and hold at every corner, routed | no negative slack | not run yet | |
+| static IR drop | 1% tile, 2% top | not run yet | |
+| DRC, LVS, antennas | clean | not run yet | |
 
 ## Using it
 
