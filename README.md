@@ -24,7 +24,7 @@ listed in `signoff/pending` and in the table below.
 | throughput, sustained workload | 15.8 tests per cycle | 15.964 | bench run `workload`, commit b0fdd7d |
 | results against the reference model, RTL | bit for bit | 10 of 10 bench runs pass | sign-off bench check, commit b0fdd7d |
 | results against the reference model, netlists | bit for bit | not run (gate-level runs come with the whole sign-off) | |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 25 of 30, top 24 of 30 and 16 of 20 | sign-off mutants check, commit e9ec843; listed in `signoff/pending` |
+| mutants caught | 26 of 30, and 14 of 20 in control | tile 25 of 30 and 19 of 20, top 24 of 30 and 16 of 20 | sign-off mutants check, commit b0fdd7d; the misses are listed in `signoff/pending` |
 | tile cells | about 38,000 (estimate) | 51,708 synthesized | run S1 and P2, `runs/first-synthesis.rst` |
 | top cells, own logic | about 28,000 (estimate) | 19,337 synthesized | run P2 |
 | `TESTERS_PER_TILE` | 1 to 2, planned 2 | 2 | `runs/first-synthesis.rst` |
@@ -39,6 +39,23 @@ listed in `signoff/pending` and in the table below.
 | setup and hold at every corner, routed | no negative slack | not run yet | |
 | static IR drop | 1% tile, 2% top | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
+
+## Open items
+
+- Mutants: both levels miss the 26-of-30 bar by one or two; the survivors sit
+  on the filter's bounds and the exact unit's low-order bits, which the bench
+  cases do not reach yet.
+- The top's SLVT share at placement is over the cap before any Vt recovery.
+- Two counterexamples of the message model (the epoch wrap with four paused
+  rewinds, and a ray register reused while replays wait) are fixed in the
+  design but have no bench case: their refusals cannot be timed from the
+  ports without a model of every tile's queue.
+- The tile's `refuse_seq` outputs feed only an assertion at the top, since the
+  hub finds a refused entry by the age of its read.
+- The tester is about 15,000 cells, twice the plan's share, so the tile is
+  about 51,700 cells against the 38,000 estimate.
+- Clock trees, routing, the tile abstract from routed views, IR drop, DRC,
+  LVS and the whole sign-off have not been run.
 
 ## Using it
 
