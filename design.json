@@ -87,7 +87,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=review",
-      "+test=models"
+      "+test=models",
+      "+test=bounds"
     ]
   },
   "spec": "doc/specification.rst",

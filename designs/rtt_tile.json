@@ -75,7 +75,8 @@
       "+test=reset_axi",
       "+test=axi",
       "+test=review",
-      "+test=models"
+      "+test=models",
+      "+test=bounds"
     ],
     "instance": "dut.u_tile_0"
   },
