@@ -22,6 +22,7 @@ model-check:
 # Bench cases, generated from the reference model
 cases:
 	$(PYTHON) tests/gen_cases.py
+	$(PYTHON) tests/gen_bounds.py
 
 # Unit benches
 units: tester-unit
