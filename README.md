@@ -24,7 +24,7 @@ listed in `signoff/pending` and in the table below.
 | throughput, sustained workload | 15.8 tests per cycle | 15.964 | bench run `workload`, commit b0fdd7d |
 | results against the reference model, RTL | bit for bit | 10 of 10 bench runs pass | sign-off bench check, commit b0fdd7d |
 | results against the reference model, netlists | bit for bit | not run (gate-level runs come with the whole sign-off) | |
-| mutants caught | 26 of 30, and 14 of 20 in control | tile 25 of 30 and 19 of 20, top 24 of 30 and 16 of 20 | sign-off mutants check, commit b0fdd7d; the misses are listed in `signoff/pending` |
+| mutants caught | 26 of 30, and 14 of 20 in control | tile 28 of 30 and 19 of 20, top 26 of 30 and 17 of 20 | sign-off mutants check, commit 08fa9f8 |
 | tile cells | about 38,000 (estimate) | 51,708 synthesized | run S1 and P2, `runs/first-synthesis.rst` |
 | top cells, own logic | about 28,000 (estimate) | 19,337 synthesized | run P2 |
 | `TESTERS_PER_TILE` | 1 to 2, planned 2 | 2 | `runs/first-synthesis.rst` |
@@ -42,9 +42,14 @@ listed in `signoff/pending` and in the table below.
 
 ## Open items
 
-- Mutants: both levels miss the 26-of-30 bar by one or two; the survivors sit
-  on the filter's bounds and the exact unit's low-order bits, which the bench
-  cases do not reach yet.
+- Surviving mutants, each with its reason: an exact unit's edge-function bit 8,
+  which is always zero because U, V and W are multiples of 2^14 (equivalent,
+  but not proved by the check); a rewound null entry read again, which only
+  adds an unused SRAM read; the exact unit's wake enable and the hit table's
+  read enable (power only); the divider's shift count; the commit pipeline's
+  forwarding valid when no write is pending; a part gate's clock; the
+  arbiter's round-robin state; a part's group-end record; and a tile's
+  refusal output without a reset. The bars are met at both levels.
 - The top's SLVT share at placement is over the cap before any Vt recovery.
 - Two counterexamples of the message model (the epoch wrap with four paused
   rewinds, and a ray register reused while replays wait) are fixed in the
