@@ -42,14 +42,15 @@ listed in `signoff/pending` and in the table below.
 
 ## Open items
 
-- Surviving mutants, each with its reason: an exact unit's edge-function bit 8,
-  which is always zero because U, V and W are multiples of 2^14 (equivalent,
-  but not proved by the check); a rewound null entry read again, which only
-  adds an unused SRAM read; the exact unit's wake enable and the hit table's
-  read enable (power only); the divider's shift count; the commit pipeline's
-  forwarding valid when no write is pending; a part gate's clock; the
-  arbiter's round-robin state; a part's group-end record; and a tile's
-  refusal output without a reset. The bars are met at both levels.
+- Surviving mutants, within the bars at both levels. An exact unit's
+  edge-function bit 8 is always zero, because U, V and W are multiples of
+  2^14, so that mutant changes nothing, though the check did not prove it. A
+  rewound null entry read again only adds an unused SRAM read, and the exact
+  unit's wake enable and the hit table's read enable only cost power. The
+  divider's shift count, the commit pipeline's forwarding valid with no write
+  pending, a part gate's clock, the arbiter's round-robin state, a part's
+  group-end record and a tile's refusal output without a reset have no test
+  that reaches them yet.
 - The top's SLVT share at placement is over the cap before any Vt recovery.
 - Two counterexamples of the message model (the epoch wrap with four paused
   rewinds, and a ray register reused while replays wait) are fixed in the
