@@ -8,12 +8,21 @@ include flow.mk
 include tests/unit/tester/tester.mk
 include murphi/model.mk
 
-.PHONY: ci model-check cases units bench function function-% signoff-% mutants-%
+.PHONY: ci model-check cases units bench function function-% signoff signoff-% own-checks mutants-%
 
 # Everything CI runs, in order
 ci: model-check function-rtt_tile function-alloa_rtt units \
-    synth-rtt_tile synth-alloa_rtt place-rtt_tile views-rtt_tile place-alloa_rtt \
-    check-floorplan check-slack early equivalence pictures
+    synth-rtt_tile synth-alloa_rtt route-rtt_tile views-rtt_tile route-alloa_rtt \
+    check-floorplan check-slack check-routed early equivalence pictures
+
+# Every level to GDS, the whole sign-off of each, tile first, and the own checks
+signoff: route-rtt_tile views-rtt_tile route-alloa_rtt
+	$(MAKE) signoff-rtt_tile
+	$(MAKE) signoff-alloa_rtt
+	$(MAKE) -k own-checks
+
+# Checks that the sign-off command does not make
+own-checks: check-floorplan check-routed scan-shift reset-x flat-timing clock-report
 
 # Reference model self-check
 model-check:
@@ -32,9 +41,9 @@ units: tester-unit
 	tests/unit/exact/run.sh 1
 	$(MAKE) -C tests/unit/results all
 
-# Design, bench and mutants by the sign-off command
+# Design, bench, coverage and mutants by the sign-off command
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$*.function
 
 # Whole sign-off of one level
 signoff-%:

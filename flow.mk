@@ -17,26 +17,34 @@ alloa_rtt_CLOCKS := clk axi_clk
 rtt_tile_RESETS := rst_n
 alloa_rtt_RESETS := rst_n axi_rst_n
 
-# The top reads each tile by the views of the placed tile
+# The top reads each tile by the views of the routed tile
 TILE_VIEWS := $(BUILD)/rtt_tile/views/rtt_tile.lef \
   $(foreach corner,SS TT FF,$(BUILD)/rtt_tile/views/rtt_tile_$(corner).lib)
 rtt_tile_VIEWS :=
 alloa_rtt_VIEWS := $(TILE_VIEWS)
 
 # Stages: name, script, then the stage it starts from
-STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_placed
+STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_placed 7_cts 8_grt 9_route 10_final
 1_floorplan_SCRIPT = flow/$(1)_floorplan.tcl
 2_grid_SCRIPT = flow/$(1)_grid.tcl
 3_scan_swap_SCRIPT = flow/scan_swap.tcl
 4_global_place_SCRIPT = flow/global_place.tcl
 5_scan_stitch_SCRIPT = flow/scan_stitch.tcl
 6_placed_SCRIPT = flow/detail_place.tcl
+7_cts_SCRIPT = flow/clock_tree.tcl
+8_grt_SCRIPT = flow/global_route.tcl
+9_route_SCRIPT = flow/detail_route.tcl
+10_final_SCRIPT = flow/final.tcl
 1_floorplan_FROM = $(BUILD)/$(1)/synth/netlist.v
 2_grid_FROM = $(BUILD)/$(1)/1_floorplan.odb
 3_scan_swap_FROM = $(BUILD)/$(1)/2_grid.odb
 4_global_place_FROM = $(BUILD)/$(1)/3_scan_swap.odb
 5_scan_stitch_FROM = $(BUILD)/$(1)/4_global_place.odb
 6_placed_FROM = $(BUILD)/$(1)/5_scan_stitch.odb
+7_cts_FROM = $(BUILD)/$(1)/6_placed.odb
+8_grt_FROM = $(BUILD)/$(1)/7_cts.odb
+9_route_FROM = $(BUILD)/$(1)/8_grt.odb
+10_final_FROM = $(BUILD)/$(1)/9_route.odb
 FLOW_COMMON := flow/common.tcl flow/kit.tcl
 
 .PHONY: FORCE
@@ -55,16 +63,16 @@ $(BUILD)/$(1)/stamps/$(stage).sha: $(call $(stage)_FROM,$(1)) $(call $(stage)_SC
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
 
-$(BUILD)/rtt_tile/stamps/views.sha: $(BUILD)/rtt_tile/6_placed.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC) FORCE
-	@flow/stamp $@ $(BUILD)/rtt_tile/6_placed.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC)
+$(BUILD)/rtt_tile/stamps/views.sha: $(BUILD)/rtt_tile/10_final.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC) FORCE
+	@flow/stamp $@ $(BUILD)/rtt_tile/10_final.odb $(BUILD)/rtt_tile/final.spef flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC)
 
-# Pictures of the placed levels
-$(BUILD)/%/placed.png: $(BUILD)/%/6_placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=6_placed PICTURE=$@ openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+# Pictures of the routed levels
+$(BUILD)/%/routed.png: $(BUILD)/%/10_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* STAGE=final PICTURE=$@ openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
-# Floorplan and scan targets of the placed levels
-check-floorplan-%: $(BUILD)/%/6_placed.odb flow/check_floorplan.tcl
-	LEVEL=$* openroad -exit flow/check_floorplan.tcl > $(BUILD)/$*/logs/check_floorplan.log 2>&1 \
+# Floorplan, scan and threshold targets of the routed levels
+check-floorplan-%: $(BUILD)/%/10_final.odb flow/check_floorplan.tcl
+	LEVEL=$* DEF=$(BUILD)/$*/final.def openroad -exit flow/check_floorplan.tcl > $(BUILD)/$*/logs/check_floorplan.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/logs/check_floorplan.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/check_floorplan.log
 
@@ -75,7 +83,7 @@ early-%: $(BUILD)/%/6_placed.odb
 .PHONY: early check-floorplan pictures
 early: early-rtt_tile early-alloa_rtt
 check-floorplan: check-floorplan-rtt_tile check-floorplan-alloa_rtt
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.png)
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/routed.png)
 
 # Placed worst slack, negative only where signoff/pending lists it
 check-slack-%: $(BUILD)/%/6_placed.odb flow/check_slack.py
@@ -84,11 +92,18 @@ check-slack-%: $(BUILD)/%/6_placed.odb flow/check_slack.py
 .PHONY: check-slack
 check-slack: check-slack-rtt_tile check-slack-alloa_rtt
 
+# Routed slack at both corners and router DRC, failing only where signoff/pending lists them
+check-routed-%: $(BUILD)/%/10_final.odb flow/check_routed.py
+	python3 flow/check_routed.py $* $(BUILD)/$*/reports signoff/pending
+
+.PHONY: check-routed
+check-routed: check-routed-rtt_tile check-routed-alloa_rtt
+
 # Small copies of the pictures for runs/, committed with this rule
 rtt_tile_PICTURE_WIDTH := 400
 alloa_rtt_PICTURE_WIDTH := 1200
-runs/%_placed.png: $(BUILD)/%/placed.png
+runs/%_routed.png: $(BUILD)/%/routed.png
 	convert $< -resize $($*_PICTURE_WIDTH)x -colors 16 -strip $@
 
 .PHONY: run-pictures
-run-pictures: $(foreach level,$(LEVELS),runs/$(level)_placed.png)
+run-pictures: $(foreach level,$(LEVELS),runs/$(level)_routed.png)

@@ -149,7 +149,10 @@ before the write.
 
 The slave decodes address bits 11:2 and ignores bits 1:0. Unused bits of
 ``CONTROL`` and ``STATUS`` read as zero, and a write to ``CONTROL`` without
-byte 0 strobed is answered ``OKAY`` and changes nothing. A write takes effect
+byte 0 strobed is answered ``OKAY`` and changes nothing. ``rvalid`` rises at
+the ``axi_clk`` edge that accepts the address for ``ID``, ``CONTROL`` and
+``SCRATCH``, and two edges later for ``STATUS`` and the counters. A counter read returns the
+count of a ``clk`` cycle between the address and the answer. A write takes effect
 at the edge where the later of its address and its data is accepted, so a read
 accepted in any later cycle returns the new value. ``STATUS`` bit 0 is set
 from the first cycle in which ``rst_n`` is low until the hub leaves the core

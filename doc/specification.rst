@@ -443,10 +443,15 @@ Registers
 The AXI4-Lite slave runs on ``axi_clk`` and holds ``CONTROL``. The counters
 run on ``clk``. Control bits cross to ``clk`` as levels or as a clear pulse
 that is harmless when seen twice. For a read of ``STATUS`` or a counter the
-slave registers a one-hot select on ``axi_clk``, the counters register the
-selected word on ``clk``, and the slave answers one ``axi_clk`` cycle later,
-so only one 32-bit word crosses the 340 um between the hub and the slave.
-The clocks are related, so the bridge is plain registers. The register map
+slave registers a one-hot select on ``axi_clk`` and copies it to a ``clk``
+register beside it. The counters register the selected word on ``clk``, the
+slave copies that word to a ``clk`` register of its own, and it answers two
+``axi_clk`` cycles after the address. The clocks are related, so the bridge
+is plain registers. Both crossings stay inside the AXI column, and only
+``clk`` paths span the 340 um to the hub. A crossing between the two trees
+shares no clock path, so it pays the full 5% derate on both insertion
+delays (about 60 ps at the slow corner), which a path across the strip
+cannot afford. The register map
 is in doc/interface.rst.
 
 Floorplan

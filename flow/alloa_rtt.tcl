@@ -8,6 +8,11 @@ set block_libs {build/rtt_tile/views/rtt_tile_@CORNER@.lib}
 
 # Strip: AXI column, tiles 0 to 3, hub, tiles 4 to 7 mirrored
 set core_margin 1.08
+# The south margin and every macro's y are multiples of 2.16 um, the least
+# common multiple of the row height and the M4 pitch, so that the M4 pins of
+# the tiles and memories stand on the top's tracks.
+set core_margin_south 2.16
+set macro_pitch_y 2.16
 set axi_column 16.2
 set tile_channel 10.8
 set hub_edge 4.32
@@ -57,3 +62,33 @@ set scan_chains {clk {0 1 2 3} axi_clk {4}}
 set scan_port_in scan_in
 set scan_port_out scan_out
 set scan_enable scan_en
+
+# Clock tree
+# As in the tile. The tiles' clock pins count with the insertion delay of
+# their views, so the tree reaches them that much earlier.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 24
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25
+set route_layer_adjustments {}
+
+# Fill and layout
+# Each flavour's implant needs fill of its own flavour beside it.
+set fill_cells {}
+foreach vt $kit_layout_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set block_layouts {build/rtt_tile/final.gds}
+set block_names {rtt_tile}
+
+# axi_clk follows clk at the bridge, in steps of one buffer
+set clock_follow {axi_clk clk u_axi.*}
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_step 20

@@ -97,7 +97,7 @@ set site_width 0.054
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / 0.54) * 0.54}]
 set x0 $core_margin
-set y0 $core_margin
+set y0 $core_margin_south
 set x1 [expr {$x0 + $core_width}]
 set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site $kit_site -die_area [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]] \
@@ -121,13 +121,13 @@ foreach tile [lrange $tiles 4 7] {
 
 # Memories: left of a pair mirrored so that its pins face right
 proc place_pairs {pairs x top} {
-  global memory_channel memory_back_gap y0 y1
+  global memory_channel memory_back_gap y0 y1 macro_pitch_y
   foreach pair $pairs {
     lassign $pair left right
     foreach inst [list $left $right] orient {MY R0} {
       set height [um [[$inst getMaster] getHeight]]
-      set y [expr {$top ? $y1 - $height : $y0}]
-      place_macro -macro_name [$inst getName] -location [list [snap $x] [expr {round($y / 0.27) * 0.27}]] -orientation $orient -exact
+      set y [expr {$top ? $y0 + floor(($y1 - $height - $y0) / $macro_pitch_y) * $macro_pitch_y : $y0}]
+      place_macro -macro_name [$inst getName] -location [list [snap $x] $y] -orientation $orient -exact
       set x [expr {$x + [um [[$inst getMaster] getWidth]] + ($orient eq "MY" ? $memory_channel : $memory_back_gap)}]
     }
   }
@@ -195,12 +195,18 @@ proc inputs_of {inst} {
 set axi_group [region axi_column $x0 $y0 [expr {$x0 + $axi_column}] $y1]
 set flops [flops_by_clock]
 if {![dict exists $flops axi_clk]} { error "no register on axi_clk" }
-foreach inst [dict get $flops axi_clk] {
+# The slave's clk registers stand beside its axi_clk registers, so that the
+# two clocks meet only inside the column.
+set bridge {}
+foreach inst [dict get $flops clk] {
+  if {[string match u_axi.* [$inst getName]]} { lappend bridge $inst }
+}
+foreach inst [concat [dict get $flops axi_clk] $bridge] {
   set visited($inst) 1
   $axi_group addInst $inst
 }
 set read_registers {}
-foreach inst [dict get $flops axi_clk] {
+foreach inst [concat [dict get $flops axi_clk] $bridge] {
   foreach input [inputs_of $inst] { lappend read_registers {*}[fan_in $input $axi_group] }
 }
 foreach bterm [$block getBTerms] {

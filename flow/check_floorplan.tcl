@@ -158,7 +158,7 @@ if {$level eq "rtt_tile"} {
           [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} { set facing [$other getName] }
     }
     check [expr {$orient in {R0 MY} && $facing eq ""}] "memory $name ($cell) $orient, pins face [expr {$facing eq "" ? "the logic" : $facing}]"
-    set north [expr {abs([$box yMax] - [$core yMax]) < $dbu}]
+    set north [expr {abs([$box yMax] - [$core yMax]) < $macro_pitch_y * $dbu}]
     set south [expr {abs([$box yMin] - [$core yMin]) < $dbu}]
     switch -glob $cell {
       fakeram_256x64 { check $north "leaf bank memory $name on the north edge" }

@@ -6,25 +6,34 @@ source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-# Views at one corner, the slow one unless CORNER names another
+# Views at one corner, the slow one unless CORNER names another. Stages from
+# the clock tree on set corners to the slow and fast corner before this file.
 set corner SS
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
+if {![info exists corners]} { set corners [list $corner] }
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs { read_lef $lef }
 foreach lef [kit_macro_lefs] { read_lef $lef }
 foreach lef $block_lefs { read_lef $lef }
-foreach lib [kit_libs $corner $layout_vts] { read_liberty $lib }
-foreach lib [kit_macro_libs] { read_liberty $lib }
-foreach lib $block_libs { read_liberty [string map [list @CORNER@ $corner] $lib] }
+set corner_option {}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach view_corner $corners {
+  if {[llength $corners] > 1} { set corner_option [list -corner $view_corner] }
+  foreach lib [kit_libs $view_corner $layout_vts] { read_liberty {*}$corner_option $lib }
+  foreach lib [kit_macro_libs] { read_liberty {*}$corner_option $lib }
+  foreach lib $block_libs { read_liberty {*}$corner_option [string map [list @CORNER@ $view_corner] $lib] }
+}
 set_dont_use $kit_dont_use_layout
 
 proc read_constraints {} {
   global sdc platform
   set ::scan_free 1
+  if {[info exists ::tree_built]} { set ::clock_tree_built 1 }
   read_sdc $sdc
   source $platform/setRC.tcl
   if {[llength $::signal_wire_layers]} { set_wire_rc -signal -layers $::signal_wire_layers }
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
+  if {[info exists ::tree_built]} { set_propagated_clock [all_clocks] }
 }
 
 proc open_stage {name} {

@@ -51,3 +51,28 @@ set scan_chains {clk {0 1 2 3}}
 set scan_port_in scan_in
 set scan_port_out scan_out
 set scan_enable scan_en
+
+# Clock tree
+# LVT buffers on M5 trunks. The bound on skew keeps the port registers within
+# the 30 ps of the mean arrival that the port budgets allow.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 24
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.25
+set route_layer_adjustments {}
+
+# Fill and layout
+# Each flavour's implant needs fill of its own flavour beside it.
+set fill_cells {}
+foreach vt $kit_layout_vts {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set block_layouts {}
+set block_names {}

@@ -4,8 +4,9 @@
 // edge where both its address and its data have arrived. ID, CONTROL and
 // SCRATCH are answered from their values just before the address edge, so a
 // read accepted with a write returns the old value. STATUS and the counters
-// are selected at the address edge and answered one cycle later from the
-// word that the counters register on clk in between.
+// are selected at the address edge and answered two cycles later. The select
+// and the word each pass a clk register here in the slave, so the two clocks
+// meet only inside it and the long wires to the counters run on clk alone.
 module alloa_axi
   import alloa_pkg::*;
 (
@@ -85,7 +86,9 @@ module alloa_axi
   logic        read_mapped;
   logic [7:0]  core_select;
   logic        core_address;
-  logic        core_wait;
+  logic [7:0]  axi_select;
+  logic        axi_wait;
+  logic [31:0] core_word;
 
   // Handshakes; every handshake output is a register that the reset clears
   assign aw_fire = s_axi_awvalid && s_axi_awready;
@@ -158,6 +161,12 @@ module alloa_axi
     clear <= control_clear;
   end
 
+  // Read select to the counters and their word back, on clk
+  always_ff @(posedge clk) begin
+    read_select <= axi_select;
+    core_word <= read_word;
+  end
+
   // Read channel
   assign read_address = s_axi_araddr[11:2];
 
@@ -182,19 +191,21 @@ module alloa_axi
   end
 
   assign core_address = |core_select;
-  assign core_wait = |read_select;
-  assign rvalid_next = (ar_fire && !core_address) || core_wait || (s_axi_rvalid && !s_axi_rready);
+  assign rvalid_next = (ar_fire && !core_address) || axi_wait || (s_axi_rvalid && !s_axi_rready);
 
-  // The select lasts one cycle and also opens the clock gate of the core word.
+  // The select lasts one cycle and also opens the clock gate of the counters'
+  // word. The word is taken at the end of the wait cycle that follows.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_arready <= 1'b0;
-      read_select <= '0;
+      axi_select <= '0;
+      axi_wait <= 1'b0;
     end else begin
       s_axi_rvalid <= rvalid_next;
-      s_axi_arready <= !rvalid_next && !(ar_fire && core_address);
-      read_select <= ar_fire ? core_select : '0;
+      s_axi_arready <= !rvalid_next && !(ar_fire && core_address) && !(|axi_select);
+      axi_select <= ar_fire ? core_select : '0;
+      axi_wait <= |axi_select;
     end
   end
 
@@ -202,8 +213,8 @@ module alloa_axi
     if (ar_fire) begin
       s_axi_rdata <= read_value;
       s_axi_rresp <= read_mapped ? OKAY : SLVERR;
-    end else if (core_wait) begin
-      s_axi_rdata <= read_word;
+    end else if (axi_wait) begin
+      s_axi_rdata <= core_word;
     end
   end
 

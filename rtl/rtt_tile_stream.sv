@@ -73,7 +73,6 @@ module rtt_tile_stream
   logic                input_carry;
   logic [TRI_BITS-1:0] input_tri;
   logic [T-1:0]        input_slot;
-  logic                input_clk;
 
   // Tags and valid bits
   always_ff @(posedge clk) begin
@@ -101,14 +100,10 @@ module rtt_tile_stream
   end
 
   // Triangle in the input register
-  rtt_clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (bc_valid && !bc_null),
-    .scan_en   (scan_en),
-    .gated_clk (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // It loads every cycle. A clock gate here would take its enable straight
+  // from the ports, and the gate's early clock leaves that path too short
+  // for the port budget.
+  always_ff @(posedge clk) begin
     input_tri <= bc_tri;
   end
 

@@ -157,6 +157,14 @@ module alloa_tb;
     $finish;
   endtask
 
+  // The design's assertions judge nothing until the first reset has reached
+  // every unit, since the flops power up at random and reset is synchronous.
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
   // Clocks: axi_clk rises with every other clk rise
   real period_ns = 0.68;
 

@@ -28,7 +28,7 @@ $(BUILD)/$(1)/$(stage).odb: $(BUILD)/$(1)/stamps/$(stage).sha
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views of the placed tile, one session a corner
+# Views of the routed tile, one session a corner
 $(TILE_VIEWS) &: $(BUILD)/rtt_tile/stamps/views.sha
 	@mkdir -p $(BUILD)/rtt_tile/logs
 	for corner in SS TT FF; do \
@@ -37,17 +37,17 @@ $(TILE_VIEWS) &: $(BUILD)/rtt_tile/stamps/views.sha
 	    || { tail -20 $(BUILD)/rtt_tile/logs/views_$$corner.log; exit 1; }; \
 	done
 
-# Equivalence of the placed netlist with the RTL, in two proofs: the RTL
+# Equivalence of the routed netlist with the RTL, in two proofs: the RTL
 # against the synthesized netlist, guided by the synthesis stages, and that
-# netlist against the placed one, register by register. The reference is read
+# netlist against the routed one, register by register. The reference is read
 # from the copy of the sources that synthesis took. eqcheck refuses paths
 # through links and inputs in its working folder, so each proof runs in the
 # real build folder with its inputs one folder below. The stitched scan
 # outputs leave both proofs; scan_en is held at 0.
 define eqcheck_rules
-$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/6_placed.odb $(BUILD)/$(1)/synth/netlist.v tools/eqcheck_job.tcl flow/drop_ports.tcl
+$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/synth/netlist.v tools/eqcheck_job.tcl flow/drop_ports.tcl
 	rm -rf $(BUILD)/$(1)/eqcheck
-	mkdir -p $(BUILD)/$(1)/eqcheck/rtl/in $(BUILD)/$(1)/eqcheck/placed/in
+	mkdir -p $(BUILD)/$(1)/eqcheck/rtl/in $(BUILD)/$(1)/eqcheck/routed/in
 	$(GATESYN) ref --top $(1) $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
 	  $$(foreach lib,$$(shell tclsh flow/libs.tcl SS),--lib $$(lib)) \
 	  --findings $(BUILD)/$(1)/eqcheck/rtl/in/findings.txt -o $(BUILD)/$(1)/eqcheck/rtl/in/ref.v \
@@ -55,10 +55,10 @@ $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/6_placed.odb $(BUILD)/$(1)/synth/net
 	  || { tail -20 $(BUILD)/$(1)/logs/reference.log; exit 1; }
 	tclsh flow/drop_ports.tcl scan_out < $(BUILD)/$(1)/synth/netlist.v > $(BUILD)/$(1)/eqcheck/rtl/in/net.v
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/rtl/in/stages
-	cp $(BUILD)/$(1)/eqcheck/rtl/in/ref.v.boxes $(BUILD)/$(1)/eqcheck/placed/in/ref.v.boxes
-	cp $(BUILD)/$(1)/eqcheck/rtl/in/net.v $(BUILD)/$(1)/eqcheck/placed/in/synth.v
-	tclsh flow/drop_ports.tcl scan_out < $(BUILD)/$(1)/6_placed.v > $(BUILD)/$(1)/eqcheck/placed/in/net.v
-	for proof in rtl placed; do \
+	cp $(BUILD)/$(1)/eqcheck/rtl/in/ref.v.boxes $(BUILD)/$(1)/eqcheck/routed/in/ref.v.boxes
+	cp $(BUILD)/$(1)/eqcheck/rtl/in/net.v $(BUILD)/$(1)/eqcheck/routed/in/synth.v
+	tclsh flow/drop_ports.tcl scan_out < $(BUILD)/$(1)/final.v > $(BUILD)/$(1)/eqcheck/routed/in/net.v
+	for proof in rtl routed; do \
 	  kind=$$$$([ $$$$proof = rtl ] && echo rtl || echo netlist); \
 	  tclsh tools/eqcheck_job.tcl $$$$kind $(1) "$($(1)_CLOCKS)" "$($(1)_RESETS)" $(THREADS) > $(BUILD)/$(1)/eqcheck/$$$$proof/job.yaml; \
 	  ( cd $$$$(realpath $(BUILD)/$(1)/eqcheck/$$$$proof) && $(MEASURE) ../../reports/eqcheck_$$$$proof.time \
@@ -71,9 +71,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
 # Targets for the top Makefile
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) eqcheck-$(level)) views-rtt_tile eqcheck
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) route-$(level) eqcheck-$(level)) views-rtt_tile eqcheck
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: $(BUILD)/%/synth/netlist.v
 $(foreach level,$(LEVELS),place-$(level)): place-%: $(BUILD)/%/6_placed.odb
+$(foreach level,$(LEVELS),route-$(level)): route-%: $(BUILD)/%/10_final.odb
 $(foreach level,$(LEVELS),eqcheck-$(level)): eqcheck-%: $(BUILD)/%/eqcheck/passed
 views-rtt_tile: $(TILE_VIEWS)
 eqcheck: eqcheck-rtt_tile eqcheck-alloa_rtt
