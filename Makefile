@@ -7,13 +7,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow.mk
 include tests/unit/tester/tester.mk
 include murphi/model.mk
+include tests/gate/gate.mk
 
 .PHONY: ci model-check cases units bench function function-% signoff signoff-% own-checks mutants-%
 
 # Everything CI runs, in order
 ci: model-check function-rtt_tile function-alloa_rtt units \
     synth-rtt_tile synth-alloa_rtt route-rtt_tile views-rtt_tile route-alloa_rtt \
-    check-floorplan check-slack check-routed early equivalence pictures
+    check-floorplan check-slack check-routed scan-shift reset-x clock-report flat-timing \
+    early equivalence pictures
 
 # Every level to GDS, the whole sign-off of each, tile first, and the own checks
 signoff: route-rtt_tile views-rtt_tile route-alloa_rtt

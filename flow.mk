@@ -51,6 +51,7 @@ FLOW_COMMON := flow/common.tcl flow/kit.tcl
 FORCE:
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Content stamps: a stage runs again only when what it reads has changed
 define level_stamps

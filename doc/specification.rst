@@ -466,12 +466,12 @@ Tile outline
 ------------
 
 The tile's core is sized from its synthesized area so that it is at 68% once
-routed. We count every flop at the area of its scan twin (8,996 um2 for the
-first full tile), add 7% for the clock tree, hold buffers and repair after
-routing, and divide by 0.68, which gives 14,155 um2. With a height of 2.6
-times the width the core is 73.82 x 192.24 um and the die, with 1.08 um
-margins, 75.98 x 194.40 um. The taller tile keeps the far tiles close to the
-hub while the strip stays above 4:1. Placed, the tile stands at 65%.
+routed. We count every flop at the area of its scan twin (9,057 um2 for the
+frozen tile), add 7% for the clock tree, hold buffers and repair after
+routing, and divide by 0.68, which gives 14,282 um2. With a height of 2.6
+times the width the core is 74.09 x 192.78 um and the die, with 1.08 um
+margins, 76.25 x 194.94 um. The taller tile keeps the far tiles close to the
+hub while the strip stays above 4:1. Routed, the tile stands at 69%.
 
 All 401 tile pins are on the east edge on M4, from north to south: broadcast,
 ray load, clock, reset and scan inputs, then the results. The clock pin is
@@ -484,20 +484,26 @@ Strip
 item                            size
 ==============================  =======================================
 AXI column                      16.2 um wide
-tile                            75.98 x 194.40 um (die)
+tile                            76.25 x 194.94 um (die)
 channels (nine)                 10.8 um, repeaters only
 hub                             135.44 um wide
-strip core                      856.71 x 194.40 um
-strip die                       858.87 x 196.56 um, 4.37 to 1
+strip core                      858.87 x 194.94 um
+strip die                       861.03 x 198.18 um, 4.34 to 1
 ==============================  =======================================
 
 In the hub, the six leaf-buffer SRAMs stand in facing pairs along the north
 edge, nearest the leaf and ray pins, and the ray buffer and the hit table
 stand along the south edge, nearest the hit pins. Every SRAM has its pins on
 one edge, and every pair faces a channel of logic between its two macros.
-The counters that the AXI slave reads sit in a region at the hub's west side,
-and the slave itself in its own column at the west end, so that its 680 ps
-of input and output delay meets registers at the pins.
+The counters' read word sits in a region at the hub's west side, and the
+slave with its ``clk`` registers in its own column at the west end, so that
+its 680 ps of input and output delay meets registers at the pins.
+
+The die has 1.08 um margins, except on the south, where it has 2.16 um: the
+least common multiple of the row height (0.27 um) and the M4 pitch
+(0.048 um). Every macro's y is a multiple of 2.16 um from there, so the M4
+pins of the tiles and SRAMs stand on the top's M4 tracks, where the router
+can reach them.
 
 Tile port budgets
 -----------------
@@ -582,6 +588,30 @@ queue.
 
 Clocks, power and test
 ======================
+
+Clock trees
+-----------
+
+Each level builds its tree from LVT buffers (``BUFx4`` to ``BUFx16f``) on M5
+trunks, with sink clusters of at most 24 and a skew bound of 30 ps, the
+distance that the port registers may stand from the mean arrival. In the
+routed tile the registers see 252 to 269 ps of insertion delay at the slow
+corner.
+
+The top's tree takes each tile's insertion delay from its timing view, so it
+reaches the tiles' clock pins about 260 ps before the top's own registers:
+at the slow corner the pins see 321 to 332 ps and the top's registers 565 to
+592 ps, so the tiles' registers and the hub's meet at about 580 ps. The
+SRAMs' clock pins arrive 15 to 40 ps before the registers that they face.
+
+``axi_clk`` reaches only the AXI column. A tree built on its own would clock
+it about 500 ps before ``clk``, and the bridge registers on the two clocks
+sit side by side. After the trees are built, the flow therefore adds
+buffers at the root of ``axi_clk``, next to its pin, until its mean arrival
+reaches that of the ``clk`` registers of the slave (20 buffers). The line is
+sized on placement estimates, which read the routed ``clk`` tree about 70 ps
+slow, so ``axi_clk`` ends up that much late. Only the short crossings inside
+the column see it.
 
 Clock gates sit behind one wrapper on the kit's ICG cell, with the test
 enable on ``scan_en``. They gate the tester stages on an empty slot, the

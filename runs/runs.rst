@@ -3,10 +3,12 @@ Runs
 ====
 
 One row per flow run that decided something. Slack is setup slack at the slow
-corner with ideal clocks, scan flops, clock gates, 5% derates and 20 ps of
-uncertainty, from build/LEVEL/reports/6_slack.txt. Hold, overflow and DRC
-need a clock tree and routing, which no run has reached yet, so those
-columns read "not run".
+corner with scan flops, clock gates, 5% derates and 20 ps of uncertainty:
+with ideal clocks for placed rows (build/LEVEL/reports/6_slack.txt), and with
+the tree and extracted wires for routed rows (10_slack.txt, slow and fast
+corner loaded together). Hold is the worst hold slack at the fast corner.
+Overflow counts gcell edges over the real track capacity, and DRC the router's
+markers. Placed rows have no tree or routes, so those columns read "not run".
 
 .. csv-table::
    :header: run, inputs, level, stage, WNS ps, TNS ps, hold, overflow, DRC, area um2, record
@@ -17,7 +19,11 @@ columns read "not run".
    P1, same, top, placed, -127.9, "-12,457", not run, not run, not run, "129,746", placement.rst
    P2, commit b0fdd7d, tile, placed, +3.1, 0, not run, not run, not run, "9,248", placement.rst
    P2, commit b0fdd7d, top, placed, +28.5, 0, not run, not run, not run, "129,854", placement.rst
+   R1, commit 4d6cc5d, tile, routed, +10.5, 0, +7.5, 0, 0, "9,893", routing.rst
+   R2, "working tree of 16:48, before commit 4d6cc5d", top, detailed route stopped, , , , 0, not run, , routing.rst
+   R3, "working tree of 16:57, before commit 4d6cc5d", top, routed, -34.2, -870, +5.6, 0, 0, , routing.rst
+   R4, commit 4d6cc5d, top, routed, +3.1, 0, +5.2, 0, 0, "131,031", routing.rst
 
-Areas at placement are the design area that the layout tool reports (cells,
-taps and macros; the top's includes its ten SRAMs and the eight tiles).
+Areas are the design area that the layout tool reports (cells, taps and
+macros, without fill; the top's includes its ten SRAMs and the eight tiles).
 Synthesis areas are cell areas, the top's with its SRAMs.

@@ -1,0 +1,106 @@
+=============================
+Clock trees and routing
+=============================
+
+Both levels were taken from placement through clock trees, global and
+detailed routing, fill and the GDS, with repair at the slow corner (SS) for
+setup and the fast corner (FF) for hold in every stage from the tree on. The
+tile's views for the top are written from the routed tile, one corner to a
+session. Slack below is from the flow's own timing (build/LEVEL/reports), with
+the slow and fast corner loaded together; the sign-off figures are in
+signoff.rst.
+
+Tile (R1)
+=========
+
+The first tree left one path short, from the port ``bc_null`` to the enable
+of the clock gate in front of the tile's input register:
+
+.. code-block:: text
+
+   Startpoint: bc_null (input port clocked by clk)
+   Endpoint: u_stream.u_input_gate.u_icg (rising clock gating-check end-point clocked by clk)
+    400.00  683.45 v input external delay
+     0.80  756.23 ^ u_stream.u_input_gate.u_icg/ENA (ICGx1_ASAP7_75t_SL)
+     1.80  800.37 ^ u_stream.u_input_gate.u_icg/CLK (ICGx1_ASAP7_75t_SL)
+    -13.30   slack (VIOLATED)
+
+The gate is clocked 117 ps before the mean register arrival, from which the
+port budget counts, so a port path into its enable loses that much. It was
+the only failing end. We dropped the gate: the tile's input register now
+loads every cycle, which costs little because the broadcast is valid in
+nearly every cycle of a workload. With that change (commit 4d6cc5d) the tile
+routed on the first attempt.
+
+.. csv-table::
+   :header: stage, setup ps, hold ps, note
+
+   placed (ideal clocks), +15.3, ,
+   clock tree, +11.3, +7.2, insertion 252 to 269 ps at SS
+   global route, +7.3, +5.4, 2 gcell edges over the adjusted capacity with free tracks
+   routed, +10.5, +7.5, no router DRC and no wiring fault
+
+Top, first attempt (R2)
+=======================
+
+Detailed routing stopped at once (DRT-0073): 4,380 pins of the tiles and
+memories had no access point. Their M4 pins lie on the M4 grid of their own
+cells, but the core started 1.08 um above the die, half an M4 pitch off the
+top's tracks. The core's south margin is now 2.16 um, the least common
+multiple of the row height and the M4 pitch, and every macro's y is a
+multiple of it.
+
+Top, second attempt (R3)
+========================
+
+The top routed, and missed by 34.2 ps (TNS -870 ps) on the paths from the
+AXI slave's read select on ``axi_clk`` to the counters' word on ``clk``:
+
+.. code-block:: text
+
+   Startpoint: u_axi.read_select[1]$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by axi_clk)
+   Endpoint: u_counters.read_word[0]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+     1.30  674.02 ^ u_axi.read_select[1]$_SDFF_PP0_/CLK (SDFHx4_ASAP7_75t_SL)
+    31.65 1063.41 v _26347_/Y (OR2x6_ASAP7_75t_SL)
+     0.68 1186.05 ^ u_counters.read_word[0]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+    -34.18   slack (VIOLATED)
+
+Two causes add up. The delay line at the root of ``axi_clk`` was sized on
+placement estimates, where the ``clk`` tree read about 70 ps slower than it
+did once routed, so ``axi_clk`` came out about 95 ps late. And a crossing
+between the two trees shares no clock path, so the 5% derate applies to both
+insertion delays of about 600 ps, about 60 ps together. A path across the
+340 um from the AXI column to the hub cannot afford both.
+
+The bridge now copies the select and the counters' word through ``clk``
+registers inside the slave (commit 4d6cc5d). The two clocks meet only inside
+the AXI column, and the long paths run between ``clk`` registers, which share
+most of their tree. A counter read takes one ``axi_clk`` cycle more.
+
+Top, third attempt (R4)
+=======================
+
+.. csv-table::
+   :header: stage, setup ps, hold ps, note
+
+   placed (ideal clocks), +20.5, ,
+   clock tree, +0.9, +2.2, axi_clk delay line of 20 buffers
+   global route, +1.8, +5.5, 61 gcell edges over the adjusted capacity with free tracks
+   routed, +3.1, +5.2, no router DRC and no wiring fault
+
+The worst routed paths are now from ``hit_ready`` to the hit output's head
+register (+3.1 ps). The top's ``clk`` registers arrive between 565 and 592 ps
+at SS, and the tiles' clock pins about 260 ps earlier, which is the tiles'
+own insertion delay. The Vt mix after routing is 23.7% SLVT, 11.3% LVT and
+65.0% RVT of 38,163 cells, within the caps without recovery.
+
+Each level takes under three minutes from floorplan to GDS on eight threads
+(build/LEVEL/reports/STAGE.time).
+
+Not run or not checked here
+===========================
+
+The delay line of ``axi_clk`` is still sized on placement estimates. The
+crossings are short now, so the error only moves slack between the two
+directions inside the AXI column. Sign-off judges the routed layouts in
+signoff.rst.
