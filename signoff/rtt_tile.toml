@@ -61,18 +61,3 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# The check reads these arrays of two and three dimensions with one index,
-# where the netlist keeps one index per dimension, so it can't pair them by
-# name. Synthesis keeps every one of them (it runs with registers kept), and
-# the equivalence proof of the flow pairs them and proves the netlist equal.
-[[retimed]]
-registers = [
-  "g_tester*.u_tester.sheared_6*", "g_tester*.u_tester.sheared_digits_6*",
-  "g_tester*.u_tester.edge_rows_7*", "g_tester*.u_tester.extent_7*",
-  "g_tester*.u_tester.depth_7*", "g_tester*.u_tester.depth_8*",
-  "g_tester*.u_tester.depth_digits_9*", "g_tester*.u_tester.shift_9*",
-  "g_tester*.u_tester.numerator_rows_10*",
-  "g_tester*.u_tester.g_edge*.u_multiply.digits*",
-  "g_tester*.u_tester.g_edge*.u_multiply.g_product*.x_wide*",
-]
-reason = "arrays of several dimensions, which the check names with one flattened index and the netlist with one index a dimension; the flow's equivalence proof pairs and proves them"

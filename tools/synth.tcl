@@ -22,9 +22,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
+# Bits of unpacked arrays take the names that slang gives them (-arrays bits),
+# which the rtl check reads the RTL with. By element, the tester's arrays of
+# several dimensions found no partner there.
 set rtl_options {}
 foreach box $::env(SYNTH_BLACKBOXES) { lappend rtl_options -blackbox $box }
-read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_FILES)
+read_rtl -top $top -arrays bits {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 # Constraints, with scan_en free as in layout
 set ::scan_free 1

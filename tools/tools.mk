@@ -48,7 +48,7 @@ define eqcheck_rules
 $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/10_final.odb $(BUILD)/$(1)/synth/netlist.v tools/eqcheck_job.tcl flow/drop_ports.tcl
 	rm -rf $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/eqcheck/rtl/in $(BUILD)/$(1)/eqcheck/routed/in
-	$(GATESYN) ref --top $(1) $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
+	$(GATESYN) ref --top $(1) --names slang $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
 	  $$(foreach lib,$$(shell tclsh flow/libs.tcl SS),--lib $$(lib)) \
 	  --findings $(BUILD)/$(1)/eqcheck/rtl/in/findings.txt -o $(BUILD)/$(1)/eqcheck/rtl/in/ref.v \
 	  $(addprefix $(BUILD)/$(1)/synth/sources/,$(notdir $($(1)_RTL))) > $(BUILD)/$(1)/logs/reference.log 2>&1 \
