@@ -580,11 +580,23 @@ What the models decided:
 The bench's ``models`` run drives such cases from the ports: a tile's lanes
 aimed at stacked triangles make it replay, since every true hit replays, and
 a tile with no live lane never does. It holds rewinds across a group change
-and across a bank swap and a refusal of a group's last entry. The epoch
-counterexample (four rewinds, each with ``PAUSE`` held right after the
-refused entry) and the register-reuse case are not in the bench yet, because
-the refusals cannot be timed from the ports without a model of every tile's
-queue.
+and across a bank swap and a refusal of a group's last entry. The top's ports
+cannot time a refusal without a model of every tile's queue, so the two
+counterexamples that changed the design are directed cases of the tile unit
+bench (``tests/unit/tile/run.sh``), which drives the tile's pins cycle by
+cycle and holds and releases its results. The case ``epoch_wrap`` follows the
+epoch trace. One tile refuses a group's last entry in epoch 0, a second tile
+refuses the four entries before it in turn, one in each epoch, and the
+streams of epochs 1 to 3 are held before the last entry, so the first tile
+meets that entry again only in epoch 0. The case ``register_reuse`` loads a
+ray register with the group after next while replays of its old group still
+wait in the replay queue, and checks that each replay reaches the exact unit
+with its own ray. Both run with the stand-in units in ``make units``. With
+the epoch rule as first written, ``epoch_wrap`` fails and the random seeds
+pass. A replay that reads its ray register fails ``register_reuse`` and the
+random seeds alike. Both faulty copies are made by
+``tests/unit/tile/mutants.py`` (``epoch_at_next_seq`` and
+``replay_reads_register``).
 
 Clocks, power and test
 ======================
@@ -608,10 +620,28 @@ SRAMs' clock pins arrive 15 to 40 ps before the registers that they face.
 it about 500 ps before ``clk``, and the bridge registers on the two clocks
 sit side by side. After the trees are built, the flow therefore adds
 buffers at the root of ``axi_clk``, next to its pin, until its mean arrival
-reaches that of the ``clk`` registers of the slave (20 buffers). The line is
-sized on placement estimates, which read the routed ``clk`` tree about 70 ps
-slow, so ``axi_clk`` ends up that much late. Only the short crossings inside
-the column see it.
+reaches that of the ``clk`` registers of the slave (19 buffers). Placement
+estimates read the routed ``clk`` tree about 60 ps slower than extraction
+does, so once routed the flow takes out the buffers nearest the pin that
+extraction shows in excess (2) and routes their nets again. The two clocks
+then meet at the bridge within 1 ps at the slow corner and 18 ps at the fast
+one (build/alloa_rtt/reports/clocks_SS.txt and clocks_FF.txt).
+
+Threshold flavours
+------------------
+
+Synthesis maps to RVT and LVT, and layout repair may take SLVT. The top's
+repairs after the tree aim at 12 ps of setup slack: timed flat, with the
+tiles' netlists, the mean clock arrival that the port budgets count from
+takes in the tiles' registers and moves about 10 ps later. At the end of its
+flow the top swaps SLVT cells to LVT in batches of 250, from the most slack
+down, while 12 ps of setup slack remain. The two flavours share footprint and
+pins, so the routes stand. The routed tile holds 5.1% SLVT and 70.8% RVT,
+and the top 6.9% SLVT and 65.3% RVT, against limits of at most 25% and at
+least 35%.
+
+Clock gates
+-----------
 
 Clock gates sit behind one wrapper on the kit's ICG cell, with the test
 enable on ``scan_en``. They gate the tester stages on an empty slot, the
@@ -623,3 +653,24 @@ four of its own on ``clk`` and one on ``axi_clk``. Every tile chain runs to
 its own top ports: ``scan_in[4:0]`` and ``scan_out[4:0]`` are the top's own
 chains (4 on ``axi_clk``), and ``scan_in[5+4*k+c]`` is chain ``c`` of tile
 ``k``.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 4d6cc5d, the last commit that changed
+``rtl/``. Its two changes were called for by the first routed runs: the
+tile's input register lost its clock gate, whose port-driven enable missed
+the budget, and the AXI bridge copies its select and the counters' word
+through ``clk`` registers in the AXI column (runs/routing.rst). A later RTL
+change needs its reason from a report, a review finding or a failing test.
+
+The frozen outline is the one that the tile's utilization gives:
+
+==============================  ======================================
+item                            size
+==============================  ======================================
+tile die                        76.248 x 194.940 um
+strip die                       861.030 x 198.180 um
+strip area                      170,639 um2
+strip aspect                    4.34 to 1
+==============================  ======================================

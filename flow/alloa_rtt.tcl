@@ -72,6 +72,15 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 24
 set hold_margin 5
+# Setup margin of the repairs after the tree. Timed flat, with the tiles'
+# netlists, the mean clock arrival that the port budgets count from takes in
+# the tiles' registers and moves about 10 ps later, which the input paths
+# from hit_ready must stand.
+set setup_margin 12
+
+# Threshold recovery at the end, to the same margin
+set vt_recovery_margin 12
+set vt_recovery_batch 250
 
 # Routing
 set route_adjustment 0.25

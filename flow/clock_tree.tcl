@@ -58,7 +58,7 @@ report_clock_skew > $build/reports/7_skew_before_repair.txt
 
 # Repair
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

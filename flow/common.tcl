@@ -5,6 +5,7 @@ set build build/$level
 source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(FLOW_THREADS)
+if {![info exists setup_margin]} { set setup_margin 0 }
 
 # Views at one corner, the slow one unless CORNER names another. Stages from
 # the clock tree on set corners to the slow and fast corner before this file.

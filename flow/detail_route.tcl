@@ -11,7 +11,7 @@ set rules $platform/rcx_patterns.rules
 detailed_route -output_drc $build/reports/9_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Repair on extracted wires
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin \
   -route_args [list -output_drc $build/reports/9_drc.rpt]
 
 # Delay lines on extracted wires
@@ -57,7 +57,7 @@ foreach {follower leader scope} $clock_follow {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/9_drc.rpt -droute_end_iter 64 -verbose 1
-    repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+    repair_routed_timing -extract_args [list -ext_model_file $rules] -setup_margin $setup_margin -hold_margin $hold_margin \
       -route_args [list -output_drc $build/reports/9_drc.rpt]
   }
 }

@@ -11,12 +11,15 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 BENCH = os.path.join(ROOT, "tests", "unit", "tile", "run.sh")
 
-# Name: file, text as written, text of the broken rule
+# Name: file, text as written, text of the broken rule, or a list of such
+# changes for a rule that takes several
 MUTANTS = {
-    "ignore_refused": ("rtt_tile_stream.sv",
-                       "(verdict.epoch != current_epoch || !refused)", "1'b1"),
+    "ignore_refused": ("rtt_tile_stream.sv", "(new_epoch || !refused)", "1'b1"),
     "epoch_never_new": ("rtt_tile_stream.sv",
-                        "(verdict.epoch != current_epoch || !refused)", "!refused"),
+                        "assign new_epoch = verdict_valid && verdict.epoch != current_epoch;",
+                        "assign new_epoch = 1'b0;"),
+    "epoch_at_next_seq": ("rtt_tile_stream.sv",
+                          "end else if (new_epoch || processed) begin", "end else if (processed) begin"),
     "ignore_seq": ("rtt_tile_stream.sv",
                    "verdict_valid && verdict.seq == next_seq", "verdict_valid"),
     "advance_on_refuse": ("rtt_tile_stream.sv",
@@ -59,6 +62,76 @@ MUTANTS = {
     "result_drops_hold": ("rtt_tile_results.sv",
                           "assign output_free = !res_valid || res_ready;",
                           "assign output_free = 1'b1;"),
+
+    # A queue entry also keeps its tester and slot, and the exact unit takes
+    # the ray from that register, not from the entry, at the head.
+    "replay_reads_register": [
+        ("rtt_replay_queue.sv",
+         "  input  logic [TESTERS_PER_TILE-1:0][RAY_BITS-1:0] push_ray,\n",
+         "  input  logic [TESTERS_PER_TILE-1:0][RAY_BITS-1:0] push_ray,\n"
+         "  input  logic                                      push_slot,\n"),
+        ("rtt_replay_queue.sv",
+         "  output logic [RAY_BITS-1:0]                       out_ray\n);",
+         "  output logic [RAY_BITS-1:0]                       out_ray,\n"
+         "  output logic [TESTER_BITS-1:0]                    out_tester,\n"
+         "  output logic                                      out_slot\n);"),
+        ("rtt_replay_queue.sv",
+         "  logic [RAY_BITS-1:0] entry_ray [REPLAY_DEPTH];\n",
+         "  logic [RAY_BITS-1:0] entry_ray [REPLAY_DEPTH];\n"
+         "  logic [TESTER_BITS-1:0] entry_tester [REPLAY_DEPTH];\n"
+         "  logic entry_slot [REPLAY_DEPTH];\n"),
+        ("rtt_replay_queue.sv",
+         "      ray_q <= port_ray[i % T];\n",
+         "      ray_q <= port_ray[i % T];\n"
+         "      slot_q <= push_slot;\n"
+         "      for (int t = 0; t < T; t++) if (select[t]) tester_q <= TESTER_BITS'(t);\n"),
+        ("rtt_replay_queue.sv",
+         "    logic [RAY_BITS-1:0] ray_q;\n",
+         "    logic [RAY_BITS-1:0] ray_q;\n"
+         "    logic [TESTER_BITS-1:0] tester_q;\n"
+         "    logic slot_q;\n"),
+        ("rtt_replay_queue.sv",
+         "    assign entry_ray[i] = ray_q;\n",
+         "    assign entry_ray[i] = ray_q;\n"
+         "    assign entry_tester[i] = tester_q;\n"
+         "    assign entry_slot[i] = slot_q;\n"),
+        ("rtt_replay_queue.sv",
+         "    out_ray = '0;\n",
+         "    out_ray = '0;\n"
+         "    out_tester = '0;\n"
+         "    out_slot = 1'b0;\n"
+         "    for (int i = 0; i < REPLAY_DEPTH; i++) if (head[i]) begin\n"
+         "      out_tester = entry_tester[i];\n"
+         "      out_slot = entry_slot[i];\n"
+         "    end\n"),
+        ("rtt_ray_registers.sv",
+         "  output logic [TESTERS_PER_TILE-1:0]          verdict_live\n);",
+         "  output logic [TESTERS_PER_TILE-1:0]          verdict_live,\n"
+         "  output logic [TESTERS_PER_TILE-1:0][1:0][RAY_BITS-1:0] all_ray\n);"),
+        ("rtt_ray_registers.sv",
+         "\nendmodule", "\n  assign all_ray = ray;\n\nendmodule"),
+        ("rtt_tile.sv",
+         "  logic [T-1:0]                 verdict_live;\n",
+         "  logic [T-1:0]                 verdict_live;\n"
+         "  logic [T-1:0][1:0][RAY_BITS-1:0] all_ray;\n"
+         "  logic [RAY_BITS-1:0]          queue_ray;\n"
+         "  logic [TESTER_BITS-1:0]       queue_tester;\n"
+         "  logic                         queue_slot;\n"),
+        ("rtt_tile.sv",
+         "    .verdict_live (verdict_live)\n",
+         "    .verdict_live (verdict_live),\n"
+         "    .all_ray      (all_ray)\n"),
+        ("rtt_tile.sv",
+         "    .push_ray    (verdict_ray),\n",
+         "    .push_ray    (verdict_ray),\n"
+         "    .push_slot   (verdict_slot),\n"),
+        ("rtt_tile.sv",
+         "    .out_ray     (exact_in_ray)\n  );\n",
+         "    .out_ray     (queue_ray),\n"
+         "    .out_tester  (queue_tester),\n"
+         "    .out_slot    (queue_slot)\n  );\n\n"
+         "  assign exact_in_ray = all_ray[queue_tester][queue_slot];\n"),
+    ],
 }
 
 
@@ -75,19 +148,26 @@ def main():
             print(f"{name}: no such mutant")
             survivors.append(name)
             continue
-        path, written, broken = MUTANTS[name]
+        changes = MUTANTS[name]
+        if isinstance(changes, tuple):
+            changes = [changes]
         folder = os.path.join(os.path.realpath(args.work), name)
         shutil.rmtree(folder, ignore_errors=True)
         shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
-        source = os.path.join(folder, "rtl", path)
-        with open(source) as handle:
-            text = handle.read()
-        if text.count(written) != 1:
-            print(f"{name}: the text to break is not in {path} exactly once")
+        missing = None
+        for path, written, broken in changes:
+            source = os.path.join(folder, "rtl", path)
+            with open(source) as handle:
+                text = handle.read()
+            if text.count(written) != 1:
+                missing = path
+                break
+            with open(source, "w") as handle:
+                handle.write(text.replace(written, broken))
+        if missing:
+            print(f"{name}: the text to break is not in {missing} exactly once")
             survivors.append(name)
             continue
-        with open(source, "w") as handle:
-            handle.write(text.replace(written, broken))
 
         env = dict(os.environ, TILE_RTL_DIR=os.path.join(folder, "rtl"),
                    TILE_BENCH_DIR=os.path.join(folder, "bench"))

@@ -1,7 +1,10 @@
 #!/bin/bash
-# Builds the tile bench with Verilator and runs one simulation per seed.
-# Usage: run.sh [--real] [seed..]   (seeds 1 to 4 by default)
-# --real takes the real tester and exact unit instead of the stand-ins.
+# Builds the tile bench with Verilator and runs one simulation per seed and
+# per directed case.
+# Usage: run.sh [--real] [seed..] [case..]
+# Without names the stand-in run takes every directed case after its seeds
+# (seeds 1 to 4 without numbers). --real takes the real tester and exact unit
+# instead of the stand-ins, and no directed case.
 # TILE_BENCH_DIR sets the build folder and TILE_RTL_DIR another copy of rtl/.
 set -u
 
@@ -20,8 +23,24 @@ if [ "${1:-}" = "--real" ]; then
   plusargs=(+real_units)
 fi
 work=${TILE_BENCH_DIR:-$root/build/tile/bench}/$mode
-seeds=("$@")
-[ ${#seeds[@]} -eq 0 ] && seeds=(1 2 3 4)
+
+seeds=()
+cases=()
+for arg in "$@"; do
+  if [[ $arg =~ ^[0-9]+$ ]]; then
+    seeds+=("$arg")
+  else
+    cases+=("$arg")
+  fi
+done
+if [ ${#cases[@]} -eq 0 ]; then
+  [ ${#seeds[@]} -eq 0 ] && seeds=(1 2 3 4)
+  [ "$mode" = stand_in ] && cases=(epoch_wrap register_reuse)
+elif [ "$mode" = real ]; then
+  echo "directed cases run with the stand-in units only"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 work=$(readlink -m "$work")
 mkdir -p "$work"
@@ -48,6 +67,18 @@ for seed in "${seeds[@]}"; do
   else
     failed=$((failed + 1))
     echo "seed $seed: FAILED"
+    grep -m 5 -E "ERROR|Error|failed" "$log"
+  fi
+done
+for name in "${cases[@]}"; do
+  log="$work/case_$name.log"
+  if timeout 300 "$work/obj/tile_bench" +verilator+seed+1 +case="$name" > "$log" 2>&1 &&
+     grep -q "^tile bench passed" "$log"; then
+    passed=$((passed + 1))
+    echo "case $name: $(grep '^tile bench passed' "$log")"
+  else
+    failed=$((failed + 1))
+    echo "case $name: FAILED"
     grep -m 5 -E "ERROR|Error|failed" "$log"
   fi
 done

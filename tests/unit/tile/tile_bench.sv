@@ -3,7 +3,9 @@
 // results, ends and counters against the stream it was sent. With the
 // stand-in units the bits of each triangle decide its replays and hits, and we
 // check those too. With the real units (+real_units) we take the testers'
-// verdicts and the exact unit's answers as they come.
+// verdicts and the exact unit's answers as they come. A directed case
+// (+case=NAME, stand-ins only) builds its own stream and times every entry,
+// refusal, rewind and result release itself, with the same checks.
 module tile_bench;
   import alloa_pkg::*;
 
@@ -21,6 +23,8 @@ module tile_bench;
   localparam int REFUSAL_LATENCY = 13;
 
   bit   real_units;
+  bit   directed;
+  string case_name;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -303,6 +307,14 @@ module tile_bench;
   int               rewinds;
   int               refusals;
   bit               room_before [TILE_COUNT];
+
+  typedef struct {
+    int         tile;
+    int         index;
+    logic [1:0] epoch;
+  } refusal_t;
+
+  refusal_t         refusals_seen [$];
   bit               refused_once [TILE_COUNT];
   int               refused_serial [TILE_COUNT];
 
@@ -403,7 +415,9 @@ module tile_bench;
           end
           refused_once[k]   = 1'b1;
           refused_serial[k] = serial;
-          if (refuse_epoch[k] == epoch) begin
+          if (directed) begin
+            refusals_seen.push_back('{k, history_index[slot], refuse_epoch[k]});
+          end else if (refuse_epoch[k] == epoch) begin
             refused = history_index[slot];
           end
         end
@@ -411,82 +425,86 @@ module tile_bench;
         all_room &= room[k];
       end
 
-      // Rewind to the first refusal of the current epoch. The entries already
-      // read go out in the old epoch, and sometimes we send the refused entry
-      // once more in its old epoch, which every tile must drop.
-      if (refused >= 0) begin
-        rewinds++;
-        drain_index = $urandom_range(0, 99) < 30 ? refused : read_index;
-        drain_epoch = epoch;
-        drain_left  = $urandom_range(0, 3);
-        epoch       = epoch + 1'b1;
-        read_index  = refused;
-        if (done_index < refused) begin
-          done_index = refused;
+      // The directed cases drive the stream and the ray loads themselves
+      if (!directed) begin
+        // Rewind to the first refusal of the current epoch. The entries already
+        // read go out in the old epoch, and sometimes we send the refused entry
+        // once more in its old epoch, which every tile must drop.
+        if (refused >= 0) begin
+          rewinds++;
+          drain_index = $urandom_range(0, 99) < 30 ? refused : read_index;
+          drain_epoch = epoch;
+          drain_left  = $urandom_range(0, 3);
+          epoch       = epoch + 1'b1;
+          read_index  = refused;
+          if (done_index < refused) begin
+            done_index = refused;
+          end
+          rewinding    = 1'b1;
+          resume_cycle = cycle + drain_left + 1;
         end
-        rewinding    = 1'b1;
-        resume_cycle = cycle + drain_left + 1;
-      end
 
-      // Entries past their refusal in the current epoch are done in every tile
-      if (history_valid[slot] && history_epoch[slot] == epoch && done_index < history_index[slot] + 1) begin
-        done_index = history_index[slot] + 1;
-      end
+        // Entries past their refusal in the current epoch are done in every tile
+        if (history_valid[slot] && history_epoch[slot] == epoch && done_index < history_index[slot] + 1) begin
+          done_index = history_index[slot] + 1;
+        end
 
-      // Ray loads into a free slot, one tester per cycle in every tile
-      rl_valid <= 1'b0;
-      rl_tester <= TESTER_BITS'($urandom);
-      rl_slot <= 1'($urandom);
-      for (int k = 0; k < TILE_COUNT; k++) begin
-        rl_live[k] <= 1'($urandom);
-        rl_ray[k] <= random_ray();
-      end
-      if (load_group < groups && (load_step > 0 || load_group < 2 || group_last[load_group - 2] < done_index)) begin
-        rl_valid  <= 1'b1;
-        rl_tester <= TESTER_BITS'(load_step);
-        rl_slot   <= group_slot[load_group];
+        // Ray loads into a free slot, one tester per cycle in every tile
+        rl_valid <= 1'b0;
+        rl_tester <= TESTER_BITS'($urandom);
+        rl_slot <= 1'($urandom);
         for (int k = 0; k < TILE_COUNT; k++) begin
-          rl_live[k] <= ray_live[load_group][T * k + load_step];
-          rl_ray[k]  <= ray_data[load_group][T * k + load_step];
+          rl_live[k] <= 1'($urandom);
+          rl_ray[k] <= random_ray();
         end
-        if (load_step == T - 1) begin
-          ready_cycle[load_group] = cycle + 2;
-          load_group++;
-          load_step = 0;
-        end else begin
-          load_step++;
+        if (load_group < groups && (load_step > 0 || load_group < 2 || group_last[load_group - 2] < done_index)) begin
+          rl_valid  <= 1'b1;
+          rl_tester <= TESTER_BITS'(load_step);
+          rl_slot   <= group_slot[load_group];
+          for (int k = 0; k < TILE_COUNT; k++) begin
+            rl_live[k] <= ray_live[load_group][T * k + load_step];
+            rl_ray[k]  <= ray_data[load_group][T * k + load_step];
+          end
+          if (load_step == T - 1) begin
+            ready_cycle[load_group] = cycle + 2;
+            load_group++;
+            load_step = 0;
+          end else begin
+            load_step++;
+          end
         end
-      end
 
-      // Broadcast
-      if (drain_left > 0) begin
-        drain_left--;
-        if (drain_index < entries && group_ready(drain_index)) begin
-          send(drain_index, drain_epoch);
-          drain_index++;
+        // Broadcast
+        if (drain_left > 0) begin
+          drain_left--;
+          if (drain_index < entries && group_ready(drain_index)) begin
+            send(drain_index, drain_epoch);
+            drain_index++;
+          end else begin
+            idle_broadcast();
+          end
+        end else if (rewinding) begin
+          if (cycle >= resume_cycle && all_room) begin
+            rewinding = 1'b0;
+          end
+          idle_broadcast();
+        end else if (read_index < entries && group_ready(read_index) &&
+                     $urandom_range(0, 99) >= phase_bubble_pct[current_phase]) begin
+          send(read_index, epoch);
+          read_index++;
         end else begin
           idle_broadcast();
         end
-      end else if (rewinding) begin
-        if (cycle >= resume_cycle && all_room) begin
-          rewinding = 1'b0;
-        end
-        idle_broadcast();
-      end else if (read_index < entries && group_ready(read_index) &&
-                   $urandom_range(0, 99) >= phase_bubble_pct[current_phase]) begin
-        send(read_index, epoch);
-        read_index++;
-      end else begin
-        idle_broadcast();
       end
     end
   end
 
-  // Result back pressure, with long stalls in some phases
+  // Result back pressure, with long stalls in some phases. The directed
+  // cases hold and release results themselves.
   int stall_left [TILE_COUNT];
 
   always @(posedge clk) begin
-    for (int k = 0; k < TILE_COUNT; k++) begin
+    for (int k = 0; k < TILE_COUNT && !directed; k++) begin
       if (!rst_n) begin
         stall_left[k] = 0;
         res_ready[k] <= 1'b0;
@@ -506,6 +524,8 @@ module tile_bench;
   longint tests_seen [TILE_COUNT];
   longint replays_seen [TILE_COUNT];
   int     replays_out [TILE_COUNT];
+  int     replays_in [TILE_COUNT];
+  int     queue_level [TILE_COUNT];
   int     cover_refuse_full [TILE_COUNT];
   int     cover_refuse_end [TILE_COUNT];
   int     cover_skip_refused [TILE_COUNT];
@@ -543,6 +563,8 @@ module tile_bench;
     logic                   held_valid;
     logic                   held_end;
     logic [RESULT_BITS-1:0] held_data;
+    int                     verdict_cycle;
+    bit                     accepted [MAX_ENTRIES];
 
     // Tester inputs, two edges after the entry was sent, and verdicts ten later
     for (genvar t = 0; t < T; t++) begin : g_tester
@@ -651,6 +673,10 @@ module tile_bench;
       if (!rst_n) begin
         scan = 0;
         next_end = 0;
+        verdict_cycle = 0;
+        for (int index = 0; index < MAX_ENTRIES; index++) begin
+          accepted[index] = 1'b0;
+        end
         ends_sent[k] = 0;
         checked = 1'b0;
         inflight.delete();
@@ -660,6 +686,8 @@ module tile_bench;
         tests_seen[k] = 0;
         replays_seen[k] = 0;
         replays_out[k] = 0;
+        replays_in[k] = 0;
+        queue_level[k] = 0;
         cover_refuse_full[k] = 0;
         cover_refuse_end[k] = 0;
         cover_skip_refused[k] = 0;
@@ -671,6 +699,25 @@ module tile_bench;
         cover_spare[k] = 0;
         cover_hits[k] = 0;
       end else begin
+        int verdict_slot;
+
+        // Entries accepted at the verdict, twelve edges after they were sent,
+        // each exactly once
+        verdict_cycle++;
+        verdict_slot = (verdict_cycle - 12 + HISTORY) % HISTORY;
+        if (g_tile[k].u_tile.u_stream.accept) begin
+          int index;
+
+          index = history_index[verdict_slot];
+          if (!history_valid[verdict_slot] || SEQ_BITS'(index) != g_tile[k].u_tile.u_stream.verdict.seq) begin
+            fail($sformatf("tile %0d accepted seq %0d out of step", k, g_tile[k].u_tile.u_stream.verdict.seq));
+          end
+          if (accepted[index]) begin
+            fail($sformatf("tile %0d accepted entry %0d twice", k, index));
+          end
+          accepted[index] = 1'b1;
+        end
+
         // Replays into the exact unit in stream order, each exactly once
         if (g_tile[k].u_tile.u_exact.in_valid && g_tile[k].u_tile.u_exact.in_ready) begin
           int replay;
@@ -687,6 +734,7 @@ module tile_bench;
                            entry_tri[index][159:144], ray_data[entry_group[index]][lane][7:0]));
           end
           inflight.push_back(replay);
+          replays_in[k]++;
         end
 
         // Answers of the exact unit, in order
@@ -754,6 +802,7 @@ module tile_bench;
           cover_hits[k]++;
         end
 
+        queue_level[k] = int'(g_tile[k].u_tile.u_queue.count);
         tests_seen[k] += longint'(stat_tests[k]);
         replays_seen[k] += longint'(stat_replay[k]);
 
@@ -800,6 +849,11 @@ module tile_bench;
       int total;
 
       total = replays_through(entries - 1);
+      for (int index = 0; index < entries; index++) begin
+        if (!accepted[index]) begin
+          fail($sformatf("tile %0d never accepted entry %0d", k, index));
+        end
+      end
       if (tests_seen[k] != expected_tests[k]) begin
         fail($sformatf("tile %0d counted %0d tests, expected %0d", k, tests_seen[k], expected_tests[k]));
       end
@@ -820,6 +874,304 @@ module tile_bench;
       end
     end
   end
+
+  // Directed cases
+  // A case builds its stream before reset and then drives the pins at the
+  // falling edge, one cycle per call of next_cycle, broadcast or load_rays.
+  // Every replay of a case entry hits, so that each result holds a place on
+  // the result path until we release it.
+  localparam int TILE_A = 0;
+  localparam int TILE_B = 1;
+  localparam int HORIZON = 17;
+  localparam int WAIT_LIMIT = 400;
+
+  function automatic logic [15:0] lanes(int tile, logic [T-1:0] testers);
+    return 16'(testers) << (T * tile);
+  endfunction
+
+  function automatic int case_group(bit slot);
+    int group;
+
+    group = groups;
+    groups++;
+    group_id[group]   = 4'(group);
+    group_slot[group] = slot;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      ray_live[group][lane] = 1'b1;
+      ray_data[group][lane] = random_ray();
+      ray_data[group][lane][7:0] = {4'(group), 4'(lane)};
+      ray_data[group][lane][137:106] = {1'b0, 8'($urandom_range(100, 150)), 23'($urandom)};
+    end
+    return group;
+  endfunction
+
+  function automatic int case_entry(int group, logic [15:0] replays, bit last);
+    int index;
+
+    index = entries;
+    entries++;
+    entry_group[index] = group;
+    entry_phase[index] = 0;
+    entry_null[index]  = 1'b0;
+    entry_last[index]  = last;
+    entry_tri[index]   = random_triangle();
+    entry_tri[index][15:0]    = replays;
+    entry_tri[index][31:16]   = 16'hffff;
+    entry_tri[index][159:144] = 16'(index + 1);
+    if (last) begin
+      group_last[group] = index;
+    end
+    return index;
+  endfunction
+
+  task automatic next_cycle();
+    @(negedge clk);
+    idle_broadcast();
+    rl_valid <= 1'b0;
+  endtask
+
+  task automatic idle(int count);
+    repeat (count) next_cycle();
+  endtask
+
+  task automatic broadcast(int first, int last, logic [1:0] send_epoch);
+    for (int index = first; index <= last; index++) begin
+      @(negedge clk);
+      send(index, send_epoch);
+      rl_valid <= 1'b0;
+    end
+  endtask
+
+  task automatic load_rays(int group);
+    for (int tester = 0; tester < T; tester++) begin
+      next_cycle();
+      rl_valid  <= 1'b1;
+      rl_tester <= TESTER_BITS'(tester);
+      rl_slot   <= group_slot[group];
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        rl_live[k] <= ray_live[group][T * k + tester];
+        rl_ray[k]  <= ray_data[group][T * k + tester];
+      end
+    end
+    idle(2);
+  endtask
+
+  task automatic rewind();
+    epoch = epoch + 1'b1;
+    rewinds++;
+  endtask
+
+  task automatic expect_refusal(int tile, int index, logic [1:0] refused_epoch);
+    refusal_t seen;
+    int       waited;
+
+    waited = 0;
+    while (refusals_seen.size() == 0) begin
+      next_cycle();
+      waited++;
+      if (waited > 2 * REFUSAL_LATENCY) begin
+        fail($sformatf("tile %0d did not refuse entry %0d in epoch %0d", tile, index, refused_epoch));
+      end
+    end
+    seen = refusals_seen.pop_front();
+    if (seen.tile != tile || seen.index != index || seen.epoch != refused_epoch) begin
+      fail($sformatf("tile %0d refused entry %0d in epoch %0d, expected tile %0d entry %0d epoch %0d",
+                     seen.tile, seen.index, seen.epoch, tile, index, refused_epoch));
+    end
+  endtask
+
+  task automatic expect_no_refusal();
+    if (refusals_seen.size() != 0) begin
+      fail($sformatf("tile %0d refused entry %0d in epoch %0d unexpectedly", refusals_seen[0].tile,
+                     refusals_seen[0].index, refusals_seen[0].epoch));
+    end
+  endtask
+
+  task automatic expect_queue(int tile, int level);
+    if (queue_level[tile] != level) begin
+      fail($sformatf("tile %0d holds %0d replays, the case needs %0d", tile, queue_level[tile], level));
+    end
+  endtask
+
+  // Each result taken from a tile whose exact unit has stopped lets one
+  // answer out of the exact unit and one replay out of the queue.
+  task automatic release_results(int tile, int count);
+    repeat (count) begin
+      int waited;
+
+      waited = 0;
+      while (!res_valid[tile]) begin
+        next_cycle();
+        waited++;
+        if (waited > WAIT_LIMIT) begin
+          fail($sformatf("tile %0d offered no result to release", tile));
+        end
+      end
+      res_ready[tile] <= 1'b1;
+      next_cycle();
+      res_ready[tile] <= 1'b0;
+    end
+  endtask
+
+  function automatic bit every_room();
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      if (!room[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Room in every tile, as the hub waits for it after a rewind
+  task automatic make_room();
+    int waited;
+
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      if (queue_level[k] > REPLAY_DEPTH - T) begin
+        release_results(k, queue_level[k] - (REPLAY_DEPTH - T));
+      end
+    end
+    waited = 0;
+    while (!every_room()) begin
+      next_cycle();
+      waited++;
+      if (waited > WAIT_LIMIT) begin
+        fail("no room in every tile after the rewind");
+      end
+    end
+  endtask
+
+  task automatic finish_case();
+    int waited;
+
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      res_ready[k] <= 1'b1;
+    end
+
+    // A tile that lost an entry never ends its group, and the final checks
+    // then name what it missed
+    waited = 0;
+    while (!all_ended() && waited < 10 * WAIT_LIMIT) begin
+      next_cycle();
+      waited++;
+    end
+    idle(100);
+    finishing = 1'b1;
+    while (tiles_checked != TILE_COUNT) begin
+      next_cycle();
+    end
+    expect_no_refusal();
+  endtask
+
+  // Epoch wrap. Tile A refuses the group's last entry in epoch 0, and tile B
+  // then refuses entries 1 to 4 of the group, one in each epoch. The reader
+  // is held after entry 4 of every rewound stream, so tile A sees entries of
+  // epochs 1 to 3 but never its own next entry, until the fourth rewind
+  // brings the epoch back to 0 and the group's last entry comes again.
+  function automatic void epoch_wrap_stream();
+    int filler;
+    int group;
+
+    // Tile A fills its queue and tile B leaves room for one entry
+    filler = case_group(1'b0);
+    for (int i = 0; i < 5; i++) begin
+      void'(case_entry(filler, lanes(TILE_A, 2'b11) | lanes(TILE_B, 2'b11), 1'b0));
+    end
+    void'(case_entry(filler, lanes(TILE_A, 2'b11) | lanes(TILE_B, 2'b01), 1'b0));
+    void'(case_entry(filler, lanes(TILE_A, 2'b01), 1'b1));
+
+    group = case_group(1'b1);
+    for (int i = 0; i < 5; i++) begin
+      void'(case_entry(group, lanes(TILE_B, 2'b11), 1'b0));
+    end
+    void'(case_entry(group, lanes(TILE_A, 2'b11), 1'b1));
+  endfunction
+
+  task automatic epoch_wrap_run();
+    int first;
+    int last;
+
+    first = group_last[0] + 1;
+    last  = group_last[1];
+
+    // Tiles A and B hold their results, so that their exact units stop with
+    // five replays each, and the queues keep what is left
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      res_ready[k] <= k != TILE_A && k != TILE_B;
+    end
+    load_rays(0);
+    load_rays(1);
+    broadcast(0, 3, 2'd0);
+    idle(200);
+    expect_queue(TILE_A, 3);
+    expect_queue(TILE_B, 3);
+    broadcast(4, first - 1, 2'd0);
+    idle(HORIZON);
+    expect_queue(TILE_A, REPLAY_DEPTH);
+    expect_queue(TILE_B, REPLAY_DEPTH - T);
+    expect_no_refusal();
+
+    // Epoch 0. The hub ignores tile A's refusal, which comes after the rewind.
+    broadcast(first, last, 2'd0);
+    expect_refusal(TILE_B, first + 1, 2'd0);
+    rewind();
+    expect_refusal(TILE_A, last, 2'd0);
+
+    // Epochs 1 to 3, each held after entry 4
+    for (int step = 1; step <= 3; step++) begin
+      make_room();
+      broadcast(first + step, last - 1, epoch);
+      expect_refusal(TILE_B, first + step + 1, epoch);
+      rewind();
+    end
+
+    // Epoch 0 again
+    make_room();
+    $display("case epoch_wrap: tile A waits for entry %0d in epoch %0d, refused %0d, before epoch %0d",
+             g_tile[TILE_A].u_tile.u_stream.next_seq, g_tile[TILE_A].u_tile.u_stream.current_epoch,
+             g_tile[TILE_A].u_tile.u_stream.refused, epoch);
+    broadcast(last - 1, last, epoch);
+    finish_case();
+  endtask
+
+  // Register reuse. Tile B's replays of group 0 wait in its queue, which the
+  // exact unit drains at one replay in 16 cycles, while slot 0 passes the
+  // rewind horizon and is loaded with group 2. Each replay must still reach
+  // the exact unit with the ray it was tested with.
+  function automatic void register_reuse_stream();
+    int group;
+
+    group = case_group(1'b0);
+    for (int i = 0; i < 3; i++) begin
+      void'(case_entry(group, lanes(TILE_B, 2'b11), i == 2));
+    end
+    group = case_group(1'b1);
+    void'(case_entry(group, '0, 1'b1));
+    group = case_group(1'b0);
+    void'(case_entry(group, lanes(TILE_B, 2'b11), 1'b1));
+  endfunction
+
+  task automatic register_reuse_run();
+    int waiting;
+
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      res_ready[k] <= 1'b1;
+    end
+    load_rays(0);
+    load_rays(1);
+    broadcast(0, group_last[1], 2'd0);
+    idle(HORIZON);
+    expect_no_refusal();
+    load_rays(2);
+    waiting = 3 * T - replays_in[TILE_B];
+    if (waiting == 0) begin
+      fail("no replay of group 0 waited while its ray register was reloaded");
+    end
+    $display("case register_reuse: %0d of %0d replays of group 0 wait after slot 0 took group 2",
+             waiting, 3 * T);
+    broadcast(group_last[2], group_last[2], 2'd0);
+    finish_case();
+  endtask
 
   // Run
   task automatic check_cover(string name, int counts [TILE_COUNT], bit every_tile);
@@ -843,17 +1195,31 @@ module tile_bench;
 
   initial begin
     real_units = $test$plusargs("real_units");
+    directed = $value$plusargs("case=%s", case_name);
     finishing = 1'b0;
     tiles_checked = 0;
     groups  = 0;
     entries = 0;
-    for (int phase = 0; phase < PHASES; phase++) begin
-      for (int g = 0; g < phase_groups[phase]; g++) begin
-        add_group(phase);
+    if (directed) begin
+      if (real_units) begin
+        fail("the directed cases run with the stand-in units only");
+      end
+      case (case_name)
+        "epoch_wrap": epoch_wrap_stream();
+        "register_reuse": register_reuse_stream();
+        default: fail($sformatf("no directed case %s", case_name));
+      endcase
+    end else begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        for (int g = 0; g < phase_groups[phase]; g++) begin
+          add_group(phase);
+        end
       end
     end
     count_tests();
-    if (real_units) begin
+    if (directed) begin
+      $display("stream of %0d entries in %0d groups for case %s", entries, groups, case_name);
+    end else if (real_units) begin
       $display("stream of %0d entries in %0d groups for the real units", entries, groups);
     end else begin
       $display("stream of %0d entries in %0d groups for the stand-in units", entries, groups);
@@ -863,30 +1229,45 @@ module tile_bench;
     @(negedge clk);
     rst_n = 1'b1;
 
-    while (!(done_index == entries && all_ended())) begin
-      @(posedge clk);
-      if (cycle > CYCLE_LIMIT) begin
-        fail($sformatf("no finish after %0d cycles, %0d of %0d entries done", CYCLE_LIMIT, done_index, entries));
+    if (!directed) begin
+      while (!(done_index == entries && all_ended())) begin
+        @(posedge clk);
+        if (cycle > CYCLE_LIMIT) begin
+          fail($sformatf("no finish after %0d cycles, %0d of %0d entries done", CYCLE_LIMIT, done_index, entries));
+        end
       end
-    end
-    repeat (200) @(posedge clk);
-    finishing = 1'b1;
-    while (tiles_checked != TILE_COUNT) begin
-      @(posedge clk);
-    end
+      repeat (200) @(posedge clk);
+      finishing = 1'b1;
+      while (tiles_checked != TILE_COUNT) begin
+        @(posedge clk);
+      end
 
-    check_cover("refusal, queue full", cover_refuse_full, 1'b1);
-    check_cover("refusal, end FIFO full", cover_refuse_end, 1'b0);
-    check_cover("skip after refusal", cover_skip_refused, 1'b1);
-    check_cover("skip when ahead", cover_skip_ahead, 1'b1);
-    check_cover("all testers replay", cover_double, 1'b1);
-    check_cover("queue full", cover_queue_full, 1'b1);
-    check_cover("end FIFO full", cover_end_full, 1'b0);
-    check_cover("result stall", cover_res_stall, 1'b1);
-    check_cover("spare result entry", cover_spare, 1'b1);
-    check_cover("hits sent", cover_hits, 1'b1);
-    $display("tile bench passed: %0d cycles, %0d broadcasts, %0d refusals, %0d rewinds",
-             cycle, broadcasts, refusals, rewinds);
+      check_cover("refusal, queue full", cover_refuse_full, 1'b1);
+      check_cover("refusal, end FIFO full", cover_refuse_end, 1'b0);
+      check_cover("skip after refusal", cover_skip_refused, 1'b1);
+      check_cover("skip when ahead", cover_skip_ahead, 1'b1);
+      check_cover("all testers replay", cover_double, 1'b1);
+      check_cover("queue full", cover_queue_full, 1'b1);
+      check_cover("end FIFO full", cover_end_full, 1'b0);
+      check_cover("result stall", cover_res_stall, 1'b1);
+      check_cover("spare result entry", cover_spare, 1'b1);
+      check_cover("hits sent", cover_hits, 1'b1);
+      $display("tile bench passed: %0d cycles, %0d broadcasts, %0d refusals, %0d rewinds",
+               cycle, broadcasts, refusals, rewinds);
+      $finish;
+    end
+  end
+
+  // Directed run, in a process of its own so that its pin writes stay
+  // nonblocking as in the hub model
+  always begin
+    wait (directed && rst_n);
+    case (case_name)
+      "epoch_wrap": epoch_wrap_run();
+      default: register_reuse_run();
+    endcase
+    $display("tile bench passed: case %s, %0d cycles, %0d broadcasts, %0d refusals, %0d rewinds",
+             case_name, cycle, broadcasts, refusals, rewinds);
     $finish;
   end
 
