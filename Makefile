@@ -19,12 +19,10 @@ ci: model-check function-rtt_tile function-alloa_rtt units \
 
 # Every level to GDS, the whole sign-off of each, tile first, and the own checks
 signoff: route-rtt_tile views-rtt_tile route-alloa_rtt
-	$(MAKE) signoff-rtt_tile
-	$(MAKE) signoff-alloa_rtt
-	$(MAKE) -k own-checks
+	$(MAKE) -k signoff-rtt_tile signoff-alloa_rtt own-checks
 
 # Checks that the sign-off command does not make
-own-checks: check-floorplan check-routed scan-shift reset-x flat-timing clock-report
+own-checks: check-floorplan check-routed scan-shift reset-x flat-timing clock-report check-ir
 
 # Reference model self-check
 model-check:

@@ -100,6 +100,11 @@ check-routed-%: $(BUILD)/%/10_final.odb flow/check_routed.py
 .PHONY: check-routed
 check-routed: check-routed-rtt_tile check-routed-alloa_rtt
 
+# The top's own drop, from the node voltages of its last whole sign-off run
+.PHONY: check-ir
+check-ir: flow/check_ir.py
+	python3 flow/check_ir.py $(BUILD)/signoff/alloa_rtt/ir
+
 # Small copies of the pictures for runs/, committed with this rule
 rtt_tile_PICTURE_WIDTH := 400
 alloa_rtt_PICTURE_WIDTH := 1200

@@ -137,6 +137,15 @@ place_pairs $north_pairs [expr {$hub_middle - [band_width $north_pairs] / 2}] 1
 place_pairs $south_pairs [expr {$hub_middle - [band_width $south_pairs] / 2}] 0
 foreach inst [concat $tiles $memories] { [$block findInst [$inst getName]] setPlacementStatus FIRM }
 
+# The rows left above the north memories by the track grid reach the power
+# grid only at their ends, so they get no cells.
+foreach inst [concat {*}$north_pairs] {
+  set box [$inst getBBox]
+  if {[$box yMax] >= round($y1 * $dbu)} continue
+  set halo [expr {round($memory_halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {round($y1 * $dbu)}]
+}
+
 # Channels hold repeaters and no hub logic
 proc span {inst} {
   set box [$inst getBBox]

@@ -25,8 +25,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_m8_width -spacing $mesh_spacing \
+  -pitch $mesh_m8_pitch -offset [expr {$mesh_m8_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
@@ -40,9 +40,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -macro -name tiles -cells rtt_tile -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers [list $strap_layer M8] -cut_pitch {0.078 0.078}
 
-# Memories: the M5 straps cross their M4 pins
+# Memories: M5 straps of their own cross their M4 pins four times as often
+# as the core's, since a memory's current enters through a few pin strips
 define_pdn_grid -macro -name memories -cells [join $kit_macros |] -halo [list $memory_halo $memory_halo]
+add_pdn_stripe -grid memories -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+  -pitch $memory_strap_pitch -offset $strap_offset
 add_pdn_connect -grid memories -layers [list M4 $strap_layer]
+add_pdn_connect -grid memories -layers [list $strap_layer M8] -cut_pitch {0.078 0.078}
 
 pdngen
 

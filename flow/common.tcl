@@ -95,3 +95,29 @@ proc flops_by_clock {} {
   }
   return $found
 }
+
+# Ports whose net meets logic other than a buffer, after repairs that may
+# have moved a port's loads. Each gets a buffer next to it.
+proc buffer_bare_ports {cell} {
+  set count 0
+  foreach port [get_ports *] {
+    if {[get_property $port is_clock]} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net]} continue
+    set input [expr {[get_property $port direction] eq "input"}]
+    set bare 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set buffer [string match BUF* [get_property [get_property $pin instance] ref_name]]
+      set driver [expr {[get_property $pin direction] eq "output"}]
+      if {!$buffer && ($input || $driver)} { set bare 1 }
+    }
+    if {!$bare} continue
+    if {$input} {
+      insert_buffer -buffer_cell $cell -net $net -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins [list $port] -buffer_name port_buffer -net_name port_net
+    }
+    incr count
+  }
+  puts "port buffers added: $count"
+}

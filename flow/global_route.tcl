@@ -12,6 +12,10 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Every port meets a buffer before routing
+buffer_bare_ports BUFx4_ASAP7_75t_R
+detailed_placement
+
 # Route
 # The router stops on overflow beyond the real tracks; the adjusted capacity
 # may be passed where tracks are free. The congested database is kept for

@@ -80,3 +80,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Bits that the record formats fix at zero (specification, Data formats)
+[[allow]]
+what = "constant_output"
+names = ["hit_data[57]", "hit_data[58]", "hit_data[59]", "hit_data[60]", "hit_data[61]", "hit_data[62]", "hit_data[63]"]
+reason = "bits 63:57 of the hit record are zero by its format"
+
+[[allow]]
+what = "unread_input"
+names = ["ray_data[139]", "ray_data[140]", "ray_data[141]", "ray_data[142]", "ray_data[143]"]
+reason = "bits 143:139 of the ray record are zero by its format and carry nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words, and the slave decodes address bits 11:2 and ignores bits 1:0 (interface, registers)"
+
+# The tiles' scan inputs pass from the top's pins to the tiles' pins. In
+# functional mode scan_en is held low, so no tile flop takes its SI, and the
+# SDC cuts their setup paths; the shift mode times the chains at 5 ns.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan data, taken only while scan_en is high, which functional mode holds low; shift mode times these paths"
+
+# Synthesis joins the first two rows of this array under one name
+# (done_group[0][7:0]), where the check's reader keeps two rows of four bits,
+# so they are paired by the random runs. The flow's equivalence proof pairs
+# them and proves the routed netlist equal to the RTL.
+[[retimed]]
+registers = ["u_results.u_retire.done_group*"]
+reason = "rows 0 and 1 of the retire queue are joined under one name by synthesis and split by the check's reader; the flow's equivalence proof covers them"
