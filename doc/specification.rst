@@ -634,10 +634,12 @@ The static drop of 3% on each rail is shared as 1% inside a tile and 2% in
 the top's grid, since the two add. The tile has M1 and M2 rails and M5
 straps 0.12 um wide at a pitch of 5.4 um, which are also its supply pins,
 so M6 and M7 stay free for the top's wires over the tiles. The top has the
-same rails and M5 straps in the hub and the AXI column, M5 straps of their
-own over each SRAM at a pitch of 1.35 um, which cross the SRAM's M4 pin
-strips four times as often, an M8 mesh 0.8 um wide at a pitch of 10.8 um
-and an M9 mesh 1.6 um wide at 21.6 um. M9 carries the block's supply pins.
+same rails, M5 straps 0.216 um wide at 5.4 um in the hub and the AXI
+column, M5 straps of their own over each SRAM at a pitch of 1.35 um, which
+cross the SRAM's M4 pin strips four times as often, an M8 mesh 0.8 um wide
+at a pitch of 10.8 um and an M9 mesh 1.6 um wide at 21.6 um. M5 stands at
+0.46 ohm a square in the kit, so the wider straps halve the drop along
+them. M9 carries the block's supply pins.
 M8 runs twice as dense as M9 and half as wide: no M5 strap, the tiles'
 included, then carries its current more than 5.4 um to the mesh, and the
 via stacks down to M5 take no more of M6 and M7 than they would at the M9

@@ -35,8 +35,10 @@ set max_layer M7
 set signal_wire_layers {M5 M6}
 
 # Power grid: rails, M5 straps outside the tiles, M8 and M9 mesh
+# The top's M5 straps are 0.216 um wide, nearly twice the tile's, since M5
+# at 0.46 ohm a square set most of the hub's and the SRAMs' drop.
 set strap_layer M5
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3

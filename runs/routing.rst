@@ -97,10 +97,58 @@ own insertion delay. The Vt mix after routing is 23.7% SLVT, 11.3% LVT and
 Each level takes under three minutes from floorplan to GDS on eight threads
 (build/LEVEL/reports/STAGE.time).
 
-Not run or not checked here
-===========================
+The delay line of ``axi_clk`` is sized on placement estimates, which read
+the routed ``clk`` tree about 60 ps slow. From commit 610dae7 the routed
+stage takes out the stages that extraction shows in excess (2 of 19), which
+brings ``axi_clk`` within 12 ps of ``clk`` at the bridge, from 63 ps.
 
-The delay line of ``axi_clk`` is still sized on placement estimates. The
-crossings are short now, so the error only moves slack between the two
-directions inside the AXI column. Sign-off judges the routed layouts in
-signoff.rst.
+Top, setup margin and threshold recovery (R5)
+=============================================
+
+Timed flat, with the tiles' netlists and parasitics (``make flat-timing``),
+R4 missed setup by 9.4 ps on 25 ends, all from the port ``hit_ready``. In
+the flat run the mean clock arrival that the port budgets count from takes
+in the tiles' registers, 6.6 ps later than the top's own mean, and the same
+paths met by 3.1 ps at the top alone. The top's repairs after the tree now
+aim at 12 ps of setup slack. Its repair had also spent SLVT on 24.1% of the
+cells, one point under the cap, so the final stage swaps SLVT cells to LVT in
+batches from the most slack down while 12 ps remain: 6,250 of 8,719 went.
+
+.. csv-table::
+   :header: figure, R4, R5
+
+   setup at SS, +3.4 ps, +12.8 ps
+   hold at FF, +6.9 ps, +8.9 ps
+   flat setup at SS, -9.4 ps, +5.3 ps
+   "SLVT, LVT, RVT", "24.1%, 10.6%, 65.3%", "6.9%, 27.8%, 65.3%"
+
+Top, power grid (R6)
+====================
+
+The top's first whole sign-off (S3, signoff.rst) found a static drop of
+4.35% (30.4 mV) on VDD at the hit table, against the top's share of 2%. The
+node voltages it writes showed three causes. Cells had been placed in the
+one to seven rows that the track grid leaves between the north SRAMs and
+the core's edge, which reach the grid only at their ends (18 mV). An SRAM's
+current enters through its M4 pin strips, which met the top's M5 straps
+only once or twice. And the M5 straps, at 0.46 ohm a square in the kit,
+carried current up to 10.8 um to the M8 mesh. Each tile showed 30.0 mV too,
+but that figure did not move with any change of the top's grid, and fell to
+zero with the tiles' power set to zero (runs of the command's own drop
+script on edited copies, build/flowdev/ir).
+
+The rows above the north SRAMs are now blocked, each SRAM has M5 straps of
+its own at 1.35 um, and M8 runs at 10.8 um and 0.8 um wide, so M5 carries
+current at most 5.4 um at the same cover of M6 and M7 as before.
+
+.. csv-table::
+   :header: node, S3 layout, R6 layout
+
+   hit table, 30.4 mV, 13.6 mV
+   worst cell, 18.2 mV, 9.1 mV
+   each tile, 30.0 mV, 30.0 mV
+
+Two AXI data inputs had lost their port buffers to a repair; every port that
+meets logic directly now gets one before global routing. Routed, R6 stands
+at +22.3 ps setup and +8.8 ps hold in the flow's timing, +0.3 ps flat at SS,
+with 7.0% SLVT.
