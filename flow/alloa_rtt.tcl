@@ -45,10 +45,11 @@ set strap_offset 0.3
 set mesh_width 1.6
 set mesh_spacing 1.0
 set mesh_pitch 21.6
-# M8 runs twice as dense as M9 and half as wide. No M5 strap, the tiles'
+# M8 runs twice as dense as M9 and narrower. No M5 strap, the tiles'
 # included, then carries current more than 5.4 um to the mesh, and the via
-# stacks down to M5 take no more of M6 and M7 than at the M9 pitch.
-set mesh_m8_width 0.8
+# stacks down to M5 take less of M6 and M7 than at the M9 pitch. Their M6
+# pads are as tall as M8 is wide, and M6 may be at most 0.64 um wide.
+set mesh_m8_width 0.544
 set mesh_m8_pitch 10.8
 set memory_strap_pitch 1.35
 

@@ -152,3 +152,25 @@ Two AXI data inputs had lost their port buffers to a repair; every port that
 meets logic directly now gets one before global routing. Routed, R6 stands
 at +22.3 ps setup and +8.8 ps hold in the flow's timing, +0.3 ps flat at SS,
 with 7.0% SLVT.
+
+Top, wider M5 straps (R7)
+=========================
+
+The second whole run of the top (S4 in signoff.rst, on R6) still read 2.17%
+on VSS at the hit table and 1.99% on VDD at a clock buffer in the hub, with
+the tiles' nodes left out (``flow/check_ir.py``). M5 at 0.46 ohm a square
+set most of it, so the top's M5 straps, the SRAMs' own among them, are now
+0.216 um wide, the next width that the grid generator takes above 0.12 um.
+The command's own drop script, run on the new layout with the same power,
+gives 1.55% on VDD and 1.72% on VSS, both at the hit table. Routed, R7 stands
+at +13.3 ps setup and +8.7 ps hold, +4.0 ps flat at SS, with 6.2% SLVT.
+
+Top, narrower M8 (R8)
+=====================
+
+S5's DRC found 1,454 markers of M6.W.2, the largest height of an M6 shape
+(0.64 um), on the pads of the via stacks from the 0.8 um M8 straps down to
+M5. M8 is now 0.544 um wide at the same pitch. Routed, R8 stands at +12.4 ps
+setup and +8.0 ps hold, +9.7 ps flat at SS and +8.0 ps flat hold at FF,
+with 4.3% SLVT and 64.0% RVT. ``axi_clk`` meets ``clk`` at the bridge within
+6.2 ps at SS and 24.8 ps at FF.

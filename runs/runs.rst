@@ -25,9 +25,13 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    R4, commit 4d6cc5d, top, routed, +3.1, 0, +5.2, 0, 0, "131,031", routing.rst
    R5, commit d220b8c, top, routed, +12.8, 0, +8.9, 0, 0, , routing.rst
    R6, commit 5b8b191, top, routed, +22.3, 0, +8.8, 0, 0, , routing.rst
+   R7, commit 4d77827, top, routed, +13.3, 0, +8.7, 0, 0, , routing.rst
+   R8, commit of M8 at 0.544 um, top, routed, +12.4, 0, +8.0, 0, 0, , routing.rst
    S1, commit 610dae7, tile, whole sign-off, , , , , , , signoff.rst
    S2, commit 7840fd4, tile, "whole sign-off, PASS", +14.1, 0, +7.8, 0, 0, "9,736", signoff.rst
    S3, commit d220b8c, top, "whole sign-off, stopped in drc", , , , , , , signoff.rst
+   S4, commit 5b8b191, top, "whole sign-off, stopped in drc", , , , , , , signoff.rst
+   S5, commit 4d77827, top, "whole sign-off, FAIL (ir, drc)", +15.4, 0, +8.0, 0, 1454, "5,398 cells, 124,739 macros", signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).

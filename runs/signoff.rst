@@ -55,3 +55,76 @@ The DRC deck of the kit ran on 36 windows of 160, as the command chooses;
 the other windows were not checked. ASAP7 has no antenna rules, so that
 check does not apply, and the IR drop is fed at the tile's M5 pins as ideal
 supplies.
+
+Top
+===
+
+The top reads each tile by its routed views and needs the tile's PASS on
+the same GDS, which the levels check found (S2).
+
+First runs (S3, S4)
+-------------------
+
+S3 (layout of commit d220b8c) failed five checks. ``structure`` listed the
+hit record's bits 63:57, which the format fixes at zero, the ray record's
+bits 143:139 and the AXI address bits 1:0, which nothing reads. ``crossings``
+took the tiles' scan inputs for asynchronous, since the SDC cuts their setup
+paths in functional mode. ``electrical`` found two AXI data inputs without a
+port buffer. ``rtl`` could not pair rows 0 and 1 of the retire queue, which
+synthesis joins under one name. ``ir`` read 4.35% on VDD at the hit table.
+The first four are configuration entries with their reasons in
+``signoff/alloa_rtt.toml`` and a port buffer step in the flow; the drop led
+to the grid changes of R6 and R7 (routing.rst). S4 (R6) passed all of them
+but ``ir``. Both runs were stopped in ``drc`` to rebuild the layout.
+
+Whole run on R7 (S5)
+--------------------
+
+``make signoff-alloa_rtt`` with ``--record`` on the layout of commit
+4d77827, 4,251 s:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 359 s
+   PASS  rtl          6 of 6 items passed, 376 s
+   PASS  gatesim      22 of 22 items passed, 515 s
+   PASS  routing      5 of 5 items passed, 972 s
+   PASS  power        4 of 4 items passed, 1074 s
+   FAIL  ir           0 of 2 items passed, 1498 s
+           fail drop/VDD: 4.2821 % (at most 2), 30 mV at u_tile_7 (823.224, 99.63)
+           fail drop/VSS: 4.4939 % (at most 2), 31.5 mV at u_tile_2 (238.656, 99.63)
+   PASS  lvs          7 of 7 items passed, 1865 s
+   PASS  mutants      2 of 2 items passed, 1932 s
+   PASS  clocks       16 of 16 items passed, 2527 s
+   FAIL  drc          3 of 4 items passed, 4251 s
+           fail rule/M6.W.2: 1454 of 'Max. vertical width of M6 : 640nm' at (460.38, 61.56) in alloa_rtt, ...
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL alloa_rtt (not signed off): 27 passed; failed: ir, drc
+
+.. csv-table::
+   :header: figure, value
+
+   setup slack, "+15.4 ps (func, SS)"
+   hold slack, "+8.0 ps (func, FF)"
+   shift mode, "setup +3.54 ns, hold +8.0 ps"
+   clock latency and skew, "515 ps at SS, 27.0 ps; port registers within 9.1 ps of the mean"
+   clock slew at TT, 32.6 ps (limit 60)
+   throughput, 15.964 tests per cycle (goal at least 15.8)
+   power on the workload, "474.4 mW, of which 449.6 mW in the eight tiles and the SRAMs"
+   mutants, "26 of 30, 17 of 20 in control"
+   coverage, "99.8% of lines, 99.6% of branches"
+   cells, "37,832 placed at the top, 436,352 over both levels"
+
+The drop that ``ir`` reports sits on one node at each tile's centre, where
+the check puts the tile's whole 47.26 mW. That node read 30.0 mV through
+three different top grids and 0 mV with the tiles' power at zero, so it
+measures the tile's pin model rather than the top's grid; it stands in
+``signoff/pending`` as a fault of the command. ``flow/check_ir.py`` reads
+the same run's node voltages without the tiles' nodes: 1.55% on VDD and
+1.73% on VSS, both at the hit table.
+
+The M6 markers are the pads of the via stacks from the M8 mesh down to the
+M5 straps. A pad is as tall as M8 is wide, 0.8 um, and M6 may be at most
+0.64 um wide. M8 is now 0.544 um wide (R8), and S6 below runs ``drc`` and
+``ir`` again on that layout.
