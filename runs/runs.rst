@@ -26,7 +26,7 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    R5, commit d220b8c, top, routed, +12.8, 0, +8.9, 0, 0, , routing.rst
    R6, commit 5b8b191, top, routed, +22.3, 0, +8.8, 0, 0, , routing.rst
    R7, commit 4d77827, top, routed, +13.3, 0, +8.7, 0, 0, , routing.rst
-   R8, commit of M8 at 0.544 um, top, routed, +12.4, 0, +8.0, 0, 0, , routing.rst
+   R8, commit 6f5d47f, top, routed, +12.4, 0, +8.0, 0, 0, , routing.rst
    S1, commit 610dae7, tile, whole sign-off, , , , , , , signoff.rst
    S2, commit 7840fd4, tile, "whole sign-off, PASS", +14.1, 0, +7.8, 0, 0, "9,736", signoff.rst
    S3, commit d220b8c, top, "whole sign-off, stopped in drc", , , , , , , signoff.rst

@@ -128,3 +128,13 @@ The M6 markers are the pads of the via stacks from the M8 mesh down to the
 M5 straps. A pad is as tall as M8 is wide, 0.8 um, and M6 may be at most
 0.64 um wide. M8 is now 0.544 um wide (R8), and S6 below runs ``drc`` and
 ``ir`` again on that layout.
+
+Drop and DRC on R8 (S6)
+-----------------------
+
+``signoff run --only drc,ir`` on the layout of commit 6f5d47f, with M8 at
+0.544 um. The tiles' nodes read 33.4 mV on VDD and 34.4 mV on VSS (4.78% and
+4.91%). Without them (``flow/check_ir.py``) the top reads 2.10% on VDD and
+2.38% on VSS, both at the hit table: the narrower M8 straps, which carry the
+SRAMs' current to M9, raised the drop from 1.55% and 1.73% on S5 above the
+top's 2%. Both stand in ``signoff/pending``.
