@@ -138,3 +138,14 @@ Drop and DRC on R8 (S6)
 2.38% on VSS, both at the hit table: the narrower M8 straps, which carry the
 SRAMs' current to M9, raised the drop from 1.55% and 1.73% on S5 above the
 top's 2%. Both stand in ``signoff/pending``.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1336 s
+           fail drop/VDD: 4.7774 % (at most 2), 33.4 mV at u_tile_7 (823.224, 99.63)
+           fail drop/VSS: 4.9144 % (at most 2), 34.4 mV at u_tile_2 (238.656, 99.63)
+   PASS  drc          3 of 3 items passed, 3192 s
+   SIGNOFF PARTIAL alloa_rtt (not signed off): 1 passed; open: ir
+
+The DRC deck found no marker outside the rules that stock blocks break, on
+348 of the die's 1,740 windows; the other windows were not checked.

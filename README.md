@@ -42,7 +42,7 @@ own reports (`runs/runs.rst`, with records in `runs/`).
 | axi_clk against clk at the bridge | within 30 ps | -6.2 ps at SS, -24.8 ps at FF | R8, `make clock-report` |
 | static IR drop | 1% tile, 2% top | tile 0.40%; top without the tiles' nodes 1.55% VDD and 1.73% VSS on S5, 2.10% and 2.38% on R8; 4.91% at a tile's node (a fault of the command) | S2, S5, S6, `make check-ir` |
 | power on the workload | | tile 47.3 mW, top 474.4 mW | S2, S5 |
-| DRC | clean | tile clean; top 1,454 markers of M6.W.2 on S5's layout, fixed in R8 | S2, S5, S6 |
+| DRC | clean | tile clean; top clean on R8, after 1,454 markers of M6.W.2 on S5's layout | S2, S5, S6 |
 | LVS, router DRC, routing | clean | both levels clean | S2, S5 |
 | tile utilization | 68% routed | 68.6% | S2 |
 | strip aspect | at least 4:1 | 4.34 to 1 | R8 |
