@@ -8,6 +8,8 @@ include flow.mk
 include tests/unit/tester/tester.mk
 include murphi/model.mk
 include tests/gate/gate.mk
+include tools/views.mk
+include flow/vt_mix.mk
 
 .PHONY: ci model-check cases units bench function function-% signoff signoff-% own-checks mutants-%
 

@@ -75,3 +75,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tests_per_cycle"
 min = 15.8
+
+# Strip outline fixed at RTL freeze: 861.030 x 198.180 um (4.34 to 1)
+[[goal]]
+figure = "die_area_um2"
+min = 170637.0
+max = 170641.0

@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.020]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.020]
+
+# Tile outline fixed at RTL freeze: 76.248 x 194.940 um, sized for 68% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14863.0
+max = 14864.6

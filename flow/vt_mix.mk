@@ -1,0 +1,1 @@
+# Threshold-flavour mix of the routed levels
