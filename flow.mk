@@ -103,7 +103,7 @@ check-routed: check-routed-rtt_tile check-routed-alloa_rtt
 # The top's own drop, from the node voltages of its last whole sign-off run
 .PHONY: check-ir
 check-ir: flow/check_ir.py
-	python3 flow/check_ir.py $(BUILD)/signoff/alloa_rtt/ir
+	python3 flow/check_ir.py $(BUILD)/signoff/alloa_rtt/ir --tile-lef $(BUILD)/rtt_tile/views/rtt_tile.lef --def $(BUILD)/alloa_rtt/final.def
 
 # Small copies of the pictures for runs/, committed with this rule
 rtt_tile_PICTURE_WIDTH := 400

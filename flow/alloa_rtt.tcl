@@ -44,13 +44,16 @@ set strap_pitch 5.4
 set strap_offset 0.3
 set mesh_width 1.6
 set mesh_spacing 1.0
-set mesh_pitch 21.6
-# M8 runs twice as dense as M9 and narrower. No M5 strap, the tiles'
-# included, then carries current more than 5.4 um to the mesh, and the via
-# stacks down to M5 take less of M6 and M7 than at the M9 pitch. Their M6
-# pads are as tall as M8 is wide, and M6 may be at most 0.64 um wide.
+# M9 at 10.8 um has a strap of each net over every memory, so that no M8
+# strap carries a memory's current more than 5.4 um. At 21.6 um the M8 run
+# from the hit table to M9 set 10 of the 16.7 mV of its drop.
+set mesh_pitch 10.8
+# M8 runs twice as dense as M9, so each M8 strap carries half the current of
+# one at 10.8 um, and the via stacks down to the M5 straps come twice as
+# often. Their M6 pads are as tall as M8 is wide, and M6 may be at most
+# 0.64 um wide, so M8 stays at 0.544 um.
 set mesh_m8_width 0.544
-set mesh_m8_pitch 10.8
+set mesh_m8_pitch 5.4
 set memory_strap_pitch 1.35
 
 # Taps within 25 um of every cell, under the kit's 30
