@@ -110,7 +110,9 @@ state at each landing is in the README and in runs/.
      - The ``axi_clk`` tree is built up to the insertion delay of ``clk``
        at the bridge.
      - flat timing at both corners after the clock tree, with both
-       insertion delays reported (not run yet: no clock tree)
+       insertion delays reported: ``make flat-timing`` and ``make
+       clock-report`` on R9, ``axi_clk`` within 14.9 ps of ``clk`` at the
+       bridge at SS and 6.3 ps at FF (Runs, "Clock trees and routing")
    * - 12
      - A rewind over a group's last triangle let tiles that had accepted it
        see it again and return two ends, so the group could retire before
@@ -157,7 +159,8 @@ state at each landing is in the README and in runs/.
        port registers (the specification's convention for every block
        budget), so the insertion delay is not taken from the budget. The
        convention is stated in the integration notes.
-     - sign-off port-budget timing after the clock tree (not run yet)
+     - sign-off port-budget timing after the clock tree: the ``clocks`` and
+       ``slack`` checks of the top's whole runs S5 and S8
    * - 17
      - A leaf crossing the end of a bank had no swap rule that worked, and
        its tail could stay in a bank that is never swapped in.

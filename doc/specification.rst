@@ -633,31 +633,56 @@ Power grid
 The static drop of 3% on each rail is shared as 1% inside a tile and 2% in
 the top's grid, since the two add. The tile has M1 and M2 rails and M5
 straps 0.12 um wide at a pitch of 5.4 um, which are also its supply pins,
-so M6 and M7 stay free for the top's wires over the tiles. The top has the
-same rails, M5 straps 0.216 um wide at 5.4 um in the hub and the AXI
-column, M5 straps of their own over each SRAM at a pitch of 1.35 um, which
-cross the SRAM's M4 pin strips four times as often, an M8 mesh 0.8 um wide
-at a pitch of 10.8 um and an M9 mesh 1.6 um wide at 21.6 um. M5 stands at
-0.46 ohm a square in the kit, so the wider straps halve the drop along
-them. M9 carries the block's supply pins.
-M8 runs twice as dense as M9 and half as wide: no M5 strap, the tiles'
-included, then carries its current more than 5.4 um to the mesh, and the
-via stacks down to M5 take no more of M6 and M7 than they would at the M9
-pitch. No bump map is given, so the drop is judged with every M9 strap as a
+so M6 and M7 stay free for the top's wires over the tiles.
+
+The top has the same rails, and M5 straps 0.216 um wide at 5.4 um in the
+hub and the AXI column. M5 stands at 0.46 ohm a square in the kit, so the
+wider straps halve the drop along them. Each SRAM gets M5 straps of its own
+at a pitch of 1.35 um, which cross its M4 pin strips four times as often as
+the core's. Above them run an M8 mesh 0.544 um wide at 5.4 um and an M9
+mesh 1.6 um wide at 10.8 um, which carries the block's supply pins. The
+via stacks from M8 down to M5 have M6 pads as tall as M8 is wide, and M6
+may be at most 0.64 um wide, so M8 is kept narrow and made dense instead.
+At these pitches every SRAM has an M9 strap of each net within 5.4 um, and
+an SRAM's current runs at most that far on M8 (Runs, "Top power grid").
+No bump map is given, so the drop is judged with every M9 strap as a
 supply.
 
 Threshold flavours
 ------------------
 
-Synthesis maps to RVT and LVT, and layout repair may take SLVT. The top's
-repairs after the tree aim at 12 ps of setup slack: timed flat, with the
-tiles' netlists, the mean clock arrival that the port budgets count from
-takes in the tiles' registers and moves about 10 ps later. At the end of its
-flow the top swaps SLVT cells to LVT in batches of 250, from the most slack
-down, while 12 ps of setup slack remain. The two flavours share footprint and
-pins, so the routes stand. The routed tile holds 5.1% SLVT and 70.8% RVT,
-and the top 6.9% SLVT and 65.3% RVT, against limits of at most 25% and at
-least 35%.
+Synthesis maps to RVT and LVT, and layout repair may take SLVT. The two
+levels recover threshold flavours differently.
+
+The tile's repairs run without power recovery, and its timing leaves little
+to give back: repair takes SLVT for 5.0% of the cells, and no stage swaps
+flavours after routing.
+
+The top's repairs after the tree aim at 12 ps of setup slack: timed flat,
+with the tiles' netlists, the mean clock arrival that the port budgets count
+from takes in the tiles' registers and moves about 10 ps later. Its repair
+spends SLVT freely on the long wires to the tiles, so at the end of its
+flow, on the routed database with extracted wires, the top swaps SLVT cells
+to LVT in batches of 250, from the most setup slack down, and takes a batch
+back as soon as the worst slack falls under 12 ps. Clock gates keep their
+flavour. The two flavours share footprint and pins, so the routes stand,
+and a slower cell only adds to hold slack.
+
+The counts below are from ``make vt-mix`` (``runs/vt-mix.rst``), which
+counts every standard cell but taps and fill, on the tile's layout of S2
+and the top's of R9.
+
+.. csv-table::
+   :header: level, state, cells, SLVT, LVT, RVT, worst setup and hold
+
+   tile, routed (no recovery), "60,029", 5.0%, 23.9%, 71.1%, "+9.7 ps, +8.0 ps"
+   top, routed, "36,878", 24.1%, 11.1%, 64.8%, not reported
+   top, after recovery, "36,878", 6.4%, 28.7%, 64.8%, "+19.8 ps, +9.2 ps"
+
+The limits are at most 25% SLVT and at least 35% RVT. Recovery at the top
+swapped 6,500 of 8,815 SLVT cells and took the top from one point under the
+SLVT cap to a quarter of it. Slack is the flow's, with the slow and fast
+corners loaded together.
 
 Clock gates
 -----------

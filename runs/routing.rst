@@ -174,3 +174,18 @@ M5. M8 is now 0.544 um wide at the same pitch. Routed, R8 stands at +12.4 ps
 setup and +8.0 ps hold, +9.7 ps flat at SS and +8.0 ps flat hold at FF,
 with 4.3% SLVT and 64.0% RVT. ``axi_clk`` meets ``clk`` at the bridge within
 6.2 ps at SS and 24.8 ps at FF.
+
+Top, denser power mesh (R9)
+===========================
+
+The top's own drop on R8 was 2.38% at the hit table (S6), over its 2%
+share. M9 now runs at 10.8 um and M8 at 5.4 um; the cause and the drop
+figures are in the record of the top's power grid. Routed, R9 stands at
++19.8 ps setup and +9.2 ps hold in the flow, +3.1 ps flat at SS and
++8.0 ps flat hold at FF, with 6.4% SLVT and 64.8% RVT after recovery
+(6,500 of 8,815 SLVT cells swapped). Global routing had no overflow and the
+router left no marker. ``make clock-report`` reads the ``clk`` skew at
+38.0 ps at SS and 23.8 ps at FF (limit 68 ps), and ``axi_clk`` at the
+bridge 14.9 ps after ``clk`` at SS and 6.3 ps before it at FF (limit
+30 ps). The flat setup slack fell from +9.7 ps to +3.1 ps although the
+top's own rose, since the tree and the repairs came out differently.
