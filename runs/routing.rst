@@ -188,4 +188,8 @@ router left no marker. ``make clock-report`` reads the ``clk`` skew at
 38.0 ps at SS and 23.8 ps at FF (limit 68 ps), and ``axi_clk`` at the
 bridge 14.9 ps after ``clk`` at SS and 6.3 ps before it at FF (limit
 30 ps). The flat setup slack fell from +9.7 ps to +3.1 ps although the
-top's own rose, since the tree and the repairs came out differently.
+top's own rose. The worst flat path starts at an input port, and port
+budgets count from the mean clock arrival over all registers, which the
+tiles' registers now put 18.7 ps after the top's own mean (about 10 ps on
+R8); between registers the flat slack is +9.7 ps
+(``build/alloa_rtt/reports/flat_SS.txt``).
