@@ -19,9 +19,10 @@ ci: model-check function-rtt_tile function-alloa_rtt units \
     check-floorplan check-slack check-routed scan-shift reset-x clock-report flat-timing \
     early equivalence pictures
 
-# Every level to GDS, the whole sign-off of each, tile first, and the own checks
+# Every level to GDS, the whole sign-off of each, tile first, the own checks
+# and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: route-rtt_tile views-rtt_tile route-alloa_rtt
-	$(MAKE) -k signoff-rtt_tile signoff-alloa_rtt own-checks
+	$(MAKE) -k signoff-rtt_tile signoff-alloa_rtt own-checks views vt-mix
 
 # Checks that the sign-off command does not make
 own-checks: check-floorplan check-routed scan-shift reset-x flat-timing clock-report check-ir
@@ -47,6 +48,10 @@ units: tester-unit
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$*.function
 
+# The release bars of one level, under which an open item fails
+release-%:
+	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*.release
+
 # Whole sign-off of one level
 signoff-%:
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
