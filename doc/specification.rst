@@ -474,8 +474,9 @@ margins, 76.25 x 194.94 um. The taller tile keeps the far tiles close to the
 hub while the strip stays above 4:1. Routed, the tile stands at 69%.
 
 All 401 tile pins are on the east edge on M4, from north to south: broadcast,
-ray load, clock, reset and scan inputs, then the results. The clock pin is
-near the middle of the edge.
+ray load, clock, reset and scan inputs, then the results. The clock pin
+sits 44.46 um above the tile's south edge, about a quarter of the way up,
+between the ray load and reset pins (the tile's LEF, layout of S2).
 
 Strip
 -----
@@ -611,21 +612,24 @@ routed tile the registers see 252 to 269 ps of insertion delay at the slow
 corner.
 
 The top's tree takes each tile's insertion delay from its timing view, so it
-reaches the tiles' clock pins about 260 ps before the top's own registers:
-at the slow corner the pins see 321 to 332 ps and the top's registers 565 to
-592 ps, so the tiles' registers and the hub's meet at about 580 ps. The
-SRAMs' clock pins arrive 15 to 40 ps before the registers that they face.
+reaches the tiles' clock pins about 220 ps before the top's own registers:
+at the slow corner on R9 the pins see 286 to 302 ps and the top's registers
+491 to 529 ps (``make clock-report``), and the mean over all registers, the
+tiles' among them, is 527 ps (``make flat-timing``). The SRAMs' clock pins
+see at most 518 ps.
 
 ``axi_clk`` reaches only the AXI column. A tree built on its own would clock
 it about 500 ps before ``clk``, and the bridge registers on the two clocks
 sit side by side. After the trees are built, the flow therefore adds
 buffers at the root of ``axi_clk``, next to its pin, until its mean arrival
-reaches that of the ``clk`` registers of the slave (19 buffers). Placement
-estimates read the routed ``clk`` tree about 60 ps slower than extraction
-does, so once routed the flow takes out the buffers nearest the pin that
-extraction shows in excess (2) and routes their nets again. The two clocks
-then meet at the bridge within 1 ps at the slow corner and 18 ps at the fast
-one (build/alloa_rtt/reports/clocks_SS.txt and clocks_FF.txt).
+reaches that of the ``clk`` registers of the slave (20 buffers on R9).
+Placement estimates read the routed ``clk`` tree about 60 ps slower than
+extraction does, so once routed the flow takes out the buffers nearest the
+pin that extraction shows in excess (2 of the 20 on R9,
+``build/alloa_rtt/logs/7_cts.log`` and ``9_route.log``) and routes their
+nets again. On R9 the two clocks then meet at the bridge within 14.9 ps at
+the slow corner and 6.3 ps at the fast one (``make clock-report``), against
+the 30 ps that the flow's check allows.
 
 Power grid
 ----------
