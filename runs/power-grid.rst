@@ -64,7 +64,16 @@ Result
    the command's tile node (VSS and VDD), "4.91% and 4.78%", "2.63% and 2.45%"
    setup and hold in the flow, "+12.4 ps, +8.0 ps", "+19.8 ps, +9.2 ps"
    flat timing, setup at SS and hold at FF, "+9.7 ps, +8.0 ps", "+3.1 ps, +8.0 ps"
-   DRC, "clean (S6)", "see below"
+   DRC (348 of 1,740 windows), "pass (S6)", "pass (S7)"
+
+S7's DRC on R9:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4592 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128, fakeram_256x64, fakeregfile_128x64
+           note: the deck ran on 348 of the die's 1740 windows; --seed draws others
+           note: 226753 markers lie in 15 rules that stock blocks break too, and are not judged
 
 The worst nodes are now in the hub's north rows under the leaf buffer SRAMs
 (about 7 mV), and the hit table is at 3.7 mV. From ``make check-ir`` on
