@@ -599,6 +599,169 @@ random seeds alike. Both faulty copies are made by
 ``tests/unit/tile/mutants.py`` (``epoch_at_next_seq`` and
 ``replay_reads_register``).
 
+Surviving mutants
+=================
+
+The sign-off runs S2 (tile) and S5 (top) left three survivors at the tile and
+seven at the top. Each has now either a test that fails on it or a reason why
+no test at the ports can tell it from the design. A broken copy of ``rtl/`` is
+made by the scripts named below, and every test in the tables was seen to fail
+on its copy and to pass on the real RTL.
+
+The tile's mutants are drawn inside ``u_tile_0`` of the top bench, so the top
+bench kills a tile mutant only through tile 0. The top bench cannot see a
+tile's pins, and two of the changes below are visible only there or inside
+one unit, so their tests are unit-bench cases that ``make units`` runs.
+
+Tile
+----
+
+====  ==================================  ==========================================================
+no.   change                              test or reason
+====  ==================================  ==========================================================
+2     exact unit's ``wake`` stuck at 1    Killed by the top bench, run ``bounds``: the exact unit's
+      (``rtl/rtt_exact.sv``)              take-timing group is repeated at eight offsets from a turn
+                                          of the phase ring (``tests/gen_bounds.py``). A ring that
+                                          never parks takes the first replay up to 15 cycles late,
+                                          so at four of the eight offsets a queue overflows and the
+                                          case's no-rewind check fails. The exact unit bench also
+                                          fails on it, since the unit's clock ticks while idle
+                                          (``tests/unit/exact/run.sh``). Broken copy:
+                                          ``exact_never_parks`` in ``tests/bench_mutants.py``.
+9     leading-sign count 95 read as 94    Stays: no input reaches it. The constant is used only when
+      (``rtl/rtt_exact_divide.sv``)       the divider's operand is 2, 3, -3 or -4, and both
+                                          operands, det and ``|T|``, are multiples of 2^14 (see
+                                          below). The exact unit bench now checks the low 14 bits of
+                                          both operands on every replay.
+100   tile's ``refuse_valid`` without     Killed by the tile unit bench, case ``reset_refusal``
+      its reset                           (``tests/unit/tile/tile_bench.sv``): tile A fills its
+      (``rtl/rtt_tile_stream.sv``)        queue and the reset arrives at the edge that would
+                                          register its refusal. Every run of that bench now checks
+                                          that ``refuse_valid``, ``room``, ``res_valid``,
+                                          ``stat_tests`` and ``stat_replay`` hold their reset values
+                                          after each reset edge. Broken copy:
+                                          ``refusal_without_reset`` in
+                                          ``tests/unit/tile/mutants.py``. The top bench cannot reach
+                                          it: the hub's refusal register enters the core reset a
+                                          cycle before the tiles and leaves it a cycle after them,
+                                          so a refusal registered at a tile's reset edge is gone
+                                          before the hub takes it.
+====  ==================================  ==========================================================
+
+Top
+---
+
+====  ==================================  ==========================================================
+no.   change                              test or reason
+====  ==================================  ==========================================================
+5     commit pipeline's ``w1_valid``      Killed by the top bench, run ``review``, part "a ray ID
+      high with no write behind it        hit again in the group's next use": a group with one lane
+      (``rtl/alloa_commit.sv``)           and one hit is followed by the next use of the same group
+                                          and lane, whose hit is farther, or tied with a larger ID,
+                                          with no commit between them. The broken pipeline forwards
+                                          the old group's hit as the newest value of the slot.
+                                          Broken copy: ``commit_stale_forward``.
+20    part gate of bank 0, part 3, on     Stays: no simulation without delays can tell it. The
+      the inverted clock                  inverted clock latches the same enable and loads the
+      (``rtl/rtt_clock_gate.sv``)         record with the same data half a cycle early. Only a
+                                          register that reads the record in the cycle of its write
+                                          could see that, and the reader reads only the read bank's
+                                          records and part 0 of the fill bank, while part gates open
+                                          only in the fill bank (``write_bank`` is ``~read_bank``).
+                                          All eleven runs pass on a copy with that one clock
+                                          inverted. It is a timing fault, which static timing
+                                          covers.
+91    arbiter's ``last_winner`` updated   Killed by the result unit bench
+      only when nothing is popped         (``tests/unit/results/tb_results.sv``), which now checks
+      (``rtl/alloa_result_arbiter.sv``)   that the tile after the one served last is served next
+                                          whenever its head waits. Broken copy:
+                                          ``round_robin_frozen`` in
+                                          ``tests/unit/results/mutants.sh``. At the top the order of
+                                          commits changes only their timing, and the results do not
+                                          depend on it.
+103   bank 1, part 1 takes its group-end  Killed by the top bench, run ``review``, part "a group's
+      flag while the write waits          last entry waits at a full bank": under ``PAUSE`` one bank
+      (``rtl/alloa_leaf_buffer.sv``)      fills with whole leaves and the start of the group's last
+                                          leaf, whose last entry waits at the port. The part that
+                                          spans the bank end is part 0, 1 or 15, each twice so that
+                                          both banks fill. The broken record ends the group one
+                                          entry early. Broken copy: ``part_end_unwritten``.
+1     ``edge_v[8]`` stuck at 0 in tile 4  Stays: V is a multiple of 2^14, so bit 8 is always zero
+      (``rtl/rtt_exact.sv``)              (see below). The exact unit bench now checks the low 14
+                                          bits of U, V and W on every replay.
+22    hit table read enable stuck at 1    Stays: it changes only the macro's read enable in cycles
+      (``rtl/alloa_results.sv``)          whose read data nothing takes. Commit and retire take read
+                                          data only in the cycle after their own read, where the
+                                          copy reads the same word. The bench's register-file model
+                                          returns unknown data after a cycle without a read, which
+                                          Verilator fills with zeros or ones, and every run passes
+                                          from both fills, so no consumer samples it later.
+101   rewound null entry read from its    Stays: the null entry's data is never written and never
+      bank (``select_null`` term stuck    used, because a tile ignores ``bc_tri`` on a null entry
+      at 0,                               and the tags come from the window. The extra read can hold
+      ``rtl/alloa_leaf_reader.sv``)       one leaf write back by one cycle through ``write_hazard``.
+                                          The ports show that only as the timing of ``leaf_ready``,
+                                          for which the specification sets no cycle.
+====  ==================================  ==========================================================
+
+Why the edge functions have no low bits
+---------------------------------------
+
+A sheared vertex is ``x = (X - Ox) * 2^14 - Sx * Z`` and
+``y = (Y - Oy) * 2^14 - Sy * Z``, with ``Z`` its translated depth. In
+``V = Ax * Cy - Ay * Cx`` the two products ``Sx * Sy * Az * Cz`` cancel, and
+every other term carries 2^14. U and W are the same, and so are
+``det = U + V + W``, ``T' = U * Az + V * Bz + W * Cz`` and ``T = Sz * T'``.
+The identity holds modulo 2^66 and 2^98 as well, so it holds in the unit's
+registers whenever the unit computes U, V and W at all. The divider's
+leading-sign count therefore always stops at bit 13 or above, or finds no sign
+change, and mutants 1 and 9 are equivalent to the design.
+
+Open item
+---------
+
+The arbiter is not the strict round robin that "Hit table" describes. Its
+``after_last`` loop runs from the top bit down and reads each bit before it
+writes it, so only the tile right after the last winner goes ahead of the
+lowest waiting tile. In the result unit bench (seed 1, 200.94 ns), tile 2 was
+served last, tile 3 had nothing, and tile 0 was served although tiles 4 to 7
+had waited since tile 0's previous turn. The check ``+strict_round_robin`` of
+that bench fails on the frozen RTL for this reason and stays in as a listed
+miss, outside ``make units``: ``make -C tests/unit/results strict`` runs it.
+It stands in ``signoff/pending`` as ``alloa_rtt.round_robin``. The results do
+not depend on the order of commits, and the top bench passes. A tile can wait
+while two lower-numbered tiles take turns, but only until they run out of
+results for the group, since no group completes without every tile's end.
+
+Runs
+----
+
+The function checks of both levels were run again on the new cases, with
+the same draw of mutants (``signoff run ... --only
+lock,design,bench,coverage,mutants``, folders ``mut_tile_new`` and
+``mut_top_new``).
+
+============================  ==============  ==============
+figure                        S2 / S5         S8 / S9
+============================  ==============  ==============
+tile mutants caught           28 of 30        29 of 30
+tile control mutants caught   19 of 20        19 of 20
+top mutants caught            26 of 30        27 of 30
+top control mutants caught    17 of 20        18 of 20
+tile lines and branches       100%, 100%      100%, 100%
+top lines and branches        99.8%, 99.6%    99.8%, 99.6%
+bench tests per cycle         15.964          15.964
+============================  ==============  ==============
+
+Two control mutants of the top were proved equivalent in both runs. All
+eleven bench runs pass at both levels. The run ``review`` grew from 10,517 to
+15,355 cycles and ``bounds`` from 11,547 to 15,675; the bench took 16.2 s
+(tile run) and 17.5 s (top run) of simulation in all.
+
+The survivors left are 9 and 100 at the tile and 1, 20, 22, 91 and 101 at the
+top. The sign-off check still counts 100 and 91, whose tests are unit-bench
+cases that it does not run, and the other five stay for the reasons above.
+
 Clocks, power and test
 ======================
 

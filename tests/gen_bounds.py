@@ -487,21 +487,22 @@ def near_miss_tri(case, rng, rays, lanes):
     raise RuntimeError("no near miss for lanes %s" % lanes)
 
 
-def take_timing_group(case, rng, tally):
+def take_timing_group(case, rng, tally, lead=3):
     """The exact unit takes a replay that reaches its queue head in the cycle of
     its next take.
 
     A replay wakes every tile's idle exact unit, and the next one reaches the
     queue head just as the unit takes again. A burst behind them then fills every
     queue to exactly eight, so a unit that let the second replay wait a turn
-    refuses the burst's last triangle, and the case allows no rewind here."""
+    refuses the burst's last triangle, and the case allows no rewind here. The
+    first replay follows lead clear misses."""
     rays = cluster_rays(rng, range(LANES))
     even = list(range(0, LANES, 2))
 
     def clear():
         return cases.clear_tri(case, rays, rng, far=(9000, 12000), size=(1200, 2000))
 
-    tris = [clear() for _ in range(3)]
+    tris = [clear() for _ in range(lead)]
     tris.append(cluster_tri(case, rng, rays, even, 1500, 3000))
     tris += [clear() for _ in range(TAKE_DISTANCE - 1)]
     tris.append(cluster_tri(case, rng, rays, even, 1500, 3000))
@@ -708,6 +709,16 @@ def case_bounds():
     rewind_groups(case, rng, tally)
     commit_groups(case, rng, tally)
     case.check_counters(rewinds_at_least=1)
+
+    # The same take at every other offset from a turn of the exact unit's ring,
+    # which must park while the unit is idle and not keep turning
+    for lead in range(0, 16, 2):
+        case.clear(pause=True)
+        length = take_timing_group(case, rng, tally, lead)
+        case.wait_leaves(len(case.leaves), timeout=2 * length + 100)
+        case.wait(60)
+        case.write(cases.REG_CONTROL, 0)
+        case.check_counters(no_rewinds=True)
     case.end()
     check_rules(case)
     tally.check()

@@ -1129,6 +1129,54 @@ def case_review(model):
         case.wait(400)
         case.write(REG_CONTROL, 0)
     case.check_counters(rewinds_at_least=1)
+
+    # A ray ID hit again in the group's next use, farther or at a tied distance
+    # with a larger ID, with no other commit between the two
+    for variant in range(4):
+        lane = rng.randrange(LANES)
+        group = case.next_group()
+        rays = bundle(rng, [lane], spacing=6000)
+        near = hit_tri(case, rays, lane, rng, depth=(1000, 3000))
+        if variant == 3:
+            near.id, tied = sorted(rng.sample(range(1, 65536), 2))
+            later_rays = rays
+            later = Tri(near.v, tied)
+        else:
+            later_rays = bundle(rng, [lane], spacing=6000)
+            later = hit_tri(case, later_rays, lane, rng, depth=(8000, 16000))
+        first = case.model.exact(case.model_ray(rays[lane], group * 16 + lane), case.model_tri(near))
+        second = case.model.exact(case.model_ray(later_rays[lane], group * 16 + lane), case.model_tri(later))
+        assert first[0] and second[0] and first[1] <= second[1], "reused ray ID without a later hit"
+        case.group(group, rays, [[near]])
+        case.group(group, later_rays, [[later]])
+
+    # A group's last entry waits at a full bank behind the leaf that fills it.
+    # Under PAUSE an 18-entry leaf goes to one bank, which then swaps in, and the
+    # other bank fills with whole leaves up to the part given and the group's
+    # last leaf. Each part is done twice, so that both banks fill.
+    for span_part in (0, 0, 1, 1, 15, 15):
+        case.wait_done()
+        case.clear(pause=True)
+        group = case.next_group()
+        rays = bundle(rng, range(LANES), spacing=6000)
+        leaves = [[clear_tri(case, rays, rng) for _ in range(18)]]
+        room = 256
+        for _ in range(span_part):
+            size = rng.randint(1, 8) if span_part > 1 else rng.randint(20, 60)
+            leaves.append([clear_tri(case, rays, rng) for _ in range(size)])
+            room -= size
+        spanning = [clear_tri(case, rays, rng) for _ in range(room)]
+        spanning.append(hit_tri(case, rays, rng.randrange(LANES), rng))
+        leaves.append(spanning)
+        start = len(case.leaves)
+        case.group(group, rays, leaves)
+        # A gap after the first leaf lets its bank swap in before the next one
+        instance, _, phase, leaf_group, flags, word = case.leaves[start + 18]
+        case.leaves[start + 18] = (instance, 8, phase, leaf_group, flags, word)
+        case.wait_leaves(len(case.leaves) - 1, timeout=1000)
+        case.wait(40)
+        case.write(REG_CONTROL, 0)
+    case.check_counters()
     case.end()
     return case
 

@@ -211,6 +211,28 @@ module exact_bench;
     unit_ticks++;
   end
 
+  // U, V and W are cross products of sheared points (x - Ox) * 2^14 - Sx * z,
+  // whose Sx * Sy terms cancel, so they are multiples of 2^14, and so are det
+  // and T. Their low bits never reach the divider's normalizer or the edge
+  // registers' low bits.
+  int low_bit_checks = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_exact.run && u_exact.mul_valid && u_exact.phase[12]) begin
+      low_bit_checks++;
+      if (u_exact.edge_u[13:0] != '0 || u_exact.edge_v[13:0] != '0 || u_exact.edge_w[13:0] != '0) begin
+        errors++;
+        $display("ERROR: cycle %0d: edge functions with low bits %h %h %h", cycle, u_exact.edge_u[13:0],
+                 u_exact.edge_v[13:0], u_exact.edge_w[13:0]);
+      end
+    end
+    if (rst_n && u_exact.run && u_exact.div_valid && (u_exact.phase[1] || u_exact.phase[3])
+        && u_exact.u_divide.operand[13:0] != '0) begin
+      errors++;
+      $display("ERROR: cycle %0d: divider operand with low bits %h", cycle, u_exact.u_divide.operand[13:0]);
+    end
+  end
+
   // Sequence
   // Round one sends every pair, round two the first AGAIN after a reset.
   task automatic start_round(input int count);
@@ -274,6 +296,10 @@ module exact_bench;
       rate = real'(sustained_last_cycle - first_taken_cycle) / real'(sustained - 1);
     end else begin
       rate = 0.0;
+    end
+    if (low_bit_checks == 0) begin
+      $display("ERROR: no edge functions were checked for their low bits");
+      errors++;
     end
     if (errors > 0 || interval_errors > 0) begin
       $display("exact bench FAILED: %0d errors, %0d interval errors", errors, interval_errors);

@@ -1,8 +1,10 @@
 #!/bin/bash
 # Exact unit and divider benches under Verilator; usage: run.sh [seed..] (1 to 3 by default)
+# EXACT_BENCH_DIR sets the build folder and EXACT_RTL_DIR another copy of rtl/.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+rtl=${EXACT_RTL_DIR:-$root/rtl}
 
 # Work folder, model pairs per seed, and how many of them go in back to back
 work=${EXACT_BENCH_DIR:-$root/build/exact/bench}
@@ -18,15 +20,15 @@ mkdir -p "$work"
 verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
   --top-module exact_bench --Mdir "$work/obj" -o exact_bench \
   -Wno-TICKCOUNT -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-UNOPTFLAT \
-  "$root/rtl/alloa_pkg.sv" "$root/rtl/rtt_clock_gate.sv" \
-  "$root/rtl/rtt_exact_recode.sv" "$root/rtl/rtt_exact_booth.sv" "$root/rtl/rtt_exact_divide.sv" "$root/rtl/rtt_exact.sv" \
+  "$rtl/alloa_pkg.sv" "$rtl/rtt_clock_gate.sv" \
+  "$rtl/rtt_exact_recode.sv" "$rtl/rtt_exact_booth.sv" "$rtl/rtt_exact_divide.sv" "$rtl/rtt_exact.sv" \
   "$root/tests/unit/exact/exact_bench.sv" \
   -v "$cells" > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
   --top-module divide_bench --Mdir "$work/divide_obj" -o divide_bench \
   -Wno-TICKCOUNT -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-UNOPTFLAT \
-  "$root/rtl/rtt_clock_gate.sv" "$root/rtl/rtt_exact_divide.sv" "$root/tests/unit/exact/divide_bench.sv" \
+  "$rtl/rtt_clock_gate.sv" "$rtl/rtt_exact_divide.sv" "$root/tests/unit/exact/divide_bench.sv" \
   -v "$cells" > "$work/divide_build.log" 2>&1 || { tail -40 "$work/divide_build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 passed=0

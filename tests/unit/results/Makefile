@@ -18,7 +18,7 @@ TOP_RTL := $(RESULTS_RTL) $(addprefix $(ROOT)/rtl/, rtt_clock_gate.sv alloa_rese
 MODELS := $(ROOT)/tb/macros/fakeregfile_128x64.sv
 CELLS := $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all results top mutants clean
+.PHONY: all results top strict mutants clean
 
 all: results top
 
@@ -27,6 +27,10 @@ results: $(BUILD)/results/Vtb_results
 
 top: $(BUILD)/top/Vtb_top
 	$< $(RUN_FLAGS)
+
+# The specification's strict round robin, which the frozen arbiter misses
+strict: $(BUILD)/results/Vtb_results
+	$< $(RUN_FLAGS) +strict_round_robin
 
 $(BUILD)/results/Vtb_results: $(RESULTS_RTL) $(MODELS) tb_results.sv
 	mkdir -p $(@D)

@@ -2,7 +2,9 @@
 # Runs each bench on deliberately broken copies of the RTL; every run must fail
 set -u
 
-work=${1:?usage: mutants.sh FOLDER}
+work=${1:?usage: mutants.sh FOLDER [NAME..]}
+shift
+only=" $* "
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 survivors=0
@@ -14,6 +16,9 @@ mutant() {
   expression=$4
   copy="$work/$name"
 
+  if [ "$only" != "  " ] && [ "${only#* $name }" = "$only" ]; then
+    return
+  fi
   rm -rf "$copy"
   mkdir -p "$copy"
   cp -r "$root/rtl" "$root/tb" "$copy/"
@@ -36,6 +41,7 @@ mutant no_forward_older results alloa_commit.sv 's/match_w2 <= w1_valid \&\& w1_
 mutant older_forward_first results alloa_commit.sv 's/    if (match_w1) begin/    if (match_w1 \&\& !match_w2) begin/'
 mutant id_ignored results alloa_commit.sv 's/return {a\[31:0\], a\[47:32\]} < {b\[31:0\], b\[47:32\]};/return a[31:0] < b[31:0];/'
 mutant queue_room_ignored results alloa_retire.sv 's/assign retire_request = active \&\& loaded \&\& remaining != .0 \&\& room;/assign retire_request = active \&\& loaded \&\& remaining != '"'"'0;/'
+mutant round_robin_frozen results alloa_result_arbiter.sv 's/      if (|pop) begin/      if (!(|pop)) begin/'
 mutant load_at_start results alloa_retire.sv 's/if (active \&\& !loaded) begin/if (start) begin/; s/lane_live\[group \* 16 +: 16\]/lane_live[done_group[0] * 16 +: 16]/; s/written\[group \* 16 +: 16\]/written[done_group[0] * 16 +: 16]/'
 mutant ready_in_axi_reset top alloa_axi.sv 's/      s_axi_arready <= 1.b0;/      s_axi_arready <= 1'"'"'b1;/'
 mutant read_sees_write top alloa_axi.sv 's/ADDR_SCRATCH:    read_value = scratch;/ADDR_SCRATCH:    read_value = write_scratch ? write_data : scratch;/'

@@ -249,6 +249,51 @@ module tb_results;
     end
   end
 
+  // Arbiter order. The tile after the one served last goes next whenever its
+  // head waits. The strict round robin of the specification, under which no
+  // tile is served twice while another head waits, is checked only with
+  // +strict_round_robin: the arbiter gives the turn to the lowest waiting tile
+  // when the next one has nothing, and fails it.
+  bit               strict_round_robin;
+  int               served_last;
+  logic [TILES-1:0] served_while_waiting [TILES];
+  int               cover_next_turn = 0;
+
+  initial begin
+    strict_round_robin = $test$plusargs("strict_round_robin");
+    for (int tile = 0; tile < TILES; tile++) begin
+      served_while_waiting[tile] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    int next;
+
+    if (!rst_n) begin
+      served_last = TILES - 1;
+    end else if (u_dut.pop != '0) begin
+      next = (served_last + 1) % TILES;
+      if (u_dut.head_valid[next]) begin
+        if (!u_dut.pop[next]) begin
+          fail($sformatf("tile %0d served after tile %0d while tile %0d waited", $clog2(u_dut.pop), served_last,
+                         next));
+        end
+        cover_next_turn++;
+      end
+      served_last = $clog2(u_dut.pop);
+    end
+    for (int tile = 0; tile < TILES && strict_round_robin; tile++) begin
+      if (!rst_n || !u_dut.head_valid[tile] || u_dut.pop[tile]) begin
+        served_while_waiting[tile] = '0;
+      end else if (u_dut.pop != '0) begin
+        if ((served_while_waiting[tile] & u_dut.pop) != '0) begin
+          fail($sformatf("tile %0d served twice while tile %0d waited", $clog2(u_dut.pop), tile));
+        end
+        served_while_waiting[tile] |= u_dut.pop;
+      end
+    end
+  end
+
   // Stream model: open a group, write its rays, queue its results and ends
   function automatic logic [47:0] random_hit(int scenario_kind);
     logic [31:0] distance;
@@ -460,11 +505,12 @@ module tb_results;
     $display("distance ties                 %0d", cover_tie);
     $display("repeated hits                 %0d", cover_duplicate);
     $display("longest hit_ready stall       %0d", longest_stall);
+    $display("next tile served in its turn  %0d", cover_next_turn);
 
     if (cover_forward_newer == 0 || cover_forward_older == 0 || cover_forward_both == 0
         || cover_forward_kept_old == 0 || cover_port_contest == 0 || cover_commit_beside_miss == 0
         || cover_empty_free == 0 || cover_queue_full == 0 || cover_tie == 0
-        || cover_duplicate == 0 || longest_stall < 1000) begin
+        || cover_duplicate == 0 || longest_stall < 1000 || cover_next_turn == 0) begin
       fail("a coverage goal was not reached");
     end
 

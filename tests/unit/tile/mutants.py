@@ -62,6 +62,8 @@ MUTANTS = {
     "result_drops_hold": ("rtt_tile_results.sv",
                           "assign output_free = !res_valid || res_ready;",
                           "assign output_free = 1'b1;"),
+    "refusal_without_reset": ("rtt_tile_stream.sv",
+                              "      refuse_valid <= 1'b0;\n", "      refuse_valid <= refuse;\n"),
 
     # A queue entry also keeps its tester and slot, and the exact unit takes
     # the ray from that register, not from the entry, at the head.

@@ -35,7 +35,7 @@ for arg in "$@"; do
 done
 if [ ${#cases[@]} -eq 0 ]; then
   [ ${#seeds[@]} -eq 0 ] && seeds=(1 2 3 4)
-  [ "$mode" = stand_in ] && cases=(epoch_wrap register_reuse)
+  [ "$mode" = stand_in ] && cases=(epoch_wrap register_reuse reset_refusal)
 elif [ "$mode" = real ]; then
   echo "directed cases run with the stand-in units only"
   echo "0 passed, 1 failed"

@@ -875,6 +875,28 @@ module tile_bench;
     end
   end
 
+  // Registered outputs of every tile hold their reset values in the cycle
+  // after each reset edge, whatever the tile was doing when the reset came
+  bit reset_edge = 1'b0;
+  int reset_edges = 0;
+  bit reset_met_refusal = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_edge) begin
+      reset_edges++;
+      for (int k = 0; k < TILE_COUNT; k++) begin
+        if (refuse_valid[k] || !room[k] || res_valid[k] || stat_tests[k] != '0 || stat_replay[k]) begin
+          fail($sformatf("tile %0d after a reset edge: refuse_valid %0d room %0d res_valid %0d stat_tests %0d stat_replay %0d",
+                         k, refuse_valid[k], room[k], res_valid[k], stat_tests[k], stat_replay[k]));
+        end
+      end
+    end
+    if (!rst_n && g_tile[TILE_A].u_tile.u_stream.refuse) begin
+      reset_met_refusal = 1'b1;
+    end
+    reset_edge = !rst_n;
+  end
+
   // Directed cases
   // A case builds its stream before reset and then drives the pins at the
   // falling edge, one cycle per call of next_cycle, broadcast or load_rays.
@@ -1173,6 +1195,53 @@ module tile_bench;
     finish_case();
   endtask
 
+  // Reset at a refusal. Tile A holds its results until its queue is full and
+  // it refuses an entry, and the core reset arrives at the edge that would
+  // register that refusal.
+  function automatic void reset_refusal_stream();
+    int group;
+
+    group = case_group(1'b0);
+    for (int i = 0; i < 12; i++) begin
+      void'(case_entry(group, lanes(TILE_A, 2'b11), i == 11));
+    end
+  endfunction
+
+  task automatic reset_refusal_run();
+    int index;
+    int edges;
+    int refused;
+
+    for (int k = 0; k < TILE_COUNT; k++) begin
+      res_ready[k] <= k != TILE_A;
+    end
+    load_rays(0);
+    index = 0;
+    while (!g_tile[TILE_A].u_tile.u_stream.refuse) begin
+      if (index < entries) begin
+        broadcast(index, index, 2'd0);
+        index++;
+      end else begin
+        next_cycle();
+      end
+      if (cycle > WAIT_LIMIT) begin
+        fail("tile A never refused");
+      end
+    end
+    edges = reset_edges;
+    refused = int'(g_tile[TILE_A].u_tile.u_stream.verdict.seq);
+    rst_n = 1'b0;
+    idle(3);
+    rst_n = 1'b1;
+    idle(4);
+    if (!reset_met_refusal || reset_edges - edges < 3) begin
+      fail("the reset did not meet tile A's refusal");
+    end
+    expect_no_refusal();
+    $display("case reset_refusal: reset at tile A's refusal of entry %0d, %0d edges checked", refused,
+             reset_edges - edges);
+  endtask
+
   // Run
   task automatic check_cover(string name, int counts [TILE_COUNT], bit every_tile);
     int total;
@@ -1207,6 +1276,7 @@ module tile_bench;
       case (case_name)
         "epoch_wrap": epoch_wrap_stream();
         "register_reuse": register_reuse_stream();
+        "reset_refusal": reset_refusal_stream();
         default: fail($sformatf("no directed case %s", case_name));
       endcase
     end else begin
@@ -1264,6 +1334,7 @@ module tile_bench;
     wait (directed && rst_n);
     case (case_name)
       "epoch_wrap": epoch_wrap_run();
+      "reset_refusal": reset_refusal_run();
       default: register_reuse_run();
     endcase
     $display("tile bench passed: case %s, %0d cycles, %0d broadcasts, %0d refusals, %0d rewinds",
