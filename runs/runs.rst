@@ -34,7 +34,9 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S5, commit 4d77827, top, "whole sign-off, FAIL (ir, drc)", +15.4, 0, +8.0, 0, 1454, "5,398 cells, 124,739 macros", signoff.rst
    S6, commit 6f5d47f (R8), top, "ir and drc only: drc pass, ir open (the command's tile node)", , , , , 0, , signoff.rst
    R9, commit ae72083, top, routed, +19.8, 0, +9.2, 0, 0, , "routing.rst, power-grid.rst"
-   S7, commit ae72083 (R9), top, "ir and drc only", , , , , , , power-grid.rst
+   S7, commit ae72083 (R9), top, "ir and drc only: drc pass, ir open (the command's tile node)", , , , , 0, , power-grid.rst
+   S8, "commit 2ab1e12 and the new test cases of c8ea9b9", tile, "function checks only, pass", , , , , , , specification (Surviving mutants)
+   S9, same, top, "function checks only, pass", , , , , , , specification (Surviving mutants)
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).
