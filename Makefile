@@ -13,11 +13,51 @@ include flow/vt_mix.mk
 
 .PHONY: ci model-check cases units bench function function-% signoff signoff-% own-checks mutants-%
 
-# Everything CI runs, in order
-ci: model-check function-rtt_tile function-alloa_rtt units \
-    synth-rtt_tile synth-alloa_rtt route-rtt_tile views-rtt_tile route-alloa_rtt \
-    check-floorplan check-slack check-routed scan-shift reset-x clock-report flat-timing \
-    early equivalence pictures
+# Continuous integration
+# Each step is a make of its own, logged and timed in build/ci, and each job
+# keeps the thread count that its own rule gives. The top's function run is
+# the longest step, so it starts first. The flow is a lane of its own, so that
+# its chain of stages never waits in make's queue behind the unit benches.
+CI_DIR := $(BUILD)/ci
+CI_JOBS ?= 3
+CI_ROUTED := early equivalence pictures flat-timing clock-report check-floorplan check-slack \
+  check-routed scan-shift reset-x
+CI_FLOW := synth-rtt_tile synth-alloa_rtt route-rtt_tile views-rtt_tile route-alloa_rtt $(CI_ROUTED)
+CI_OTHERS := function-rtt_tile model-check units
+CI_STEPS := function-alloa_rtt $(CI_FLOW) $(CI_OTHERS)
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_DIR)/function-alloa_rtt.passed ci-flow \
+	  $(CI_OTHERS:%=$(CI_DIR)/%.passed); \
+	status=$$?; passed=0; \
+	echo "step                 result  wall, max RSS, CPU"; \
+	for step in $(CI_STEPS); do \
+	  if [ -e $(CI_DIR)/$$step.passed ]; then result=passed; passed=$$((passed + 1)); \
+	  elif [ -e $(CI_DIR)/$$step.failed ]; then result=FAILED; else result="not run"; fi; \
+	  printf "%-20s %-7s %s\n" $$step "$$result" "$$(tail -1 $(CI_DIR)/$$step.time 2>/dev/null)"; \
+	done; \
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	exit $$status
+
+.PHONY: ci-flow
+ci-flow:
+	@$(MAKE) --no-print-directory $(CI_FLOW:%=$(CI_DIR)/%.passed)
+
+# One step, printed whole when it ends
+$(CI_DIR)/%.passed:
+	@/usr/bin/time -f "%e s %M KB %P" -o $(CI_DIR)/$*.time $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; \
+	status=$$?; cat $(CI_DIR)/$*.log; \
+	if [ $$status -eq 0 ]; then echo "== $*: passed, $$(tail -1 $(CI_DIR)/$*.time)"; touch $@; \
+	else echo "== $*: FAILED, $$(tail -1 $(CI_DIR)/$*.time)"; touch $(CI_DIR)/$*.failed; exit 1; fi
+
+# Step order
+# Both gate-level steps read the cell models, which are made once before them.
+$(CI_DIR)/route-rtt_tile.passed: $(CI_DIR)/synth-rtt_tile.passed
+$(CI_DIR)/views-rtt_tile.passed: $(CI_DIR)/route-rtt_tile.passed
+$(CI_DIR)/route-alloa_rtt.passed: $(CI_DIR)/synth-alloa_rtt.passed $(CI_DIR)/views-rtt_tile.passed
+$(CI_ROUTED:%=$(CI_DIR)/%.passed): $(CI_DIR)/route-alloa_rtt.passed
+$(CI_DIR)/scan-shift.passed $(CI_DIR)/reset-x.passed: $(GATE_BUILD)/cells/asap7.v
 
 # Every level to GDS, the whole sign-off of each, tile first, the own checks
 # and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv

@@ -79,7 +79,7 @@ check-floorplan-%: $(BUILD)/%/10_final.odb flow/check_floorplan.tcl
 
 # Constraints and taps of the placed levels, by the sign-off command
 early-%: $(BUILD)/%/6_placed.odb
-	signoff run signoff/$*.toml --early $(BUILD)/$*/6_placed.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/6_placed.def -j 4
 
 .PHONY: early check-floorplan pictures
 early: early-rtt_tile early-alloa_rtt
