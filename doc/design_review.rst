@@ -160,7 +160,7 @@ state at each landing is in the README and in runs/.
        budget), so the insertion delay is not taken from the budget. The
        convention is stated in the integration notes.
      - sign-off port-budget timing after the clock tree: the ``clocks`` and
-       ``slack`` checks of the top's whole runs S5 and S8
+       ``slack`` checks of the top's whole runs S5, S10 and S13
    * - 17
      - A leaf crossing the end of a bank had no swap rule that worked, and
        its tail could stay in a bank that is never swapped in.

@@ -10,19 +10,14 @@ middle, four tester tiles stand on each side of it, and the AXI4-Lite slave
 has a narrow column at the west end. The function and the protocols are in
 the Alloa-RTT design specification and the Alloa-RTT interfaces.
 
-The block is not signed off yet. The tile passed its whole sign-off (run
-S2). The top's last whole run (S5) was made on the layout of R7 and failed
-the checks ``ir`` and ``drc``. The current layout R9 runs the M9 straps at
-10.8 um and the M8 straps at 5.4 um, which brings the top's part of the
-static drop to at most 1.49% (S7, ``make check-ir``), within its 2%. The
-command's own ``ir`` check still fails at one row of nodes in each tile,
-which is a fault of the command and is listed in ``signoff/pending``. S7 is
-judging the top's DRC on R9 now, and a whole run of the top on R9 (S8)
-follows. The block is not signed off until both have finished, and S8 will
-replace the figures below that come from S7 or from the flow's own timing
-of R9. Run names are those of the run table (Runs) and of the sign-off
-record (Sign-off of the levels). Figures marked R9 were read from the
-routed top in ``build/alloa_rtt``.
+The block is released as 1.0 and is not signed off. The tile signs off
+(SIGNOFF PASS, runs S2 and S12). The top's whole run S13, on the layout of
+R9, passes every check but ``ir``: the command's own drop check fails at one
+row of nodes in each tile, which is a fault of the command and is listed in
+``signoff/pending``. ``make check-ir`` stands in for it and reads the top's
+part of the static drop at 1.49% at most, within its 2%. Run names are those
+of the run table (Runs) and of the sign-off record (Sign-off of the levels).
+Figures marked R9 were read from the routed top in ``build/alloa_rtt``.
 
 Outline and pins
 ================
@@ -92,7 +87,7 @@ figures therefore hold only when the parent feeds every strap along its
 length. A strap that is left unfed, or fed at one end, sends its current
 through M8 and M5 in a way that no run here has covered. Whatever drops
 between the bumps and the straps is outside the block's 3% and must come from
-the chip's own budget. As a guide for sizing, 474.4 mW at 0.7 V (S5, and
+the chip's own budget. As a guide for sizing, 474.0 mW at 0.7 V (S13, and
 S7's drop analysis took the same 474 mW) is about 0.68 A per rail for one
 copy, or about 8.5 mA per strap on average, and about 8.1 A per rail for
 twelve copies.
@@ -151,8 +146,8 @@ would need as much hold delay.
 
 The first, second, fourth and fifth rows come from ``make clock-report``
 (``build/alloa_rtt/logs/clocks_SS.log`` and ``clocks_FF.log``), the third
-from ``make flat-timing``. The port registers stand within 9.1 ps of the mean
-arrival (S5, layout of R7).
+from ``make flat-timing``. The port registers stand within 12.3 ps of the mean
+arrival (S13).
 
 ``axi_clk`` reaches only the AXI column. The bridge between the two clocks is
 a set of ``clk`` registers in the slave, next to its ``axi_clk`` registers,
@@ -167,8 +162,8 @@ where the block's own check allows 30 ps and R9 uses 14.9 ps at SS and
 6.3 ps at FF. An ``axi_clk`` that comes late eats the hold margin of the
 counter word that ``clk`` registers hand to the read data, and one that
 comes early eats the hold margin into the bridge's ``clk`` copies of the
-select and control bits; the hold slack of the whole block at FF is 8 ps
-(S5). The sign-off timed the two pins with no offset, so any skew between
+select and control bits; the hold slack of the whole block at FF is 7.6 ps
+(S13). The sign-off timed the two pins with no offset, so any skew between
 them is outside what was checked. Keep it to a few picoseconds, for example
 by taking both clocks from the divider's output stage over matched branches.
 
@@ -231,7 +226,8 @@ The north inputs have the least to spare. Timed flat with the tiles' own
 netlists and parasitics (``make flat-timing``, R9), the worst setup path
 runs from ``leaf_data`` into the leaf input's head register and meets SS by
 3.1 ps, while paths between registers keep 9.7 ps. Hold at FF is met by
-8.0 ps. The sign-off's own timing of R9 will come from S8.
+8.0 ps. The sign-off's timing of R9, with each tile timed by its views,
+meets setup by 18.1 ps at SS and hold by 7.6 ps at FF (S13).
 
 Rules for the traversal unit
 ============================
@@ -272,8 +268,8 @@ S2).
 
 In shift mode both clocks run at 5 ns (200 MHz), rising together, with
 ``scan_en`` high. ``scan_en`` is also the test enable of every clock gate.
-The longest chain takes 2,878 cycles, about 14.4 us, to load. S5 timed the
-shift mode at +3.54 ns setup and +8.0 ps hold (layout of R7), and
+The longest chain takes 2,878 cycles, about 14.4 us, to load. S13 timed the
+shift mode at +3.50 ns setup and +7.6 ps hold, and
 ``make scan-shift`` shifted a pattern through all 37 chains of the routed
 netlists of R9 in 3,134 cycles. Only shifting has been checked. No test
 patterns and no fault coverage figure exist.
@@ -281,17 +277,16 @@ patterns and no fault coverage figure exist.
 Power
 =====
 
-S5 ran the sustained workload (15.964 tests per cycle) at TT and 0.7 V, with
-``clk`` at 680 ps, on the layout of R7. The drop analysis of S7 on R9 took
-the same total of 474 mW, and S8 will give the split on R9.
+S13 ran the sustained workload (15.964 tests per cycle) at TT and 0.7 V,
+with ``clk`` at 680 ps, on the layout of R9.
 
 .. csv-table::
    :header: part, power
 
-   eight tiles, "378.1 mW (8 x 47.26 mW, the tile's own run S2)"
+   eight tiles, "378.1 mW (8 x 47.26 mW, the tile's own run S12)"
    ten SRAMs, 71.6 mW
-   "top's own cells, of which 5.3 mW in its clock network", 24.8 mW
-   total, 474.4 mW
+   "top's own cells, of which 4.9 mW in its clock network", 24.3 mW
+   total, 474.0 mW
 
 Twelve copies on this workload come to about 5.7 W. The activity came from a
 simulation without cell delays, so glitch power is left out. The SRAMs'
@@ -307,7 +302,7 @@ therefore an estimate. This covers the slack of every path to or from an SRAM,
 their 71.6 mW, and the drop that their current causes in the hub, where the
 top's worst nodes lie on R9. The constraints give their delays 10% of extra
 derate to stand in for the missing corners. Their GDS cells are empty, since
-the macros have no layout, and LVS took them as their LEF pins (S5). The
+the macros have no layout, and LVS took them as their LEF pins (S13). The
 chip's merge must bring in real layouts for them.
 
 Open items
@@ -318,14 +313,14 @@ Open items
    :widths: 30, 34, 10, 26
 
    "the command's ``ir`` check puts each tile's whole current on one row of nodes across its middle", "2.64% on VSS, 2.45% on VDD on R9 (4.91% and 4.78% on R8)", "S7, S6", "a fault of the command, ``alloa_rtt:ir`` in ``signoff/pending``, and ``make check-ir`` stands in"
-   "DRC of the top on R9", "348 windows, as S6 ran on R8 (of the die's 1,740)", S7, "being judged, S6 passed, and the other windows are unchecked"
-   "no whole sign-off of the top on R9", , "S8 next, S5 on R7 is the last", open
+   "DRC of the top on R9", "three draws of 348 of the die's 1,740 windows", "S13, S14, S15", "clean; the other windows are unchecked"
+   "the result arbiter's order", "``make -C tests/unit/results strict`` fails", , "not the strict round robin of the specification; results do not depend on it"
    "SRAM views typical only", , , "timing and power through them are estimates"
    "antenna rules", , , "not applicable, ASAP7 has none"
-   "LVS of the top", , "S5, S8 on R9", "metal and vias traced to the cells' pins, no device extracted"
+   "LVS of the top", , S13, "metal and vias traced to the cells' pins, no device extracted"
    "supply from above", , , "no bump map, so every M9 strap was taken as an ideal supply"
-   "extraction corners", , "S5, views of R9", "one RC model, so the three SPEFs of each level are the same extraction"
-   "surviving mutants", "26 of 30, 17 of 20 in control (bars 26 and 14)", S5, "within the bars, and the README names the survivors"
+   "extraction corners", , "S13, views of R9", "one RC model, so the three SPEFs of each level are the same extraction"
+   "surviving mutants", "27 of 30, 18 of 20 in control (bars 85% and 70%)", S13, "within the bars; the specification lists each survivor"
    "test patterns", , , "none, only scan shift is checked"
    "copies side by side", , , "no spacing or DRC between copies has been checked"
 

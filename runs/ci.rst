@@ -84,5 +84,14 @@ and figures. The top's layout differs between the two commits, because its
 power grid changed in between. Steps ran longer side by side than alone,
 units most of all (742 s in C2 against 243 s in C1).
 
-Not pinned: the early step runs the sign-off command without ``-j``, so it
-takes every core of the machine. Its rule is in ``flow.mk``.
+The early step then ran the sign-off command without ``-j``, so it took
+every core of the machine. From commit 66e673d its rule gives ``-j 4``.
+
+C3, lanes, early pinned
+=======================
+
+Commit 66e673d, with the new test cases and the early runs on four cores,
+run as ``sh .ci/run`` from a fresh clone with an empty HOME, while the
+top's whole sign-off run S13 and two DRC draws shared the machine (load
+average about 38). All 19 steps passed in 1,414 s. The early step took
+476 s at four cores, and the unit benches 761 s.

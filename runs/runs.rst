@@ -37,6 +37,12 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S7, commit ae72083 (R9), top, "ir and drc only: drc pass, ir open (the command's tile node)", , , , , 0, , power-grid.rst
    S8, "commit 2ab1e12 and the new test cases of c8ea9b9", tile, "function checks only, pass", , , , , , , specification (Surviving mutants)
    S9, same, top, "function checks only, pass", , , , , , , specification (Surviving mutants)
+   S10, "commit 2ab1e12 and the test cases of c8ea9b9 (R9)", top, "release bars, FAIL (ir, open)", +18.1, 0, +7.6, 0, 0, "5,321 cells, 124,739 macros", signoff.rst
+   S11, same, tile, "release bars, PASS", +14.1, 0, +7.8, 0, 0, "9,736", signoff.rst
+   S12, "commit 66e673d, clean checkout", tile, "whole sign-off, PASS", +14.1, 0, +7.8, 0, 0, "9,736", signoff.rst
+   S13, same (R9), top, "whole sign-off, OPEN (ir)", +18.1, 0, +7.6, 0, 0, "5,321 cells, 124,739 macros", signoff.rst
+   S14, commit ae72083 (R9), top, "drc only, seed 2", , , , , , , signoff.rst
+   S15, same, top, "drc only, seed 3", , , , , , , signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).

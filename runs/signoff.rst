@@ -1,6 +1,6 @@
-=====================
+======================
 Sign-off of the levels
-=====================
+======================
 
 Each level was run whole by the sign-off command, in modes ``func`` and
 ``shift`` at the slow (SS), typical (TT) and fast (FF) corners, on the
@@ -149,3 +149,124 @@ top's 2%. Both stand in ``signoff/pending``.
 
 The DRC deck found no marker outside the rules that stock blocks break, on
 348 of the die's 1,740 windows; the other windows were not checked.
+
+Drop and DRC on R9 (S7)
+-----------------------
+
+``signoff run --only ir,drc`` on the layout of commit ae72083, with M9 at
+10.8 um and M8 at 5.4 um. ``drc`` passes on 348 of the 1,740 windows, and
+``ir`` reads 2.64% on VSS and 2.45% on VDD at the tiles' node, which stays
+open as a fault of the command. The cause, the fix and ``make check-ir`` on
+this run are in the record of the top's power grid (power-grid.rst).
+
+Release bars on R9 (S10)
+------------------------
+
+``signoff run signoff/alloa_rtt.toml --release`` on R9, from a checkout of
+commit 2ab1e12 with the test cases of commit c8ea9b9, 4,566 s and 13.7 GB on a machine
+shared with the tile's release run and two DRC draws:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 454 s
+   PASS  bench        15 of 15 items passed, 486 s
+   PASS  coverage     3 of 3 items passed, 904 s
+   PASS  gatesim      22 of 22 items passed, 931 s
+   PASS  power        4 of 4 items passed, 1040 s
+   FAIL  ir           0 of 2 items passed, 1389 s
+           fail drop/VDD: 2.4461 % (at most 2), 17.1 mV at u_tile_7 (823.224, 99.63) [open: tool: ...]
+           fail drop/VSS: 2.6407 % (at most 2), 18.5 mV at u_tile_2 (238.656, 99.63) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 1605 s
+   PASS  mutants      2 of 2 items passed, 1834 s
+   PASS  clocks       16 of 16 items passed, 2192 s
+   PASS  drc          3 of 3 items passed, 4556 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF FAIL alloa_rtt (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails, so the one open check, ``ir``,
+fails the run. Nothing else failed.
+
+.. csv-table::
+   :header: figure, value
+
+   setup slack, "+18.1 ps (func, SS), from the AXI slave's clear copy to a hit counter"
+   hold slack, "+7.6 ps (func, FF), from ``s_axi_wdata[30]`` to the scratch register"
+   shift mode, "setup +3.50 ns, hold +7.6 ps"
+   clock latency and skew, "541 ps at SS, 35.1 ps; port registers within 12.3 ps of the mean"
+   clock slew at TT, 37.3 ps (limit 60)
+   throughput, 15.964 tests per cycle (goal at least 15.8)
+   power on the workload, "474.0 mW at TT, of which 449.6 mW in the eight tiles and the SRAMs"
+   mutants, "27 of 30, 18 of 20 in control"
+   coverage, "99.8% of lines, 99.6% of branches"
+   cells, "36,878 placed at the top, 436,352 over both levels"
+
+Release bars on the tile (S11)
+------------------------------
+
+``signoff run signoff/rtt_tile.toml --release`` on the tile's layout of S2,
+from the same checkout as S10, 2,376 s and 7.0 GB, partly beside S10:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 517 s
+   PASS  drc          3 of 3 items passed, 1416 s
+           note: the deck ran on 36 of the die's 160 windows; --seed draws others
+   PASS  gatesim      22 of 22 items passed, 1738 s
+   PASS  mutants      2 of 2 items passed, 1838 s
+   PASS  power        3 of 3 items passed, 2134 s
+   PASS  ir           2 of 2 items passed, 2244 s
+   PASS  clocks       10 of 10 items passed, 2364 s
+   SIGNOFF PASS rtt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its figures equal S2's (setup +14.1 ps, hold +7.8 ps, 47.3 mW, 0.40% on
+VSS), with 29 of 30 mutants and 19 of 20 in control caught on the new test
+cases (28 and 19 in S2).
+
+Clean checkout, release 1.0 (S12, S13)
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 66e673d
+with an empty build folder, 5,759 s in all (13.9 GB at most), while the two
+DRC draws below and a CI run shared the machine. It synthesized and routed
+both levels again: the routed DEFs and the top's GDS have the same MD5 sums
+as R9's and the tile's of S2. Then it ran both whole sign-off runs, the own
+checks, the hand-off views and the Vt mix. ``runs/signoff.csv`` holds the
+figures that it recorded.
+
+.. code-block:: text
+
+   SIGNOFF PASS rtt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 1084 s
+           fail drop/VDD: 2.4461 % (at most 2), 17.1 mV at u_tile_7 (823.224, 99.63) [open: tool: ...]
+           fail drop/VSS: 2.6407 % (at most 2), 18.5 mV at u_tile_2 (238.656, 99.63) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 3385 s
+           note: the deck ran on 348 of the die's 1740 windows; --seed draws others
+           note: 226753 markers lie in 15 rules that stock blocks break too, and are not judged
+   SIGNOFF OPEN alloa_rtt (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks in the same run:
+
+.. code-block:: text
+
+   check_floorplan rtt_tile: 19 passed, 0 failed
+   check_floorplan alloa_rtt: 56 passed, 0 failed
+   alloa_rtt: routed worst setup slack 19.8 ps
+   alloa_rtt: routed worst hold slack 9.2 ps
+   alloa_rtt: 0 router DRC violations
+   build/gate/alloa_rtt/scan_shift: scan shift passed: 37 chains, 3134 cycles
+   build/gate/alloa_rtt/reset_x: reset check passed: 200 cycles after 32 of reset
+   SS pass     worst setup slack 3.1 at SS
+   FF pass     worst hold slack 8.0 at FF
+   SS pass     axi_clk mean 542.8 against clk mean 527.8 at the bridge, +14.9, within 30
+   FF pass     axi_clk mean 315.8 against clk mean 322.2 at the bridge, -6.3, within 30
+   pass VDD: 1.49% (10.4 mV) where the top lands on u_tile_7's pins (858.3240, 98.2820), at most 2.0%
+   pass VSS: 1.04% (7.3 mV) at max_length15092 (463.1310, 152.2800), at most 2.0%, tiles' nodes left out
+   alloa_rtt: 12 hand-off files, VDD and VSS pins on M9, MANIFEST written
+   vt-mix: pass, build/vt_mix.rst written
+
+The tile's figures equal S11's and the top's equal S10's, since the layouts,
+the bench and the command are the same. The verdicts are those of release
+1.0: the tile signs off, and the top is open on the command's drop at the
+tiles' node alone.
