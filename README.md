@@ -64,8 +64,10 @@ paths pass through them is an estimate.
 
 Closed since the first full pass: the top's own static drop (2.38% on R8,
 1.04% on R9, `runs/power-grid.rst`), the M6 width markers of the top's DRC,
-and six surviving mutants without a test, of which five now have one
-(specification, "Surviving mutants").
+and the six surviving mutants that had no test: four now have one, the
+divider's shift count is shown equivalent, and a part gate's inverted clock
+cannot be told apart by a simulation without delays (specification,
+"Surviving mutants").
 
 Open, each with its entry in `signoff/pending`:
 
