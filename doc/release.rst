@@ -4,8 +4,9 @@ Alloa-RTT release 1.0
 
 Release 1.0 is tag ``v1.0``. Its design and scripts are those of commit
 66e673d, from which ``make signoff`` ran on a clean checkout (runs S12 and
-S13, Runs, "Sign-off of the levels"); the commits after it up to the tag
-change only records and documents.
+S13, Runs, "Sign-off of the levels"). The commits after it up to the tag
+add records, documents and ``flow/drc_windows.py``, which places the DRC
+windows of a run on the die, and change nothing that ``make signoff`` runs.
 
 What is signed off
 ==================
@@ -33,7 +34,8 @@ What is open
 The SRAMs have typical views only, so every timing and power figure through
 them is an estimate. The drop is judged with every pin strap as an ideal
 supply. The DRC deck ran on three draws of a fifth of the top's windows
-(S13, S14, S15).
+(S13, S14, S15), 674 distinct windows of 1,740, all clean; the rest were not
+checked.
 
 Hand-off
 ========

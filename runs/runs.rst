@@ -41,8 +41,8 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S11, same, tile, "release bars, PASS", +14.1, 0, +7.8, 0, 0, "9,736", signoff.rst
    S12, "commit 66e673d, clean checkout", tile, "whole sign-off, PASS", +14.1, 0, +7.8, 0, 0, "9,736", signoff.rst
    S13, same (R9), top, "whole sign-off, OPEN (ir)", +18.1, 0, +7.6, 0, 0, "5,321 cells, 124,739 macros", signoff.rst
-   S14, commit ae72083 (R9), top, "drc only, seed 2", , , , , , , signoff.rst
-   S15, same, top, "drc only, seed 3", , , , , , , signoff.rst
+   S14, commit ae72083 (R9), top, "drc only, seed 2, pass", , , , , 0, , signoff.rst
+   S15, same, top, "drc only, seed 3, pass", , , , , 0, , signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).

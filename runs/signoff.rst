@@ -270,3 +270,35 @@ The tile's figures equal S11's and the top's equal S10's, since the layouts,
 the bench and the command are the same. The verdicts are those of release
 1.0: the tile signs off, and the top is open on the command's drop at the
 tiles' node alone.
+
+Two further DRC draws on R9 (S14, S15)
+--------------------------------------
+
+``signoff run signoff/alloa_rtt.toml --only drc --seed 2`` and ``--seed 3``,
+each with its own out folder, on the top's layout in the working build,
+whose GDS has the same MD5 sum as S13's. Both pass, with no marker outside
+the rules that stock blocks break too:
+
+.. code-block:: text
+
+   S14  PASS  drc          3 of 3 items passed, 11098 s
+                note: 221058 markers lie in 15 rules that stock blocks break too, and are not judged
+   S15  PASS  drc          3 of 3 items passed, 6339 s
+                note: 226297 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The command numbers its windows without saying where they lie.
+``flow/drc_windows.py`` places each window on the die's grid of 87 by 20
+windows by the centre of its markers:
+
+.. csv-table::
+   :header: run, windows, AXI column, tiles 0 to 3, hub, tiles 4 to 7
+
+   S13, 348, 15, 90, 168, 75
+   S14, 348, 12, 91, 156, 89
+   S15, 348, 10, 89, 176, 73
+
+The three draws share 158 to 169 windows pairwise and cover 674 distinct
+windows of the die's 1,740 (39%). The draws favour the hub, where the top's
+own cells and its SRAMs lie. The other 1,066 windows were not checked. The
+run times are long because the two draws ran beside S10 to S13 at a lower
+priority.

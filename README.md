@@ -44,7 +44,7 @@ commit 66e673d (`runs/signoff.rst`); the top's layout is that of R9.
 | static IR drop, both levels | 3% per rail | 1.40% on VSS and 1.88% on VDD at worst | S12, S13 |
 | static IR drop, the command's tile node | 2% | 2.64% on VSS, 2.45% on VDD: open, a fault of the command | S13 |
 | power on the workload | | tile 47.3 mW, top 474.0 mW (TT) | S12, S13 |
-| DRC | no class beyond a stock block's | both levels clean; the top also on two further draws of windows | S12, S13, S14, S15 |
+| DRC | no class beyond a stock block's | both levels clean; the top on three draws, 674 of its 1,740 windows | S12, S13, S14, S15 |
 | LVS, router DRC, routing | clean | both levels clean | S12, S13 |
 | tile utilization | 68% routed | 68.6% | S12 |
 | strip aspect, outline | at least 4:1, frozen | 4.34 to 1, 170,639 um2 | S13 goals check |
@@ -89,8 +89,9 @@ Further limits of what was checked:
 - The drop is fed at each level's pins as ideal supplies (the tile's M5
   straps, the top's M9 straps), since no bump map is given.
 - The DRC deck runs on a fifth of the die's windows per draw; the top was
-  checked on three draws (S13, S14, S15). ASAP7 has no antenna rules and no
-  LVS deck: LVS traces metal and vias to the cells' pins.
+  checked on three draws (S13, S14, S15), 674 distinct windows of 1,740.
+  ASAP7 has no antenna rules and no LVS deck: LVS traces metal and vias to
+  the cells' pins.
 - Surviving mutants: five at the top and two at the tile, listed with their
   tests or reasons in the specification. Two of them are killed by unit
   benches that the sign-off check does not run.
