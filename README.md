@@ -14,10 +14,12 @@ ten SRAMs.
 ![Routed top level, run R9](runs/alloa_rtt_routed.png)
 
 The design is released as 1.0 and is not signed off. The tile signs off
-(SIGNOFF PASS, runs S2 and S12). The top's whole run S13 fails one check,
-`ir`, whose figure is a fault of the sign-off command and stands open in
-`signoff/pending` (see below); every other check of the top passes, and the
-top's own scripts pass. The RTL is frozen as of commit 4d6cc5d
+(SIGNOFF PASS, runs S2 and S12). The top's whole run S13 ends SIGNOFF OPEN
+on one check, `ir`, whose figure is a fault of the sign-off command and
+stands in `signoff/pending` (see below); every other check of the top
+passes, and so do the top's own scripts. Under the release bars, where an
+open item fails, the tile passes (S11) and the top fails on that check
+alone (S10). The RTL is frozen as of commit 4d6cc5d
 (specification, "RTL freeze"), with the strip outline 861.03 x 198.18 um.
 
 ## Targets and results
