@@ -27,7 +27,9 @@ alone (S10). The RTL is frozen as of commit 4d6cc5d
 S-runs are whole or partial runs of the sign-off command, R-runs the flow's
 own reports (`runs/runs.rst`, with records in `runs/`). S12 and S13 are the
 tile's and the top's whole runs of `make signoff` from a clean checkout of
-commit 66e673d (`runs/signoff.rst`); the top's layout is that of R9.
+commit 66e673d (`runs/signoff.rst`). Their layouts are those of R9 (the
+top, commit ae72083) and of S2 (the tile, commit 7840fd4), which the clean
+build reproduced bit for bit, so the R9 rows below hold for the release.
 
 | target | limit | measured | run |
 |---|---|---|---|
