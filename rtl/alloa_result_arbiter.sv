@@ -1,9 +1,10 @@
 // Round-robin choice among the tile buffers, and the hit table read port
 //
-// Each cycle we pick one tile buffer head, round-robin. A group end is taken
-// at once, as it needs no table read. A result needs the read port for the
-// next cycle, and so does a retire read of a hit; when both ask, the port
-// alternates between them. A retire read of a miss needs no port.
+// Each cycle we pick one tile buffer head, in strict round robin. A group
+// end is taken at once, as it needs no table read. A result needs the read
+// port for the next cycle, and so does a retire read of a hit; when both
+// ask, the port alternates between them. A retire read of a miss needs no
+// port.
 module alloa_result_arbiter
   import alloa_pkg::*;
 (
@@ -24,10 +25,11 @@ module alloa_result_arbiter
   output logic                               retire_grant
 );
 
-  logic [TILES-1:0] last_winner;
+  logic [TILES-2:0] last_winner;
   logic [TILES-1:0] after_last;
   logic [TILES-1:0] upper_request;
   logic [TILES-1:0] winner;
+  logic [TILES-2:0] winner_code;
   logic             any_valid;
   logic             winner_end;
   logic             commit_request;
@@ -36,12 +38,11 @@ module alloa_result_arbiter
   logic             retire_turn;
 
   // Round-robin winner
-  always_comb begin
-    after_last = '0;
-    for (int i = TILES - 2; i >= 0; i--) begin
-      after_last[i + 1] = after_last[i] | last_winner[i];
-    end
-  end
+  // last_winner holds the last winner as a thermometer code, with bit i set
+  // when that tile's number is i or lower, so the tiles above it are the code
+  // shifted up by one. The last tile needs no bit. The prefix OR that builds
+  // the code sits before the register, off the winner's path.
+  assign after_last = {last_winner, 1'b0};
 
   assign upper_request = head_valid & after_last;
 
@@ -58,6 +59,12 @@ module alloa_result_arbiter
         winner = '0;
         winner[i] = 1'b1;
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TILES - 1; i++) begin
+      winner_code[i] = |(winner & TILES'((2 << i) - 1));
     end
   end
 
@@ -84,11 +91,10 @@ module alloa_result_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_winner <= '0;
-      last_winner[TILES - 1] <= 1'b1;
       retire_turn <= 1'b0;
     end else begin
       if (|pop) begin
-        last_winner <= winner;
+        last_winner <= winner_code;
       end
       if (commit_grant) begin
         retire_turn <= 1'b1;
