@@ -21,7 +21,7 @@ include flow/vt_mix.mk
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 3
 CI_ROUTED := early equivalence pictures flat-timing clock-report check-floorplan check-slack \
-  check-routed scan-shift reset-x
+  check-routed scan-shift reset-x check-base
 CI_FLOW := synth-rtt_tile synth-alloa_rtt route-rtt_tile views-rtt_tile route-alloa_rtt $(CI_ROUTED)
 CI_OTHERS := function-rtt_tile model-check units
 CI_STEPS := function-alloa_rtt $(CI_FLOW) $(CI_OTHERS)
@@ -65,7 +65,7 @@ signoff: route-rtt_tile views-rtt_tile route-alloa_rtt
 	$(MAKE) -k signoff-rtt_tile signoff-alloa_rtt own-checks views vt-mix
 
 # Checks that the sign-off command does not make
-own-checks: check-floorplan check-routed scan-shift reset-x flat-timing clock-report check-ir
+own-checks: check-base check-floorplan check-routed scan-shift reset-x flat-timing clock-report check-ir
 
 # Reference model self-check
 model-check:

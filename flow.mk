@@ -17,11 +17,38 @@ alloa_rtt_CLOCKS := clk axi_clk
 rtt_tile_RESETS := rst_n
 alloa_rtt_RESETS := rst_n axi_rst_n
 
+# The top's base layout
+# Release 1.1 changed the top by a functional ECO on the routed layout of
+# release 1.0. That base is built from the RTL with the ECO's change taken
+# back (flow/release_1_1.patch) in a folder of its own; the ECO stage then
+# makes the top's final layout from it.
+BASE := $(BUILD)/alloa_rtt_base
+BASE_PATCH := flow/release_1_1.patch
+alloa_rtt_base_RTL := $(alloa_rtt_RTL:rtl/%=$(BASE)/rtl/%)
+alloa_rtt_base_SDC := $(alloa_rtt_SDC)
+alloa_rtt_base_BLACKBOXES := $(alloa_rtt_BLACKBOXES)
+$(alloa_rtt_base_RTL) &: $(alloa_rtt_RTL) $(BASE_PATCH)
+	rm -rf $(BASE)/rtl
+	mkdir -p $(BASE)/rtl
+	cp $(alloa_rtt_RTL) $(BASE)/rtl/
+	patch --reverse --quiet -p1 -d $(BASE) < $(BASE_PATCH)
+
+# Settings and top module of each build folder
+rtt_tile_SETTINGS := rtt_tile
+alloa_rtt_SETTINGS := alloa_rtt
+alloa_rtt_base_SETTINGS := alloa_rtt
+rtt_tile_TOP := rtt_tile
+alloa_rtt_TOP := alloa_rtt
+alloa_rtt_base_TOP := alloa_rtt
+SYNTHESES := rtt_tile alloa_rtt alloa_rtt_base
+LAYOUTS := rtt_tile alloa_rtt_base
+
 # The top reads each tile by the views of the routed tile
 TILE_VIEWS := $(BUILD)/rtt_tile/views/rtt_tile.lef \
   $(foreach corner,SS TT FF,$(BUILD)/rtt_tile/views/rtt_tile_$(corner).lib)
 rtt_tile_VIEWS :=
 alloa_rtt_VIEWS := $(TILE_VIEWS)
+alloa_rtt_base_VIEWS := $(TILE_VIEWS)
 
 # Stages: name, script, then the stage it starts from
 STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_placed 7_cts 8_grt 9_route 10_final
@@ -45,7 +72,7 @@ STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_placed 7
 8_grt_FROM = $(BUILD)/$(1)/7_cts.odb
 9_route_FROM = $(BUILD)/$(1)/8_grt.odb
 10_final_FROM = $(BUILD)/$(1)/9_route.odb
-FLOW_COMMON := flow/common.tcl flow/kit.tcl
+FLOW_COMMON := flow/common.tcl flow/kit.tcl flow/write_final.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -54,15 +81,41 @@ include tools/tools.mk
 include tools/checks.mk
 
 # Content stamps: a stage runs again only when what it reads has changed
-define level_stamps
+define synth_stamp
 $(BUILD)/$(1)/stamps/synth.sha: $($(1)_RTL) $($(1)_SDC) tools/synth.tcl flow/kit.tcl FORCE
 	@flow/stamp $$@ $($(1)_RTL) $($(1)_SDC) tools/synth.tcl flow/kit.tcl
+endef
+$(foreach level,$(SYNTHESES),$(eval $(call synth_stamp,$(level))))
+
+define layout_stamps
 $(foreach stage,$(STAGES),
-$(BUILD)/$(1)/stamps/$(stage).sha: $(call $(stage)_FROM,$(1)) $(call $(stage)_SCRIPT,$(1)) flow/$(1).tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $($(1)_SDC) $($(1)_VIEWS) FORCE
-	@flow/stamp $$@ $(call $(stage)_FROM,$(1)) $(call $(stage)_SCRIPT,$(1)) flow/$(1).tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $($(1)_SDC) $($(1)_VIEWS)
+$(BUILD)/$(1)/stamps/$(stage).sha: $(call $(stage)_FROM,$(1)) $(call $(stage)_SCRIPT,$(2)) flow/$(2).tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $($(1)_SDC) $($(1)_VIEWS) FORCE
+	@flow/stamp $$@ $(call $(stage)_FROM,$(1)) $(call $(stage)_SCRIPT,$(2)) flow/$(2).tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $($(1)_SDC) $($(1)_VIEWS)
 )
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
+$(foreach layout,$(LAYOUTS),$(eval $(call layout_stamps,$(layout),$($(layout)_SETTINGS))))
+
+# The top's ECO: the patch between the base's routed netlist and the new
+# RTL's, then the patch on the base's routed database
+ECO_LIBS = $(shell tclsh flow/libs.tcl SS) $(BUILD)/rtt_tile/views/rtt_tile_SS.lib
+$(BUILD)/alloa_rtt/stamps/eco_patch.sha: $(BASE)/10_final.odb $(BUILD)/alloa_rtt/synth/netlist.v flow/eco_patch.py FORCE
+	@flow/stamp $@ $(BASE)/final.v $(BUILD)/alloa_rtt/synth/netlist.v flow/eco_patch.py $(TILE_VIEWS)
+$(BUILD)/alloa_rtt/eco/patch.tcl: $(BUILD)/alloa_rtt/stamps/eco_patch.sha
+	@mkdir -p $(@D) $(BUILD)/alloa_rtt/reports
+	python3 flow/eco_patch.py $(BASE)/final.v $(BUILD)/alloa_rtt/synth/netlist.v --liberty $(ECO_LIBS) \
+	  --patch $@ --report $(BUILD)/alloa_rtt/reports/eco_patch.txt
+$(BUILD)/alloa_rtt/stamps/10_final.sha: $(BASE)/10_final.odb $(BUILD)/alloa_rtt/eco/patch.tcl flow/eco.tcl flow/write_final.tcl \
+    flow/alloa_rtt.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(alloa_rtt_SDC) $(alloa_rtt_VIEWS) FORCE
+	@flow/stamp $@ $(BASE)/10_final.odb $(BASE)/final.spef $(BUILD)/alloa_rtt/eco/patch.tcl flow/eco.tcl flow/write_final.tcl \
+	  flow/alloa_rtt.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(alloa_rtt_SDC) $(alloa_rtt_VIEWS)
+
+.PHONY: eco
+eco: $(BUILD)/alloa_rtt/10_final.odb
+
+# The base layout against release 1.0's routed DEF and GDS (run R9)
+.PHONY: check-base
+check-base: $(BASE)/10_final.odb
+	cd $(BASE) && md5sum --check $(CURDIR)/flow/release_1_0.md5
 
 $(BUILD)/rtt_tile/stamps/views.sha: $(BUILD)/rtt_tile/10_final.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC) FORCE
 	@flow/stamp $@ $(BUILD)/rtt_tile/10_final.odb $(BUILD)/rtt_tile/final.spef flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC)
@@ -77,9 +130,13 @@ check-floorplan-%: $(BUILD)/%/10_final.odb flow/check_floorplan.tcl
 	  || { tail -30 $(BUILD)/$*/logs/check_floorplan.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/check_floorplan.log
 
-# Constraints and taps of the placed levels, by the sign-off command
-early-%: $(BUILD)/%/6_placed.odb
-	signoff run signoff/$*.toml --early $(BUILD)/$*/6_placed.def -j 4
+# Constraints and taps of the placed levels, by the sign-off command. The
+# top was placed in its base layout.
+rtt_tile_PLACED := $(BUILD)/rtt_tile
+alloa_rtt_PLACED := $(BASE)
+early-%: FORCE
+	$(MAKE) --no-print-directory $($*_PLACED)/6_placed.odb
+	signoff run signoff/$*.toml --early $($*_PLACED)/6_placed.def -j 4
 
 .PHONY: early check-floorplan pictures
 early: early-rtt_tile early-alloa_rtt
@@ -87,8 +144,9 @@ check-floorplan: check-floorplan-rtt_tile check-floorplan-alloa_rtt
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/routed.png)
 
 # Placed worst slack, negative only where signoff/pending lists it
-check-slack-%: $(BUILD)/%/6_placed.odb flow/check_slack.py
-	python3 flow/check_slack.py $* $(BUILD)/$*/reports/6_slack.txt signoff/pending
+check-slack-%: FORCE
+	$(MAKE) --no-print-directory $($*_PLACED)/6_placed.odb
+	python3 flow/check_slack.py $* $($*_PLACED)/reports/6_slack.txt signoff/pending
 
 .PHONY: check-slack
 check-slack: check-slack-rtt_tile check-slack-alloa_rtt

@@ -2,6 +2,7 @@
 
 set level $::env(LEVEL)
 set build build/$level
+if {[info exists ::env(LEVEL_BUILD)]} { set build $::env(LEVEL_BUILD) }
 source flow/kit.tcl
 source flow/$level.tcl
 set_thread_count $::env(FLOW_THREADS)

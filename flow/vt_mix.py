@@ -98,9 +98,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--routed", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="folder of a level's routed stage, where an ECO wrote the final one")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
     build = Path(args.build)
+    routed = dict(entry.split("=", 1) for entry in args.routed)
 
     failures = []
     text = [
@@ -123,6 +126,8 @@ def main():
         macro_note = ""
         for state, name in STATES:
             path = build / level / name
+            if name == "9_route.def" and level in routed:
+                path = Path(routed[level]) / name
             try:
                 if not path.exists():
                     raise Unreadable(f"{path} is missing")

@@ -4,10 +4,18 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
+# The netlist of the RTL as it stands; the layout is release 1.0's with the
+# ECO of release 1.1 on it
 [files]
 synth = "build/alloa_rtt/synth/netlist.v"
 def = "build/alloa_rtt/final.def"
 gds = "build/alloa_rtt/final.gds"
+
+[frozen]
+start = "build/alloa_rtt_base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_28364_", "_28365_", "_28366_", "_28367_", "_28370_", "_28371_", "_28374_", "_28377_", "_28379_", "_28380_"]
+reason = "the ECO of release 1.1 removes these gates of the arbiter's last-winner logic, whose registers now take the thermometer code from the patch (build/alloa_rtt/reports/eco.txt lists them)"
 
 [[mode]]
 name = "func"
