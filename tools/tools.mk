@@ -6,27 +6,42 @@ EQCHECK ?= eqcheck
 MEASURE = /usr/bin/time -f "%e s %M KB" -o
 TOOL_SETTINGS := tools/repair.tcl
 
-# Synthesis and layout stages of one level
-define level_rules
+# Synthesis of one build folder
+define synth_rules
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synth.sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	rm -rf $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/synth/sources
 	mkdir -p $(BUILD)/$(1)/synth/sources
 	cp $($(1)_RTL) $(BUILD)/$(1)/synth/sources/
-	SYNTH_TOP=$(1) SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_OUT=$(BUILD)/$(1)/synth \
+	SYNTH_TOP=$($(1)_TOP) SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_OUT=$(BUILD)/$(1)/synth \
 	  SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_THREADS=$(THREADS) \
 	  $(MEASURE) $(BUILD)/$(1)/reports/synth.time $(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/$(1)/logs/synth.log
+endef
+$(foreach level,$(SYNTHESES),$(eval $(call synth_rules,$(level))))
+
+# Layout stages of one build folder, with the settings of its level
+define layout_rules
 $(foreach stage,$(STAGES),
 $(BUILD)/$(1)/$(stage).odb: $(BUILD)/$(1)/stamps/$(stage).sha
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) FLOW_THREADS=$(THREADS) REPAIR_SETTINGS=tools/repair.tcl $(MEASURE) $(BUILD)/$(1)/reports/$(stage).time \
-	  $(LAYPNR) -exit $(call $(stage)_SCRIPT,$(1)) > $(BUILD)/$(1)/logs/$(stage).log 2>&1 \
+	LEVEL=$(2) LEVEL_BUILD=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) REPAIR_SETTINGS=tools/repair.tcl \
+	  $(MEASURE) $(BUILD)/$(1)/reports/$(stage).time \
+	  $(LAYPNR) -exit $(call $(stage)_SCRIPT,$(2)) > $(BUILD)/$(1)/logs/$(stage).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(stage).log; exit 1; }
 )
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout),$($(layout)_SETTINGS))))
+
+# The top's ECO stage
+$(BUILD)/alloa_rtt/10_final.odb: $(BUILD)/alloa_rtt/stamps/10_final.sha
+	@mkdir -p $(BUILD)/alloa_rtt/logs $(BUILD)/alloa_rtt/reports
+	LEVEL=alloa_rtt ECO_BASE=$(BASE) ECO_PATCH=$(BUILD)/alloa_rtt/eco/patch.tcl FLOW_THREADS=$(THREADS) \
+	  REPAIR_SETTINGS=tools/repair.tcl $(MEASURE) $(BUILD)/alloa_rtt/reports/eco.time \
+	  $(LAYPNR) -exit flow/eco.tcl > $(BUILD)/alloa_rtt/logs/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/alloa_rtt/logs/eco.log; exit 1; }
+	@grep -h "^patch:" $(BUILD)/alloa_rtt/logs/eco.log
 
 # Views of the routed tile, one session a corner
 $(TILE_VIEWS) &: $(BUILD)/rtt_tile/stamps/views.sha
@@ -71,10 +86,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
 # Targets for the top Makefile
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) route-$(level) eqcheck-$(level)) views-rtt_tile eqcheck
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) route-$(level) eqcheck-$(level)) views-rtt_tile eqcheck \
+  route-alloa_rtt_base
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: $(BUILD)/%/synth/netlist.v
-$(foreach level,$(LEVELS),place-$(level)): place-%: $(BUILD)/%/6_placed.odb
+$(foreach level,$(LEVELS),place-$(level)): place-%: FORCE
+	$(MAKE) --no-print-directory $($*_PLACED)/6_placed.odb
 $(foreach level,$(LEVELS),route-$(level)): route-%: $(BUILD)/%/10_final.odb
+route-alloa_rtt_base: $(BASE)/10_final.odb
 $(foreach level,$(LEVELS),eqcheck-$(level)): eqcheck-%: $(BUILD)/%/eqcheck/passed
 views-rtt_tile: $(TILE_VIEWS)
 eqcheck: eqcheck-rtt_tile eqcheck-alloa_rtt
