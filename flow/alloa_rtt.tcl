@@ -1,7 +1,6 @@
 # alloa_rtt layout settings
 
 set top alloa_rtt
-set netlist $build/synth/netlist.v
 set sdc sdc/alloa_rtt.sdc
 set block_lefs {build/rtt_tile/views/rtt_tile.lef}
 set block_libs {build/rtt_tile/views/rtt_tile_@CORNER@.lib}

@@ -1,7 +1,7 @@
 # alloa_rtt floorplan: a strip with the AXI column, the tiles and the hub
 
 source flow/common.tcl
-read_verilog $netlist
+read_verilog $build/synth/netlist.v
 link_design $top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
