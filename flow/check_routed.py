@@ -38,7 +38,10 @@ def main(level, reports, pending):
         else:
             judge(value >= 0, f"{level}.routed_{name}", f"routed worst {name} slack {value:.1f} ps")
 
-    drc = reports / "9_drc.rpt"
+    # The router's last report: the ECO stage's where a level has one
+    drc = reports / "eco_drc.rpt"
+    if not drc.exists():
+        drc = reports / "9_drc.rpt"
     if not drc.exists():
         print(f"{level}: FAIL no router DRC report {drc}")
         failed += 1
