@@ -9,6 +9,7 @@ if {$mode ne ""} { set corners {SS TT FF} }
 source flow/common.tcl
 set tree_built 1
 set out build/handoff/$level
+if {[info exists ::env(HANDOFF_OUT)]} { set out $::env(HANDOFF_OUT) }
 file mkdir $out
 
 if {$mode eq ""} {
