@@ -88,6 +88,24 @@ module alloa_result_arbiter
   assign end_valid = any_valid && winner_end;
   assign pop = (commit_grant || end_valid) ? winner : '0;
 
+  // Strict order: from the cycle a tile's head is valid until it is popped,
+  // no other tile is served twice. The order shows at no port of the top, so
+  // it is asserted here, where every bench that holds the arbiter checks it.
+  // Synthesis drops the assertion and the flags that only it reads.
+  logic [TILES-1:0][TILES-1:0] served_while_waiting;
+
+  always_ff @(posedge clk) begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (!rst_n || !head_valid[tile] || pop[tile]) begin
+        served_while_waiting[tile] <= '0;
+      end else begin
+        assert (!(|(served_while_waiting[tile] & pop)))
+          else $error("result arbiter: a tile was served twice while the head of tile %0d waited", tile);
+        served_while_waiting[tile] <= served_while_waiting[tile] | pop;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_winner <= '0;
