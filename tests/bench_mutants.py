@@ -55,6 +55,15 @@ MUTANTS = {
         ("rtt_exact.sv", "(!phase[15] || mul_valid || div_valid || wake)",
          "(!phase[15] || mul_valid || div_valid || 1'b1)"),
     ]),
+
+    # The arbiter of release 1.0: last_winner holds the winner alone, so only
+    # the tile right after it goes ahead of the lowest waiting tile, and a
+    # head can wait while two lower-numbered tiles take turns. The arbiter's
+    # own order assertion fires in these cases.
+    "round_robin_1_0": (["smoke", "workload"], [
+        ("alloa_result_arbiter.sv", "      winner_code[i] = |(winner & TILES'((2 << i) - 1));",
+         "      winner_code[i] = winner[i];"),
+    ]),
 }
 
 

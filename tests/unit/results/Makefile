@@ -20,7 +20,8 @@ CELLS := $(ROOT)/tb/cells/ICGx1_ASAP7_75t_R.sv
 
 .PHONY: all results top strict mutants clean
 
-all: results top
+# The result bench runs with the strict round-robin check
+all: strict top
 
 results: $(BUILD)/results/Vtb_results
 	$< $(RUN_FLAGS)
@@ -28,7 +29,7 @@ results: $(BUILD)/results/Vtb_results
 top: $(BUILD)/top/Vtb_top
 	$< $(RUN_FLAGS)
 
-# The specification's strict round robin, which the frozen arbiter misses
+# Adds the specification's strict round robin to the checks of results
 strict: $(BUILD)/results/Vtb_results
 	$< $(RUN_FLAGS) +strict_round_robin
 

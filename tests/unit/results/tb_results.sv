@@ -250,14 +250,14 @@ module tb_results;
   end
 
   // Arbiter order. The tile after the one served last goes next whenever its
-  // head waits. The strict round robin of the specification, under which no
-  // tile is served twice while another head waits, is checked only with
-  // +strict_round_robin: the arbiter gives the turn to the lowest waiting tile
-  // when the next one has nothing, and fails it.
+  // head waits. With +strict_round_robin we also check that no tile is served
+  // twice while another head waits, so a head waits for at most TILES - 1
+  // turns of other tiles.
   bit               strict_round_robin;
   int               served_last;
   logic [TILES-1:0] served_while_waiting [TILES];
   int               cover_next_turn = 0;
+  int               longest_wait = 0;
 
   initial begin
     strict_round_robin = $test$plusargs("strict_round_robin");
@@ -290,6 +290,9 @@ module tb_results;
           fail($sformatf("tile %0d served twice while tile %0d waited", $clog2(u_dut.pop), tile));
         end
         served_while_waiting[tile] |= u_dut.pop;
+        if ($countones(served_while_waiting[tile]) > longest_wait) begin
+          longest_wait = $countones(served_while_waiting[tile]);
+        end
       end
     end
   end
@@ -506,6 +509,9 @@ module tb_results;
     $display("repeated hits                 %0d", cover_duplicate);
     $display("longest hit_ready stall       %0d", longest_stall);
     $display("next tile served in its turn  %0d", cover_next_turn);
+    if (strict_round_robin) begin
+      $display("longest wait in turns         %0d", longest_wait);
+    end
 
     if (cover_forward_newer == 0 || cover_forward_older == 0 || cover_forward_both == 0
         || cover_forward_kept_old == 0 || cover_port_contest == 0 || cover_commit_beside_miss == 0
