@@ -60,7 +60,12 @@ whose earlier leaves did not carry ``leaf_end``.
 
 Groups retire in the order of their last leaves, so results leave the hit
 port group by group in that order. Within a group the order of lanes is
-free.
+free. Before that, the hub commits the tiles' results to its hit table in
+strict round robin. The next turn goes to the lowest-numbered waiting tile
+above the one served last, or if there is none to the lowest-numbered
+waiting tile, so a waiting result is committed after at most seven results
+or group ends of other tiles. This order sets when a result is committed,
+not when it leaves the hit port.
 
 Tile ports
 ==========

@@ -388,12 +388,12 @@ last result has been delivered.
 Hit table
 ---------
 
-Tile results are registered at the hub and arbitrated round-robin into one
-commit stream, which also alternates fairly with retire reads. The hit table
-is two ``fakeregfile_128x64`` two-port macros, banked by the top bit of the
-ray ID. An entry holds the distance in bits 31:0 and the triangle ID in bits
-47:32. A valid bit per slot, cleared when a ray is written, marks an entry
-that has never been written, so no SRAM write is spent on clearing.
+Tile results are registered at the hub and arbitrated into one commit
+stream. The hit table is two ``fakeregfile_128x64`` two-port macros, banked
+by the top bit of the ray ID. An entry holds the distance in bits 31:0 and
+the triangle ID in bits 47:32. A valid bit per slot, cleared when a ray is
+written, marks an entry that has never been written, so no SRAM write is
+spent on clearing.
 
 A commit reads its entry in cycle 0, registers the read data in cycle 1, and
 compares and writes in cycle 2, keeping the lesser ``(distance, ID)``. The
@@ -402,6 +402,26 @@ the newest value for the slot from the writes of the two cycles before it,
 whether or not a retire read came in between, and back-to-back commits to
 one ray proceed at one per cycle. A commit in its write cycle still counts as
 in the commit pipeline when a group's retire is decided.
+
+Each tile's results and group ends wait in a two-entry buffer at the hub, and
+the arbiter takes at most one buffer head per cycle, in strict round robin.
+The winner is the lowest-numbered tile above the tile served last whose head
+is valid, and if there is none, the lowest-numbered tile whose head is valid.
+After a reset tile 7 counts as the tile served last. No tile is therefore
+served twice while another head waits, and a head that becomes valid is
+taken after at most seven turns of other tiles. For example, with tile 2
+served last, tile 3 empty and tiles 0, 1 and 5 waiting, the next turns go to
+tiles 5, 0 and 1, in that order. If tile 5 has a new head by then, it is
+served again only after tiles 0 and 1.
+
+A group end takes its turn like a result, but it needs no table read and is
+taken in the cycle it wins. A result needs the read port in the next cycle,
+and so does the retire read of a hit, while the retire read of a miss needs
+none. When a result and the retire read of a hit ask in the same cycle, the
+port goes to the one that used it less recently, and to the result after a
+reset. A result that loses the port stays at its buffer head and the choice
+is made again in the next cycle from the same last winner, so the retire
+reads delay the order but never change the rule.
 
 Rules for the traversal unit
 ============================
@@ -675,7 +695,7 @@ no.   change                              test or reason
       only when nothing is popped         (``tests/unit/results/tb_results.sv``), which now checks
       (``rtl/alloa_result_arbiter.sv``)   that the tile after the one served last is served next
                                           whenever its head waits. Broken copy:
-                                          ``round_robin_frozen`` in
+                                          ``last_winner_held`` in
                                           ``tests/unit/results/mutants.sh``. At the top the order of
                                           commits changes only their timing, and the results do not
                                           depend on it.
@@ -717,21 +737,39 @@ registers whenever the unit computes U, V and W at all. The divider's
 leading-sign count therefore always stops at bit 13 or above, or finds no sign
 change, and mutants 1 and 9 are equivalent to the design.
 
-Open item
----------
+The arbiter of release 1.0
+--------------------------
 
-The arbiter is not the strict round robin that "Hit table" describes. Its
-``after_last`` loop runs from the top bit down and reads each bit before it
-writes it, so only the tile right after the last winner goes ahead of the
-lowest waiting tile. In the result unit bench (seed 1, 200.94 ns), tile 2 was
-served last, tile 3 had nothing, and tile 0 was served although tiles 4 to 7
-had waited since tile 0's previous turn. The check ``+strict_round_robin`` of
-that bench fails on the frozen RTL for this reason and stays in as a listed
-miss, outside ``make units``: ``make -C tests/unit/results strict`` runs it.
-It stands in ``signoff/pending`` as ``alloa_rtt.round_robin``. The results do
-not depend on the order of commits, and the top bench passes. A tile can wait
-while two lower-numbered tiles take turns, but only until they run out of
-results for the group, since no group completes without every tile's end.
+Release 1.0 did not keep the strict round robin that "Hit table" describes.
+Its ``after_last`` mask, the tiles above the last winner, was built by a loop
+from the top bit down, and each step read a bit that the loop had not yet
+written. The mask then held only the tile right after the last winner, so
+when that tile had nothing, the lowest-numbered waiting tile won, and a tile
+could wait while two lower-numbered tiles took turns. In the result unit
+bench (seed 1, 200.94 ns) tile 2 was served last, tile 3 had nothing, and
+tile 0 was served although tiles 4 to 7 had waited since its previous turn.
+The results were still correct, because they do not depend on the order of
+commits, and the wait ended once the lower tiles ran out of results for the
+group.
+
+Release 1.1 fixes the arbiter in the RTL. ``last_winner`` now holds the
+last winner as a thermometer code, bit i set when its number is i or lower,
+and the mask is that code shifted up by one. The prefix OR that makes the
+code sits ahead of the register, so the winner's own path is the logic of
+1.0, and the seven registers keep their names and reset value. The change
+went into the routed top as an ECO (Runs, "ECO of release 1.1").
+
+The strict check of the result unit bench (``+strict_round_robin``) is now
+part of ``make units``. The arbiter also asserts the rule itself: from the
+cycle a tile's head is valid until it is popped, no other tile is served
+twice. The order shows at no port, and the top bench may not reach inside the
+design, so the assertion sits in the RTL, and every bench that holds the
+arbiter checks it, the top bench included. Synthesis drops it and the flags
+that only it reads. Both checks fail on a copy whose arbiter keeps only the
+last winner itself, as the 1.0 arbiter did: ``round_robin_1_0`` in
+``tests/unit/results/mutants.sh`` fails the strict check, and in
+``tests/bench_mutants.py`` the assertion fails the top bench's ``smoke`` and
+``workload`` cases.
 
 Runs
 ----
