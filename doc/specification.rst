@@ -906,12 +906,17 @@ chains (4 on ``axi_clk``), and ``scan_in[5+4*k+c]`` is chain ``c`` of tile
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 4d6cc5d, the last commit that changed
-``rtl/``. Its two changes were called for by the first routed runs: the
-tile's input register lost its clock gate, whose port-driven enable missed
-the budget, and the AXI bridge copies its select and the counters' word
-through ``clk`` registers in the AXI column (runs/routing.rst). A later RTL
-change needs its reason from a report, a review finding or a failing test.
+The RTL was frozen as of commit 4d6cc5d. Its two changes were called for by
+the first routed runs: the tile's input register lost its clock gate, whose
+port-driven enable missed the budget, and the AXI bridge copies its select and
+the counters' word through ``clk`` registers in the AXI column (Runs, "Clock
+trees and routing"). A later RTL change needs its reason from a report, a
+review finding or a failing test.
+
+Release 1.1 made one such change, for the failing strict round-robin check:
+the result arbiter of commits d82dd71 and 730fd16 ("The arbiter of release
+1.0"). It touches the top alone and went into the routed top as an ECO, so
+the outline, pins and tiles below are those of the freeze.
 
 The frozen outline is the one that the tile's utilization gives:
 
