@@ -571,8 +571,9 @@ module tb_top;
 
     // Core reset alone: counters read zero from its first cycle on, even before
     // they are cleared, and AXI and CONTROL are untouched. rst_n falls at the
-    // clk falling edge before the address edge, so the read is taken in the
-    // first cycle of the reset.
+    // second clk falling edge after the address is offered, so the counter
+    // word is taken in the first cycle of the reset, while the counters still
+    // hold their counts. One edge earlier the word is taken before the reset.
     @(negedge axi_clk);
     arvalid = 1'b1;
     araddr = BROADCASTS;
@@ -580,7 +581,7 @@ module tb_top;
     if (!arready) begin
       fail("slave busy before the core reset read");
     end
-    @(negedge clk);
+    repeat (2) @(negedge clk);
     rst_n = 1'b0;
     @(negedge axi_clk);
     arvalid = 1'b0;
