@@ -5,7 +5,13 @@ The sign-off command runs its deck on a draw of the die's windows and names
 them only by number. Each window's report (drc/windowN.lyrdb) holds its
 markers, those of the rules that stock blocks break too among them, so the
 centre of a window's markers places it on the die's grid of windows. Usage:
-drc_windows.py NAME FOLDER [NAME FOLDER ...], with each run's drc folder.
+
+  drc_windows.py [--eco REPORT DEF] NAME FOLDER [NAME FOLDER ...]
+
+with each run's drc folder. With --eco, the ECO stage's report (eco.txt)
+names the cells that it added (fill left out) and the nets that it routed
+again; the routed DEF places them, and each run is told how many of the
+windows that they touch it drew.
 """
 
 import glob
@@ -42,12 +48,72 @@ def windows(folder):
     return len(reports), placed
 
 
+def section(report, title):
+    """The indented names under one heading of the ECO stage's report"""
+    names = []
+    inside = False
+    for line in open(report):
+        if not line.startswith("  "):
+            inside = line.strip() == title
+        elif inside:
+            names.append(line.strip())
+    return names
+
+
+def window_of(x, y):
+    return (min(int(x // PITCH[0]), GRID[0] - 1), min(int(y // PITCH[1]), GRID[1] - 1))
+
+
+def eco_windows(report, def_path):
+    """Windows that hold a cell added by the ECO, or a wire of a net it routed again"""
+    cells = {name for name in section(report, "added") if not name.startswith("FILLER")}
+    nets = set(section(report, "nets rerouted"))
+    if not cells or not nets:
+        raise SystemExit(f"{report}: no added cell or rerouted net listed")
+    text = open(def_path).read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    touched = set()
+    found_cells = set()
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for found in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components):
+        if found.group(1) in cells:
+            found_cells.add(found.group(1))
+            touched.add(window_of(int(found.group(2)) / scale, int(found.group(3)) / scale))
+    found_nets = set()
+    block = text[text.index("\nNETS"):text.index("END NETS")]
+    for statement in block.split(";"):
+        head = re.match(r"\s*- (\S+)", statement)
+        if not head or head.group(1) not in nets:
+            continue
+        found_nets.add(head.group(1))
+        if "+ ROUTED" not in statement:
+            raise SystemExit(f"{def_path}: net {head.group(1)} has no routing")
+        x = y = None
+        wiring = statement[statement.index("+ ROUTED"):]
+        for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", wiring):
+            # a "*" repeats the previous point's coordinate
+            x = x if point.group(1) == "*" else int(point.group(1)) / scale
+            y = y if point.group(2) == "*" else int(point.group(2)) / scale
+            touched.add(window_of(x, y))
+    missing = (cells - found_cells) | (nets - found_nets)
+    if missing:
+        raise SystemExit(f"{def_path}: {len(missing)} ECO names not found, e.g. {sorted(missing)[:3]}")
+    return len(cells), len(nets), touched
+
+
 def region(window):
     x = (window[0] + 0.5) * PITCH[0]
     return next(name for edge, name in REGIONS if x < edge)
 
 
 def main(arguments):
+    eco = None
+    if arguments[:1] == ["--eco"]:
+        eco = eco_windows(arguments[1], arguments[2])
+        arguments = arguments[3:]
+        print(f"ECO: {eco[0]} cells and {eco[1]} nets touch {len(eco[2])} windows")
+    if not arguments or len(arguments) % 2:
+        raise SystemExit(__doc__)
     runs = {}
     for name, folder in zip(arguments[0::2], arguments[1::2]):
         count, placed = windows(folder)
@@ -55,8 +121,13 @@ def main(arguments):
         shares = Counter(region(window) for window in placed)
         print(f"{name}: {count} windows, {len(placed)} placed: "
               + ", ".join(f"{shares[label]} in the {label}" for _, label in REGIONS))
+        if eco:
+            print(f"{name}: drew {len(placed & eco[2])} of the ECO's {len(eco[2])} windows")
     every = set().union(*runs.values())
     print(f"all runs: {len(every)} distinct windows of {GRID[0] * GRID[1]}")
+    if eco:
+        print(f"all runs: drew {len(every & eco[2])} of the ECO's {len(eco[2])} windows, "
+              f"missed {sorted(eco[2] - every)}")
     for first, second in itertools.combinations(runs, 2):
         print(f"{first} and {second} share {len(runs[first] & runs[second])}")
 
