@@ -6,11 +6,13 @@ them only by number. Each window's report (drc/windowN.lyrdb) holds its
 markers, those of the rules that stock blocks break too among them, so the
 centre of a window's markers places it on the die's grid of windows. Usage:
 
-  drc_windows.py [--eco REPORT DEF] NAME FOLDER [NAME FOLDER ...]
+  drc_windows.py [--eco REPORT DEF BASE] NAME FOLDER [NAME FOLDER ...]
 
 with each run's drc folder. With --eco, the ECO stage's report (eco.txt)
 names the cells that it added (fill left out) and the nets that it routed
-again; the routed DEF places them, and each run is told how many of the
+again; the routed DEF places them. Nets whose wiring differs between the
+base's DEF (BASE) and DEF count too, since the router also moves its
+neighbours' wires, placed by both DEFs. Each run is told how many of the
 windows that they touch it drew.
 """
 
@@ -64,14 +66,41 @@ def window_of(x, y):
     return (min(int(x // PITCH[0]), GRID[0] - 1), min(int(y // PITCH[1]), GRID[1] - 1))
 
 
-def eco_windows(report, def_path):
-    """Windows that hold a cell added by the ECO, or a wire of a net it routed again"""
-    cells = {name for name in section(report, "added") if not name.startswith("FILLER")}
-    nets = set(section(report, "nets rerouted"))
-    if not cells or not nets:
-        raise SystemExit(f"{report}: no added cell or rerouted net listed")
+def net_statements(def_path):
+    """Each net's DEF statement, by name, and the DEF's units per micron"""
     text = open(def_path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    statements = {}
+    for statement in text[text.index("\nNETS"):text.index("END NETS")].split(";"):
+        head = re.match(r"\s*- (\S+)", statement)
+        if head:
+            statements[head.group(1)] = statement
+    return text, scale, statements
+
+
+def wiring(statement):
+    return statement[statement.index("+ ROUTED"):] if "+ ROUTED" in statement else ""
+
+
+def wire_windows(statement, scale):
+    touched = set()
+    x = y = None
+    for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", wiring(statement)):
+        # a "*" repeats the previous point's coordinate
+        x = x if point.group(1) == "*" else int(point.group(1)) / scale
+        y = y if point.group(2) == "*" else int(point.group(2)) / scale
+        touched.add(window_of(x, y))
+    return touched
+
+
+def eco_windows(report, def_path, base_path):
+    """Windows that hold a cell added by the ECO, or a wire that it changed"""
+    cells = {name for name in section(report, "added") if not name.startswith("FILLER")}
+    listed = set(section(report, "nets rerouted"))
+    if not cells or not listed:
+        raise SystemExit(f"{report}: no added cell or rerouted net listed")
+    text, scale, after = net_statements(def_path)
+    _, base_scale, before = net_statements(base_path)
     touched = set()
     found_cells = set()
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
@@ -79,26 +108,18 @@ def eco_windows(report, def_path):
         if found.group(1) in cells:
             found_cells.add(found.group(1))
             touched.add(window_of(int(found.group(2)) / scale, int(found.group(3)) / scale))
-    found_nets = set()
-    block = text[text.index("\nNETS"):text.index("END NETS")]
-    for statement in block.split(";"):
-        head = re.match(r"\s*- (\S+)", statement)
-        if not head or head.group(1) not in nets:
-            continue
-        found_nets.add(head.group(1))
-        if "+ ROUTED" not in statement:
-            raise SystemExit(f"{def_path}: net {head.group(1)} has no routing")
-        x = y = None
-        wiring = statement[statement.index("+ ROUTED"):]
-        for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", wiring):
-            # a "*" repeats the previous point's coordinate
-            x = x if point.group(1) == "*" else int(point.group(1)) / scale
-            y = y if point.group(2) == "*" else int(point.group(2)) / scale
-            touched.add(window_of(x, y))
-    missing = (cells - found_cells) | (nets - found_nets)
+    missing = (cells - found_cells) | (listed - set(after))
     if missing:
         raise SystemExit(f"{def_path}: {len(missing)} ECO names not found, e.g. {sorted(missing)[:3]}")
-    return len(cells), len(nets), touched
+    unrouted = sorted(name for name in listed if not wiring(after[name]))
+    if unrouted:
+        raise SystemExit(f"{def_path}: {len(unrouted)} rerouted nets have no routing, e.g. {unrouted[:3]}")
+    changed = {name for name in set(after) | set(before)
+               if wiring(after.get(name, "")) != wiring(before.get(name, ""))}
+    for name in listed | changed:
+        touched |= wire_windows(after.get(name, ""), scale)
+        touched |= wire_windows(before.get(name, ""), base_scale)
+    return len(cells), len(listed), len(changed - listed), touched
 
 
 def region(window):
@@ -109,9 +130,11 @@ def region(window):
 def main(arguments):
     eco = None
     if arguments[:1] == ["--eco"]:
-        eco = eco_windows(arguments[1], arguments[2])
-        arguments = arguments[3:]
-        print(f"ECO: {eco[0]} cells and {eco[1]} nets touch {len(eco[2])} windows")
+        cells, listed, others, touched = eco_windows(*arguments[1:4])
+        arguments = arguments[4:]
+        eco = (cells, listed, touched)
+        print(f"ECO: {cells} cells, {listed} rerouted nets and {others} other nets with changed wires "
+              f"touch {len(touched)} windows")
     if not arguments or len(arguments) % 2:
         raise SystemExit(__doc__)
     runs = {}
