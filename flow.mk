@@ -141,7 +141,7 @@ early-%: FORCE
 .PHONY: early check-floorplan pictures
 early: early-rtt_tile early-alloa_rtt
 check-floorplan: check-floorplan-rtt_tile check-floorplan-alloa_rtt
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/routed.png) $(BUILD)/alloa_rtt/eco.png
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/routed.png)
 
 # Placed worst slack, negative only where signoff/pending lists it
 check-slack-%: FORCE
@@ -163,13 +163,6 @@ check-routed: check-routed-rtt_tile check-routed-alloa_rtt
 check-ir: flow/check_ir.py
 	python3 flow/check_ir.py $(BUILD)/signoff/alloa_rtt/ir --tile-lef $(BUILD)/rtt_tile/views/rtt_tile.lef --def $(BUILD)/alloa_rtt/final.def
 
-# The top's ECO cells among their neighbours
-$(BUILD)/alloa_rtt/eco.png: $(BUILD)/alloa_rtt/10_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=alloa_rtt STAGE=final AROUND='eco_*' PIXELS=800 PICTURE=$@ \
-	  openroad -exit -gui flow/picture.tcl > $(BUILD)/alloa_rtt/logs/picture_eco.log 2>&1
-runs/alloa_rtt_eco.png: $(BUILD)/alloa_rtt/eco.png
-	convert $< -colors 16 -strip $@
-
 # Small copies of the pictures for runs/, committed with this rule
 rtt_tile_PICTURE_WIDTH := 400
 alloa_rtt_PICTURE_WIDTH := 1200
@@ -177,4 +170,4 @@ runs/%_routed.png: $(BUILD)/%/routed.png
 	convert $< -resize $($*_PICTURE_WIDTH)x -colors 16 -strip $@
 
 .PHONY: run-pictures
-run-pictures: $(foreach level,$(LEVELS),runs/$(level)_routed.png) runs/alloa_rtt_eco.png
+run-pictures: $(foreach level,$(LEVELS),runs/$(level)_routed.png)

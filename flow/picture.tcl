@@ -11,8 +11,7 @@ read_def $build/$::env(STAGE).def
 
 # Cells by kind
 # Wires and fill are left out, since the supply straps would hide the rest.
-# Standard cells show green, tiles yellow, memories cyan, and the cells that
-# an ECO added (eco_*) in the fourth colour.
+# Standard cells show green, tiles yellow and memories cyan.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -21,8 +20,6 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set group [expr {[$master getName] eq "rtt_tile" ? 1 : 2}]
-  } elseif {[string match eco_* [$inst getName]]} {
-    set group 3
   } elseif {[$master getType] eq "CORE"} {
     set group 0
   } else {
