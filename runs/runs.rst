@@ -43,6 +43,12 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S13, same (R9), top, "whole sign-off, OPEN (ir)", +18.1, 0, +7.6, 0, 0, "5,321 cells, 124,739 macros", signoff.rst
    S14, commit ae72083 (R9), top, "drc only, seed 2, pass", , , , , 0, , signoff.rst
    S15, same, top, "drc only, seed 3, pass", , , , , 0, , signoff.rst
+   R10, "commit cc7d6c7, ECO on the base (R9 rebuilt)", top, "ECO, routed", +20.2, 0, +9.2, 0, 0, , eco.rst
+   S16, same (R10), top, "frozen, equiv and rtl only, pass", , , , , , , eco.rst
+   S17, "commit 83d09a8, clean checkout", tile, "whole sign-off, PASS", +14.1, 0, +7.8, 0, 0, "9,736", signoff.rst
+   S18, "same (R10 rebuilt, DEF d16163f9)", top, "whole sign-off, OPEN (ir)", +18.8, 0, +7.6, 0, 0, "5,324 cells, 124,739 macros", signoff.rst
+   S19, same, top, "release bars, FAIL (ir, open)", +18.8, 0, +7.6, 0, 0, "5,324 cells, 124,739 macros", signoff.rst
+   S20, "commit bef3308 on the rebuilt base (R9)", top, "slack and corners only, pass", +18.1, 0, +7.6, , , , signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).

@@ -1,17 +1,17 @@
 name,figure,value
 alloa_rtt,bench_tests_per_cycle,15.964
-alloa_rtt,cell_area_um2,5320.64
+alloa_rtt,cell_area_um2,5324.35
 alloa_rtt,core_area_um2,152343
 alloa_rtt,die_area_um2,170639
 alloa_rtt,excepted_endpoints,74
 alloa_rtt,exceptions,4
 alloa_rtt,hold_slack_ns,0.007559
 alloa_rtt,period_ns,0.68
-alloa_rtt,power_mw,473.993
-alloa_rtt,setup_slack_ns,0.018145
-alloa_rtt,synth_cells,19286
+alloa_rtt,power_mw,474.015
+alloa_rtt,setup_slack_ns,0.01879
+alloa_rtt,synth_cells,19206
 alloa_rtt,timed_endpoints,29342
-alloa_rtt,wire_length_um,646671
+alloa_rtt,wire_length_um,647925
 rtt_tile,bench_tests_per_cycle,15.964
 rtt_tile,cell_area_um2,9735.81
 rtt_tile,core_area_um2,14282.7

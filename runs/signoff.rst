@@ -302,3 +302,147 @@ windows of the die's 1,740 (39%). The draws favour the hub, where the top's
 own cells and its SRAMs lie. The other 1,066 windows were not checked. The
 run times are long because the two draws ran beside S10 to S13 at a lower
 priority.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's layout with the result arbiter's ECO on the
+top (eco.rst). The tile is not touched.
+
+Clean checkout (S17, S18)
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 83d09a8
+with an empty build folder, 2,710 s in all (13.7 GB at most), alone on the
+machine. It synthesized and routed the tile and the 1.0 base of the top,
+checked the base's DEF and GDS against R9's MD5 sums, ran the ECO stage, and
+then both whole sign-off runs, the own checks, the hand-off views and the Vt
+mix. The tile's DEF and GDS have the MD5 sums of S12 (fdb9a1fa and e57f3634),
+so its PASS is on the same GDS as in release 1.0; the top's DEF has R10's
+(d16163f9).
+
+.. code-block:: text
+
+   SIGNOFF PASS rtt_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  frozen       7 of 7 items passed, 123 s
+   PASS  slack        36 of 36 items passed, 126 s
+   PASS  bench        15 of 15 items passed, 168 s
+   PASS  rtl          6 of 6 items passed, 172 s
+   PASS  gatesim      22 of 22 items passed, 253 s
+   PASS  coverage     3 of 3 items passed, 470 s
+   OPEN  ir           0 of 2 items passed, 604 s
+           fail drop/VDD: 2.4461 % (at most 2), 17.1 mV at u_tile_7 (823.224, 99.63) [open: tool: ...]
+           fail drop/VSS: 2.6407 % (at most 2), 18.5 mV at u_tile_2 (238.656, 99.63) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 745 s
+   PASS  mutants      2 of 2 items passed, 1216 s
+   PASS  drc          3 of 3 items passed, 1610 s
+           note: the deck ran on 348 of the die's 1740 windows; --seed draws others
+           note: 226879 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN alloa_rtt (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The own checks in the same run, all passing:
+
+.. code-block:: text
+
+   cd build/alloa_rtt_base && md5sum --check flow/release_1_0.md5
+   final.def: OK
+   final.gds: OK
+   check_floorplan rtt_tile: 19 passed, 0 failed
+   check_floorplan alloa_rtt: 56 passed, 0 failed
+   alloa_rtt: routed worst setup slack 20.2 ps
+   alloa_rtt: routed worst hold slack 9.2 ps
+   alloa_rtt: 0 router DRC violations
+   build/gate/alloa_rtt/scan_shift: scan shift passed: 37 chains, 3134 cycles
+   build/gate/alloa_rtt/reset_x: reset check passed: 200 cycles after 32 of reset
+   SS pass     worst setup slack 3.1 at SS
+   FF pass     worst hold slack 8.0 at FF
+   SS pass     clk skew 37.5, at most 68.0
+   SS pass     axi_clk mean 542.8 against clk mean 527.9 at the bridge, +14.9, within 30
+   FF pass     axi_clk mean 315.8 against clk mean 322.2 at the bridge, -6.4, within 30
+   pass VDD: 1.49% (10.4 mV) where the top lands on u_tile_7's pins (858.3240, 98.2820), at most 2.0%
+   pass VSS: 1.04% (7.3 mV) at max_length15092 (463.1310, 152.2800), at most 2.0%, tiles' nodes left out
+   alloa_rtt: 12 hand-off files, VDD and VSS pins on M9, MANIFEST written
+   vt-mix: pass, build/vt_mix.rst written
+
+Release bars (S19)
+------------------
+
+``signoff run signoff/alloa_rtt.toml --release`` with its own out folder, in
+the same checkout after S17 and S18, 1,845 s and 13.8 GB:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 149 s
+   FAIL  ir           0 of 2 items passed, 695 s
+           fail drop/VDD: 2.4461 % (at most 2), 17.1 mV at u_tile_7 (823.224, 99.63) [open: tool: ...]
+           fail drop/VSS: 2.6407 % (at most 2), 18.5 mV at u_tile_2 (238.656, 99.63) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 1345 s
+   PASS  drc          3 of 3 items passed, 1838 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF FAIL alloa_rtt (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+As in release 1.0 (S10), the one open check, the command's drop at the
+tiles' node, fails the run under the release bars; nothing else failed. The
+``ir`` row was run again here and reads what it read on R9.
+
+Before and after
+----------------
+
+The "before" column is S20: the sign-off command of commit bef3308 (release
+1.0), ``--only slack,corners``, on the base layout that the clean checkout
+rebuilt (R9's MD5 sums), and ``flow/flat_timing.tcl`` of the same commit on
+that layout. The "after" column is S18 and its own checks.
+
+.. csv-table::
+   :header: figure, "1.0 (S20)", "1.1 (S18)"
+
+   "setup, func, SS", "+18.1 ps, AXI clear copy to a hit counter", "+18.8 ps, same path"
+   "hold, func, SS", "+25.4 ps", "+25.4 ps"
+   "setup, func, FF", "+157.7 ps", "+157.8 ps"
+   "hold, func, FF", "+7.6 ps, ``s_axi_wdata[30]`` to the scratch register", "+7.6 ps, same path"
+   "setup, shift, SS", "+3.50 ns", "+3.49 ns"
+   "flat timing, setup at SS", "+3.1 ps (registers +9.7, to outputs +53.4)", "+3.1 ps (registers +9.7, to outputs +52.4)"
+   "flat timing, hold at FF", "+8.0 ps (to outputs +11.4)", "+8.0 ps (to outputs +12.0)"
+   "drop, the command's tile node", "2.64% VSS, 2.45% VDD (S13)", "2.64% VSS, 2.45% VDD"
+   "drop, make check-ir", "1.04% VSS, 1.49% VDD (S13)", "1.04% VSS, 1.49% VDD"
+   "power at TT, workload", 474.0 mW, 474.0 mW
+   "throughput", 15.964 tests per cycle, 15.964 tests per cycle
+
+The ECO's cells and nets do not lie on any path that sets a worst slack at
+either corner; the arbiter's own registers are in eco.rst. The throughput
+is the bench's figure for the workload, which is not limited by the order in
+which the arbiter serves the tiles.
+
+Mutants and coverage on 1.1: 27 of 30 and 18 of 20 in control caught (bars
+85% and 70%), lines 99.78% and branches 99.59%, as in release 1.0. Control
+survivor 91 inverts ``|pop`` ahead of ``last_winner``. The top bench sees
+the arbiter's order only through the arbiter's own assertion, which the
+command's mutant runs of the synthesized design do not carry, so this
+mutant survives there. The unit bench of the results path catches the same
+edit (``last_winner_held`` in ``make units``); the top bench has no check of
+its own that catches it, and that stays a weakness of the top bench.
+
+DRC windows
+-----------
+
+``flow/drc_windows.py --eco`` places the ECO's 49 cells (fill left out),
+the wiring of its 89 rerouted nets, and that of the 16 further nets whose
+wires the router moved (compared with the base's DEF; 105 in all, the
+``frozen`` check's count) on the die's grid of 87 by 20 windows. They touch
+23 windows, all in the hub. S18 and S19 drew the same 348 windows (15 in the
+AXI column, 90 over tiles 0 to 3, 168 in the hub, 75 over tiles 4 to 7, the
+same counts as S13's), and both cover all 23:
+
+.. code-block:: text
+
+   ECO: 49 cells, 89 rerouted nets and 16 other nets with changed wires touch 23 windows
+   S18: drew 23 of the ECO's 23 windows
+   S19: drew 23 of the ECO's 23 windows
+   S18 and S19 share 348
+
+The other 1,392 windows of the die were not checked on the 1.1 layout; the
+ECO changed no cell or wire in them, and S14 and S15 had drawn further
+windows of the 1.0 layout.

@@ -1,0 +1,136 @@
+==================
+ECO of release 1.1
+==================
+
+Release 1.1 fixes the result arbiter's order (specification, "Hit table").
+The top was closed, so the fix went in as a functional ECO on release 1.0's
+routed top (run R10), and the rest of that layout stays as it was signed.
+
+The change
+==========
+
+The 1.0 arbiter built its mask of the tiles above the last winner with a loop
+that ran from the top bit down and read each bit before writing it, so only
+the tile right after the last winner went ahead of the lowest waiting tile.
+Two fixes were open: keep the one-hot ``last_winner`` and add the prefix OR
+behind it, or hold the mask itself in the register. We chose the second.
+``last_winner`` now holds the last winner as a thermometer code (bit i set
+when its number is i or lower), the mask is that code shifted up by one, and
+the prefix OR sits ahead of the register. The winner's path through
+``head_valid`` and ``after_last`` is then the same logic as in 1.0, and only
+the next-state logic of the seven ``last_winner`` registers changes. They
+keep their names and their reset value (all zero), so the scan chains and the
+clock tree stand. With the prefix OR behind the register, the winner's path
+would have grown by two or three gates on every ``pop`` and ``winner_data``
+path, and the ECO would have taken in the cones of every register that these
+feed (1,019 endpoints and 1,452 cells in a first trial on the other form).
+
+The RTL change is ``flow/release_1_1.patch``. The base build copies the RTL
+into ``build/alloa_rtt_base`` and takes the patch back there.
+
+The stage
+=========
+
+``make route-alloa_rtt`` builds the base, synthesizes the RTL as it stands
+and runs two steps.
+
+``flow/eco_patch.py`` simulates the base's routed netlist and the new
+netlist on 6,144 random values a cut (registers, ports, memory and tile
+outputs, matched by name; six biases from 0.04 to 0.96) and compares every
+endpoint. It takes each changed endpoint's cone from the new netlist back to
+nets whose values a routed net already carries, so logic that did not change
+is not copied. The proof is the equivalence check below.
+
+.. code-block:: text
+
+   endpoints compared: 9311, changed: 6
+   routed endpoints without a partner (scan pins left out): 0
+   cells copied from the new netlist: 22, inverters: 2
+   routed nets that the patch reads: 28
+
+The changed endpoints are the D pins of ``last_winner[1]`` to
+``last_winner[6]``; bit 0's next state is the same in both.
+
+``flow/eco.tcl`` opens the base's routed database, removes fill, adds the
+patch, rewires the six D pins and sweeps the ten gates that nothing reads any
+more. Each new cell starts at the mean of the pins it meets, and the detailed
+placer legalizes the new cells with every other cell locked; the others get
+their own status back afterwards. Nets whose pins changed lose their wires and
+are routed again, incrementally. Timing is then repaired only if the patch
+misses a margin, with every base cell and every net that meets no patch cell
+set dont_touch. Fill returns, and the stage writes the database, DEF, GDS,
+SPEF and reports as the final stage does. It took about 40 s on 8 threads.
+
+Timing
+======
+
+The patched registers' slack, from the stage's log (setup at SS, hold at FF,
+extracted wires):
+
+.. csv-table::
+   :header: state, setup at last_winner D, worst setup, hold at last_winner D, worst hold
+
+   "base (R9, its own SPEF)", +113.4 ps, +19.8 ps, +37.3 ps, +9.2 ps
+   "patch routed, before repair", -66.3 ps, -66.3 ps, +74.8 ps, +9.0 ps
+   "after repair within the patch", +74.2 ps, +20.3 ps, +73.5 ps, +9.0 ps
+
+Before repair the path ran from ``last_winner[5]`` through the 1.0 logic that
+forms ``pop`` (``_28360_``, an AO32x1 with seven loads and 151 ps of slew)
+into two RVT gates of the patch that drive 8.4 fF to ``last_winner[4]``
+(``build/alloa_rtt/reports/eco_paths.txt``). Synthesis had sized the patch
+for no wires. Repair added 25 buffers on the patch's nets, one of them
+splitting ``_28360_``'s loads, and sized two patch gates, and setup came to
++74.2 ps there. The winner's path itself is unchanged: the worst setup path
+of the top (+20.2 ps after the ECO, +19.8 ps before) does not pass through
+the patch.
+
+What changed
+============
+
+From ``build/alloa_rtt/reports/eco.txt`` (fill is laid again around the
+patch, and keeps its names elsewhere, since they follow row and site):
+
+.. csv-table::
+   :header: count, all, of which fill
+
+   cells added, 113, 64
+   cells removed, 84, 74
+   cells resized, 29, 29
+   cells moved, 0, 0
+   nets rerouted, 89,
+
+The sign-off command's ``frozen`` check counts no fill, and routed nets by
+their wires. On the same layout (S18) it reads:
+
+.. csv-table::
+   :header: figure, value, what it counts
+
+   cells_added, 49, "the 24 patch cells and 25 repair buffers"
+   cells_removed, 10, "the swept gates, listed under ``except``"
+   cells_resized, 0, "the two resized patch gates were new cells"
+   cells_moved, 0,
+   nets_rerouted, 105, "the stage's 89 and 16 neighbours whose wires the router moved"
+
+The 16 neighbours and the windows of the DRC draw that cover the patch are
+in "Sign-off of the levels" (Release 1.1, "DRC windows").
+
+Checks
+======
+
+Run on the layout of this record before the whole runs (S16), and again in
+the clean checkout of commit 83d09a8 (S17, S18), which rebuilt the base
+with R9's MD5 sums and the ECO'd top with R10's (DEF d16163f9):
+
+- ``make check-base``: the base's DEF and GDS have R9's MD5 sums
+  (``flow/release_1_0.md5``). Seen failing on the ECO'd layout.
+- ``make equivalence``: the RTL against the new netlist and that netlist
+  against the ECO'd routed one, both equivalent (S16's layout).
+- ``signoff run --only frozen,equiv,rtl`` (S16), and the whole run (S18):
+  ``frozen`` keeps ports, pins, pin order, outline, clock tree and
+  placement, with the ten removed gates listed under ``except``; ``equiv``
+  takes the new netlist as ``files.synth`` and proves 5,630 registers and
+  108 outputs equal to it.
+- The hand-off LEF and both modes' SDC written from the base database equal
+  those of 1.1 (compared with ``cmp``); the Liberty differs.
+
+The whole runs of release 1.1 are in "Sign-off of the levels" (Release 1.1).
