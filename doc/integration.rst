@@ -10,14 +10,17 @@ middle, four tester tiles stand on each side of it, and the AXI4-Lite slave
 has a narrow column at the west end. The function and the protocols are in
 the Alloa-RTT design specification and the Alloa-RTT interfaces.
 
-The block is released as 1.0 and is not signed off. The tile signs off
-(SIGNOFF PASS, runs S2 and S12). The top's whole run S13, on the layout of
-R9, passes every check but ``ir``: the command's own drop check fails at one
-row of nodes in each tile, which is a fault of the command and is listed in
-``signoff/pending``. ``make check-ir`` stands in for it and reads the top's
-part of the static drop at 1.49% at most, within its 2%. Run names are those
-of the run table (Runs) and of the sign-off record (Sign-off of the levels).
-Figures marked R9 were read from the routed top in ``build/alloa_rtt``.
+The block is released as 1.1 and is not signed off. The tile signs off
+(SIGNOFF PASS, runs S12 and, on the same GDS, S17). The top's whole run S18,
+on the layout of R10, passes every check but ``ir``: the command's own drop
+check fails at one row of nodes in each tile, which is a fault of the command
+and is listed in ``signoff/pending``. ``make check-ir`` stands in for it and
+reads the top's part of the static drop at 1.49% at most, within its 2%. Run
+names are those of the run table (Runs) and of the sign-off record (Sign-off
+of the levels). Figures marked R9 were read from the routed 1.0 top, now
+``build/alloa_rtt_base``; the ECO of release 1.1 (R10, in ``build/alloa_rtt``)
+changed none of its pins, grid, outline or clock tree, and the figures that it
+changed are under "Release 1.1" below.
 
 Outline and pins
 ================
@@ -378,3 +381,30 @@ headers, and the last one can be read in the LEF.
 - The top's LEF obstructs M1 to M9, and the threshold-implant layers, over
   the whole die, so the parent's router sees the strip as one solid block
   and reaches it only at its pins.
+
+Release 1.1
+===========
+
+Release 1.1 changes the result arbiter's order to the strict round robin of
+the design specification (Hit table), by an ECO on the routed top (Runs, ECO
+of release 1.1). For the parent:
+
+.. csv-table::
+   :header: view, against release 1.0, how it was compared
+
+   "pins, pin order, outline", unchanged, "the sign-off command's ``frozen`` check (S18)"
+   "LEF of the top", unchanged, "written from both databases and compared with ``cmp``"
+   "SDC of both modes", unchanged, "written from both databases and compared with ``cmp``"
+   "clock tree, placement of the 1.0 cells", "unchanged but for 10 removed gates", "``frozen`` check (S18)"
+   "tile views", "unchanged: same GDS and DEF", "MD5 sums of the clean build (S17)"
+   "netlist of the top", "changed: 49 cells added, 10 removed", "``frozen`` check; ``make equivalence`` proves it against the RTL"
+   "Liberty of the top", "changed", "its arcs carry the new logic's delays"
+   "SPEF and GDS of the top", "changed: 105 nets routed again", "``frozen`` check (S18)"
+
+A parent that holds release 1.0's views takes the top's netlist, Liberty,
+SPEF and GDS again, keeps its floorplan, pin assignment and constraints, and
+times again. The top's output timing moved by 1.2 ps at most (S20 against
+S18): output setup slack at SS went from +97.3 to +96.1 ps, output hold
+slack at FF from +67.8 to +67.6 ps. The top's worst setup (+18.8 ps, 1.0:
++18.1) and hold (+7.6 ps, as in 1.0) slack stand on the same paths as in
+1.0.
