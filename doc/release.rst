@@ -82,9 +82,9 @@ unchanged.
 Release 1.0
 ===========
 
-Release 1.0 is tag ``v1.0``. Its design and scripts are those of commit
+Release 1.0 is commit bef3308. Its design and scripts are those of commit
 66e673d, from which ``make signoff`` ran on a clean checkout (runs S12 and
-S13, Runs, "Sign-off of the levels"). The commits after it up to the tag
+S13, Runs, "Sign-off of the levels"). The commits after it up to bef3308
 add records, documents and ``flow/drc_windows.py``, which places the DRC
 windows of a run on the die, and change nothing that ``make signoff`` runs.
 

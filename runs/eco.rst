@@ -59,7 +59,8 @@ their own status back afterwards. Nets whose pins changed lose their wires and
 are routed again, incrementally. Timing is then repaired only if the patch
 misses a margin, with every base cell and every net that meets no patch cell
 set dont_touch. Fill returns, and the stage writes the database, DEF, GDS,
-SPEF and reports as the final stage does. It took about 40 s on 8 threads.
+SPEF and reports as the final stage does. It took 13 s on 8 threads in the
+clean build of S18.
 
 Timing
 ======
