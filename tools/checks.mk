@@ -39,3 +39,14 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
 
 .PHONY: clock-report
 clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
+
+# Setup paths from the result arbiter's last_winner registers at SS, on the
+# 1.0 base and on the ECO'd top, each in a session of its own
+.PHONY: arbiter-paths
+arbiter-paths: $(BUILD)/alloa_rtt/10_final.odb $(BASE)/10_final.odb flow/arbiter_paths.tcl
+	@for level_build in $(BASE) $(BUILD)/alloa_rtt; do \
+	  LEVEL=alloa_rtt LEVEL_BUILD=$$level_build CORNER=SS FLOW_THREADS=$(CHECK_THREADS) \
+	    $(LAYPNR) -exit flow/arbiter_paths.tcl > $$level_build/reports/arbiter_paths.txt 2>&1 \
+	    || { tail -5 $$level_build/reports/arbiter_paths.txt; exit 1; }; \
+	  echo "$$level_build:"; grep -m4 -A4 "^Endpoint" $$level_build/reports/arbiter_paths.txt | grep "(MET)\|(VIOLATED)"; \
+	done
