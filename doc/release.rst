@@ -41,6 +41,7 @@ What checked it
    "unit bench ``strict``, in ``make units`` and CI", "passes; longest wait 7 turns; release 1.0's arbiter is its named mutant ``round_robin_1_0`` and fails it"
    "the arbiter's own assertion (no tile served twice while another head waits)", "never fires in the top bench's runs on the RTL (S18); fires on release 1.0's arbiter"
    "``make check-base``", "the base's DEF and GDS have release 1.0's MD5 sums"
+   "release 1.0 from its own commit", "``make route-alloa_rtt`` in a clean checkout of bef3308 gave R9's MD5 sums for the top's DEF and GDS"
    "``make equivalence``", "the RTL against the new netlist, and that against the ECO'd routed netlist: both equivalent"
    "tile, whole run S17", "SIGNOFF PASS, on the same GDS as release 1.0"
    "top, whole run S18", "SIGNOFF OPEN on ``ir`` alone (the command's tile node, below); ``frozen``, ``equiv``, ``slack``, ``drc``, ``lvs``, ``bench``, ``gatesim``, ``mutants`` and the rest pass"

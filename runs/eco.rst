@@ -85,6 +85,21 @@ splitting ``_28360_``'s loads, and sized two patch gates, and setup came to
 of the top (+20.2 ps after the ECO, +19.8 ps before) does not pass through
 the patch.
 
+``make arbiter-paths`` (``flow/arbiter_paths.tcl``) times the paths from
+the seven ``last_winner`` registers at SS alone, one session a database, on
+the base and on the ECO'd top of the S18 build with their own SPEF:
+
+.. csv-table::
+   :header: path from last_winner, "1.0 base", "1.1, after the ECO"
+
+   "winner's path, to the commit stage (``read_ray``, ``c0_hit``)", "+89.8 ps (``read_ray[5]``)", "+90.6 ps (``read_ray[2]``); ``read_ray[5]`` +91.3 ps"
+   "next state of ``last_winner`` (the patch)", "over +101 ps (not among the 12 worst)", "+84.1 ps (``last_winner[2]``)"
+
+The winner's path kept its depth and its slack to within 1.5 ps. The patch's
+own path is the worst from these registers in 1.1 and has 84 ps to spare.
+The stage's figures above come from its own session and read about 10 ps
+lower; the cause of that difference was not looked into.
+
 What changed
 ============
 

@@ -153,6 +153,7 @@ Debian's `rumur`.
 | `make route-LEVEL` | synthesis and layout to the final database, GDS and SPEF; for the top, the 1.0 base and then the ECO |
 | `make eco` | the top's ECO stage alone: the patch from the new netlist (`flow/eco_patch.py`) applied to the base's routed database (`flow/eco.tcl`) |
 | `make check-base` | the base's DEF and GDS against release 1.0's MD5 sums |
+| `make arbiter-paths` | setup paths from the result arbiter's registers at SS, on the base and on the ECO'd top |
 | `make check-floorplan`, `make check-routed` | floorplan, scan and threshold targets, and routed slack and router DRC |
 | `make check-ir` | the top's own drop, from the node voltages of its last whole sign-off run |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset run |
