@@ -33,10 +33,19 @@ module rtt_tester
   assign out_valid = valid[13];
 
   // Stage clock gates
+  // Most pairs are settled by the edge signs in cycle 8, and nothing reads
+  // what cycles 9 to 11 would compute for them, so those stages stay shut
+  // for a settled pair (power analysis, "Tester"). The settled bits
+  // themselves run on the free clock.
   logic [11:4] stage_enable;
   logic [11:4] stage_clk;
+  logic        settle_8;
+  logic        settled_9;
+  logic        settled_10;
+  logic        settled_11;
 
-  assign stage_enable = {valid[10:4], in_valid};
+  assign stage_enable = {valid[10] & ~settled_10, valid[9] & ~settled_9, valid[8] & ~settle_8,
+                         valid[7:4], in_valid};
 
   for (genvar cycle = 4; cycle <= 11; cycle++) begin : g_gate
     rtt_clock_gate u_gate (
@@ -300,7 +309,6 @@ module rtt_tester
   logic [3:0]            shift_9;
   logic [8:0][2:0]       tq_digits_9;
   logic                  far_off_9;
-  logic                  settled_9;
   logic                  certain_9;
   logic                  negative_9;
 
@@ -360,9 +368,16 @@ module rtt_tester
     shift_9 <= shift;
     tq_digits_9 <= tq_digits;
     far_off_9 <= far_off_8;
-    settled_9 <= no_hit_8 | (|below & |above);
     certain_9 <= det_plus[29] | det_minus[29];
     negative_9 <= det_plus[29];
+  end
+
+  assign settle_8 = no_hit_8 | (|below & |above);
+
+  always_ff @(posedge clk) begin
+    settled_9 <= settle_8;
+    settled_10 <= settled_9;
+    settled_11 <= settled_10;
   end
 
   // Cycle 10: T reduced to six rows, tq * Dhigh to three, and |U| + |V| + |W|
@@ -379,7 +394,6 @@ module rtt_tester
   logic [18:0]           det_bound_10;
   logic [3:0]            shift_10;
   logic                  far_off_10;
-  logic                  settled_10;
   logic                  certain_10;
   logic                  negative_10;
 
@@ -425,7 +439,6 @@ module rtt_tester
     det_bound_10 <= det_bound_9;
     shift_10 <= shift_9;
     far_off_10 <= far_off_9;
-    settled_10 <= settled_9;
     certain_10 <= certain_9;
     negative_10 <= negative_9;
   end
@@ -435,7 +448,6 @@ module rtt_tester
   logic [43:0] limit_11;
   logic [32:0] numerator_bound_11;
   logic        far_off_11;
-  logic        settled_11;
   logic        certain_11;
   logic        negative_11;
 
@@ -445,7 +457,6 @@ module rtt_tester
     limit_11 <= limit_rows_10[0] + limit_rows_10[1] + limit_rows_10[2];
     numerator_bound_11 <= 33'(5) * 33'(magnitude_sum_10) + (33'(det_bound_10) << shift_10);
     far_off_11 <= far_off_10;
-    settled_11 <= settled_10;
     certain_11 <= certain_10;
     negative_11 <= negative_10;
   end
