@@ -63,13 +63,11 @@ module rtt_tile_stream
   } tags_t;
 
   // Stage 0 is the tile input register and stages 1 to 10 run beside the
-  // testers. Each stage stores the complement of the one before, so that the
-  // kit's inverting flops chain without inverters. The odd stages hold
-  // complements and stage 10 holds the true value.
+  // testers. Each stage of tags stores the complement of the one before, so
+  // that the kit's inverting flops chain without inverters. The odd stages
+  // hold complements and stage 10 holds the true value.
   tags_t               stage [STAGES+1];
   logic [STAGES:0]     stage_valid;
-  logic [STAGES-1:1]   stage_carry;
-  logic [TRI_BITS-1:0] stage_tri [STAGES+1];
   logic                input_carry;
   logic [TRI_BITS-1:0] input_tri;
   logic [T-1:0]        input_slot;
@@ -78,10 +76,8 @@ module rtt_tile_stream
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
-      stage_carry <= '0;
     end else begin
       stage_valid <= {stage_valid[STAGES-1:0], bc_valid};
-      stage_carry <= {stage_carry[STAGES-2:1], input_carry};
     end
   end
 
@@ -107,39 +103,42 @@ module rtt_tile_stream
     input_tri <= bc_tri;
   end
 
-  assign stage_tri[0] = input_tri;
-
   // Tester inputs
   assign test_slot   = input_slot;
   assign test_tri    = input_tri;
   assign test_valid  = {T{stage_valid[0] && !stage[0].null_entry}} & test_live & ~test_no_hit;
   assign input_carry = |test_valid;
 
-  // Triangle beside the testers
-  for (genvar k = 1; k <= STAGES; k++) begin : g_stage
-    logic                enable;
-    logic                stage_clk;
-    logic [TRI_BITS-1:0] tri_q;
+  // Triangle store
+  // Only an entry with a replay reads its triangle again, at the verdict, so
+  // each triangle is written once into a ring of ten rather than shifted
+  // through ten stages (power analysis, "Stream"). The verdict reads the
+  // place that is written next, which holds the entry of ten cycles before.
+  logic [STAGES-1:0]   store_place;
+  logic [TRI_BITS-1:0] store_tri [STAGES];
 
-    if (k == 1) begin : g_first
-      assign enable = input_carry;
-    end else begin : g_later
-      assign enable = stage_carry[k-1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_place <= STAGES'(1);
+    end else begin
+      store_place <= {store_place[STAGES-2:0], store_place[STAGES-1]};
     end
+  end
 
-    // Clocked only for an entry that some tester works on
+  for (genvar k = 0; k < STAGES; k++) begin : g_store
+    logic store_clk;
+
+    // Written only for an entry that some tester works on
     rtt_clock_gate u_gate (
       .clk       (clk),
-      .enable    (enable),
+      .enable    (input_carry && store_place[k]),
       .scan_en   (scan_en),
-      .gated_clk (stage_clk)
+      .gated_clk (store_clk)
     );
 
-    always_ff @(posedge stage_clk) begin
-      tri_q <= ~stage_tri[k-1];
+    always_ff @(posedge store_clk) begin
+      store_tri[k] <= input_tri;
     end
-
-    assign stage_tri[k] = tri_q;
   end
 
   // Verdict
@@ -163,6 +162,15 @@ module rtt_tile_stream
   assign verdict_valid = stage_valid[STAGES];
   assign verdict_slot  = verdict.slot;
   assign replay        = tester_valid & tester_replay;
+
+  // The triangle goes out only with a replay, so that the queue's inputs
+  // stay still in between
+  always_comb begin
+    queue_tri = '0;
+    for (int k = 0; k < STAGES; k++) begin
+      queue_tri = queue_tri | ({TRI_BITS{store_place[k] && |replay}} & store_tri[k]);
+    end
+  end
 
   always_comb begin
     replay_count = '0;
@@ -209,7 +217,6 @@ module rtt_tile_stream
 
   assign queue_push   = accept;
   assign queue_replay = replay;
-  assign queue_tri    = stage_tri[STAGES];
   assign end_entry    = verdict.last;
   assign end_group    = verdict.group;
   assign end_replays  = replay_count;

@@ -64,6 +64,18 @@ MUTANTS = {
                           "assign output_free = 1'b1;"),
     "refusal_without_reset": ("rtt_tile_stream.sv",
                               "      refuse_valid <= 1'b0;\n", "      refuse_valid <= refuse;\n"),
+    "store_read_one_late": ("rtt_tile_stream.sv",
+                            "({TRI_BITS{store_place[k] && |replay}} & store_tri[k])",
+                            "({TRI_BITS{store_place[(k + 1) % STAGES] && |replay}} & store_tri[k])"),
+    "store_ring_skips": ("rtt_tile_stream.sv",
+                         "store_place <= {store_place[STAGES-2:0], store_place[STAGES-1]};",
+                         "store_place <= {store_place[STAGES-3:0], store_place[STAGES-1:STAGES-2]};"),
+    "store_for_tester_0_only": ("rtt_tile_stream.sv",
+                                ".enable    (input_carry && store_place[k]),",
+                                ".enable    (test_valid[0] && store_place[k]),"),
+    "store_read_without_place": ("rtt_tile_stream.sv",
+                                 "({TRI_BITS{store_place[k] && |replay}} & store_tri[k])",
+                                 "({TRI_BITS{|replay}} & store_tri[k])"),
 
     # A queue entry also keeps its tester and slot, and the exact unit takes
     # the ray from that register, not from the entry, at the head.
