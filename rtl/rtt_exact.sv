@@ -404,7 +404,22 @@ module rtt_exact (
     .sign   (sign1)
   );
 
-  always_ff @(posedge clk_unit) begin
+  // Operand clock
+  // The operand, product and accumulator stages load only what a replay in
+  // its multiply turn will read, each stage a phase after the one before, so
+  // they stop in a turn with no multiply work (power analysis, "Exact unit").
+  // The last products and sums of T fall in phases 0 and 1 of the next turn,
+  // where div_valid marks the replay.
+  logic clk_operand;
+
+  rtt_clock_gate u_gate_operand (
+    .clk       (clk),
+    .enable    (run && mul_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand) begin
     x0_operand <= x0;
     x1_operand <= x1;
     one0_operand <= one0;
@@ -451,7 +466,16 @@ module rtt_exact (
     .carry (product1_carry)
   );
 
-  always_ff @(posedge clk_unit) begin
+  logic clk_product;
+
+  rtt_clock_gate u_gate_product (
+    .clk       (clk),
+    .enable    (run && ((mul_valid && !phase[0]) || (div_valid && phase[0]))),
+    .scan_en   (scan_en),
+    .gated_clk (clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
     m0_sum <= product0_sum;
     m0_carry <= product0_carry;
     m0_sign <= sign0_operand[8];
@@ -491,7 +515,17 @@ module rtt_exact (
   assign base_x_next = {base_x[15], base_x} - {ox_in[15], ox_in};
   assign base_y_next = {base_y[15], base_y} - {oy_in[15], oy_in};
 
-  always_ff @(posedge clk_unit) begin
+  // Loaded for the sheared vertices of phases 2 to 4
+  logic clk_shear_base;
+
+  rtt_clock_gate u_gate_shear_base (
+    .clk       (clk),
+    .enable    (run && mul_valid && (phase[1] || phase[2] || phase[3])),
+    .scan_en   (scan_en),
+    .gated_clk (clk_shear_base)
+  );
+
+  always_ff @(posedge clk_shear_base) begin
     shear_base_x <= base_x_next;
     shear_base_y <= base_y_next;
   end
@@ -600,7 +634,18 @@ module rtt_exact (
   assign {level3[0], level3[1]} = compress(level2[0], level2[1], level1[3]);
   assign {acc_sum_next, acc_carry_next} = compress(level3[0], level3[1], signs);
 
-  always_ff @(posedge clk_unit) begin
+  // The sums of the shear products in phases 2 to 4 are never read.
+  logic clk_sum;
+
+  rtt_clock_gate u_gate_sum (
+    .clk       (clk),
+    .enable    (run && ((mul_valid && !(phase[0] || phase[1] || phase[2] || phase[3] || phase[4]))
+                        || (div_valid && (phase[0] || phase[1])))),
+    .scan_en   (scan_en),
+    .gated_clk (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
     acc_sum <= acc_sum_next;
     acc_carry <= acc_carry_next;
   end

@@ -3,6 +3,7 @@ module exact_bench;
 
   localparam int INTERVAL = 16;
   localparam int AGAIN = 40;
+  localparam int SPACINGS = 12;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -38,7 +39,7 @@ module exact_bench;
   // Vectors
   // +vectors=FILE in the format of alloa_model.py vectors; +sustained=N pairs
   // go in back to back, the rest with +gap percent of gaps while out_ready
-  // drops in +stall percent of cycles.
+  // drops in +stall percent of cycles. A later round paces +paced=N pairs.
   logic [159:0] tri_words [$];
   logic [137:0] ray_words [$];
   logic         expect_hit [$];
@@ -47,6 +48,7 @@ module exact_bench;
   int           sustained;
   int           gap_percent;
   int           stall_percent;
+  int           paced;
 
   initial begin
     string        path;
@@ -72,6 +74,9 @@ module exact_bench;
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 5;
     end
+    if (!$value$plusargs("paced=%d", paced)) begin
+      paced = 400;
+    end
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "exact bench: cannot open %s", path);
@@ -95,10 +100,14 @@ module exact_bench;
     if (sustained > total) begin
       sustained = total;
     end
+    if (paced > total) begin
+      paced = total;
+    end
   end
 
   // Round state, set by the sequence at the end
   int cycle = 0;
+  int round_number = 0;
   int round_count = 0;
   int next_index = 0;
   int sent = 0;
@@ -111,6 +120,30 @@ module exact_bench;
     cycle <= cycle + 1;
   end
 
+  // Paced round
+  // Slot k of each group of SPACINGS pairs is seen by the unit spacing(k)
+  // cycles after the pair before it was taken. At 16 it comes in the cycle in
+  // which the multiply gates would close, at 17 and 33 just after, with the
+  // multiply turn left empty while the divide and rounding turns run, and at
+  // 48 and 49 as the unit parks. The slots at 16 that follow hold out_ready
+  // low, so the unit stalls with a replay waiting.
+  int release_cycle = 0;
+  int hold_until = 0;
+
+  function automatic int spacing(input int slot);
+    case (slot)
+      0: return 16;
+      1: return 17;
+      2: return 31;
+      3: return 32;
+      4: return 33;
+      5: return 48;
+      6: return 49;
+      7, 8: return 16;
+      default: return $urandom_range(70, 1);
+    endcase
+  endfunction
+
   // Replays in
   int last_taken_cycle = -1;
   int first_taken_cycle = -1;
@@ -122,30 +155,40 @@ module exact_bench;
       in_valid <= 1'b0;
     end else begin
       if (in_valid && in_ready) begin
-        if (round_count == total && sent > 0 && sent < sustained && cycle - last_taken_cycle != INTERVAL) begin
+        if (round_number == 1 && sent > 0 && sent < sustained && cycle - last_taken_cycle != INTERVAL) begin
           interval_errors++;
           if (interval_errors <= 5) begin
             $display("ERROR: replay %0d taken %0d cycles after the one before", sent, cycle - last_taken_cycle);
           end
         end
-        if (round_count == total && sent == 0) begin
+        if (round_number == 1 && sent == 0) begin
           first_taken_cycle = cycle;
         end
-        if (round_count == total && sent == sustained - 1) begin
+        if (round_number == 1 && sent == sustained - 1) begin
           sustained_last_cycle = cycle;
         end
         last_taken_cycle = cycle;
         sent++;
+        release_cycle = cycle + spacing(sent % SPACINGS) - 1;
       end
       if (!in_valid || in_ready) begin
         if (sending && next_index < round_count
-            && (next_index < sustained || $urandom_range(99) >= gap_percent)) begin
+            && (round_number == 3 ? cycle >= release_cycle
+                : next_index < sustained || $urandom_range(99) >= gap_percent)) begin
           in_valid <= 1'b1;
           in_tri <= tri_words[next_index];
           in_ray <= ray_words[next_index];
           next_index <= next_index + 1;
+          if (round_number == 3 && next_index % SPACINGS >= 7 && next_index % SPACINGS <= 8) begin
+            hold_until = cycle + $urandom_range(90, 50);
+          end
         end else begin
           in_valid <= 1'b0;
+          // Another pair's words while idle, which the unit must not use
+          if (round_number == 3) begin
+            in_tri <= tri_words[$urandom_range(total - 1)];
+            in_ray <= ray_words[$urandom_range(total - 1)];
+          end
         end
       end
     end
@@ -176,7 +219,7 @@ module exact_bench;
                      expect_dist[checked], tri_word[159:144], ray_word[7:0]);
           end
         end
-        if (round_count == total) begin
+        if (round_number == 1) begin
           hits += int'(out_hit);
         end
         checked++;
@@ -188,8 +231,10 @@ module exact_bench;
       end
       held_valid <= out_valid && !out_ready;
       held_result <= {out_valid, out_hit, out_dist, out_tri_id, out_ray_id};
-      if (round_count == total && checked < sustained) begin
+      if (round_number == 1 && checked < sustained) begin
         out_ready <= 1'b1;
+      end else if (round_number == 3) begin
+        out_ready <= cycle >= hold_until;
       end else if (stall_left > 0) begin
         out_ready <= 1'b0;
         stall_left <= stall_left - 1;
@@ -209,6 +254,42 @@ module exact_bench;
 
   always @(posedge u_exact.clk_unit) begin
     unit_ticks++;
+  end
+
+  // Cases of the paced round
+  int arrive_closing = 0;
+  int arrive_tail = 0;
+  int taken_from_idle = 0;
+  int empty_divide_turns = 0;
+  int empty_rounding_turns = 0;
+  int stalled_waits = 0;
+  logic seen_valid = 1'b0;
+  logic was_parked = 1'b0;
+
+  always @(posedge clk) begin
+    seen_valid <= rst_n && in_valid;
+    was_parked <= rst_n && !u_exact.run;
+    if (rst_n && round_number == 3) begin
+      if (in_valid && !seen_valid && u_exact.run && u_exact.phase[15] && u_exact.mul_valid) begin
+        arrive_closing++;
+      end
+      if (in_valid && !seen_valid && (u_exact.phase[0] || u_exact.phase[1]) && !u_exact.mul_valid
+          && u_exact.div_valid) begin
+        arrive_tail++;
+      end
+      if (in_valid && in_ready && was_parked) begin
+        taken_from_idle++;
+      end
+      if (u_exact.run && u_exact.phase[15] && !u_exact.mul_valid && u_exact.div_valid) begin
+        empty_divide_turns++;
+      end
+      if (u_exact.run && u_exact.phase[15] && !u_exact.mul_valid && !u_exact.div_valid && u_exact.rnd_valid) begin
+        empty_rounding_turns++;
+      end
+      if (u_exact.stall && in_valid) begin
+        stalled_waits++;
+      end
+    end
   end
 
   // U, V and W are cross products of sheared points (x - Ox) * 2^14 - Sx * z,
@@ -234,8 +315,10 @@ module exact_bench;
   end
 
   // Sequence
-  // Round one sends every pair, round two the first AGAIN after a reset.
-  task automatic start_round(input int count);
+  // Round one sends every pair, round two the first AGAIN after a reset, and
+  // round three the first +paced pairs at the spacings above.
+  task automatic start_round(input int number, input int count);
+    round_number = number;
     next_index = 0;
     sent = 0;
     checked = 0;
@@ -263,7 +346,7 @@ module exact_bench;
     @(negedge clk);
     rst_n = 1'b1;
 
-    start_round(total);
+    start_round(1, total);
     finish_round("round one");
 
     // The clock stops once the unit is idle
@@ -275,7 +358,7 @@ module exact_bench;
     end
 
     // A one-cycle reset while replays are in flight drops them all
-    start_round(AGAIN);
+    start_round(2, AGAIN);
     wait (sent >= 3);
     repeat (7) @(posedge clk);
     @(negedge clk);
@@ -289,8 +372,20 @@ module exact_bench;
     end
     sent = checked;
     repeat (6 * INTERVAL) @(posedge clk);
-    start_round(AGAIN);
+    start_round(2, AGAIN);
     finish_round("round two");
+
+    // Round three, paced from an idle unit
+    repeat (4 * INTERVAL) @(posedge clk);
+    release_cycle = 0;
+    start_round(3, paced);
+    finish_round("round three");
+    if (paced >= 2 * SPACINGS && (arrive_closing == 0 || arrive_tail == 0 || taken_from_idle == 0
+        || empty_divide_turns == 0 || empty_rounding_turns == 0 || stalled_waits == 0)) begin
+      $display("ERROR: round three missed a case: %0d closing, %0d tail, %0d from idle, %0d and %0d empty turns, %0d stalled",
+               arrive_closing, arrive_tail, taken_from_idle, empty_divide_turns, empty_rounding_turns, stalled_waits);
+      errors++;
+    end
 
     if (sustained > 1 && sustained_last_cycle > first_taken_cycle) begin
       rate = real'(sustained_last_cycle - first_taken_cycle) / real'(sustained - 1);
@@ -305,8 +400,10 @@ module exact_bench;
       $display("exact bench FAILED: %0d errors, %0d interval errors", errors, interval_errors);
       $fatal(1);
     end
-    $display("exact bench passed: %0d pairs, %0d hits, %0d back to back at one per %.2f cycles",
-             total, hits, sustained, rate);
+    $display("exact bench passed: %0d pairs, %0d hits, %0d back to back at one per %.2f cycles, %0d paced",
+             total, hits, sustained, rate, paced);
+    $display("paced cases: %0d closing, %0d tail, %0d from idle, %0d and %0d empty turns, %0d stalled cycles",
+             arrive_closing, arrive_tail, taken_from_idle, empty_divide_turns, empty_rounding_turns, stalled_waits);
     $finish;
   end
 
