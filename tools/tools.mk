@@ -34,15 +34,6 @@ $(BUILD)/$(1)/$(stage).odb: $(BUILD)/$(1)/stamps/$(stage).sha
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_rules,$(layout),$($(layout)_SETTINGS))))
 
-# The top's ECO stage
-$(BUILD)/alloa_rtt/10_final.odb: $(BUILD)/alloa_rtt/stamps/10_final.sha
-	@mkdir -p $(BUILD)/alloa_rtt/logs $(BUILD)/alloa_rtt/reports
-	LEVEL=alloa_rtt ECO_BASE=$(BASE) ECO_PATCH=$(BUILD)/alloa_rtt/eco/patch.tcl FLOW_THREADS=$(THREADS) \
-	  REPAIR_SETTINGS=tools/repair.tcl $(MEASURE) $(BUILD)/alloa_rtt/reports/eco.time \
-	  $(LAYPNR) -exit flow/eco.tcl > $(BUILD)/alloa_rtt/logs/eco.log 2>&1 \
-	  || { tail -20 $(BUILD)/alloa_rtt/logs/eco.log; exit 1; }
-	@grep -h "^patch:" $(BUILD)/alloa_rtt/logs/eco.log
-
 # Views of the routed tile, one session a corner
 $(TILE_VIEWS) &: $(BUILD)/rtt_tile/stamps/views.sha
 	@mkdir -p $(BUILD)/rtt_tile/logs
@@ -86,13 +77,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 
 # Targets for the top Makefile
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) route-$(level) eqcheck-$(level)) views-rtt_tile eqcheck \
-  route-alloa_rtt_base
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) place-$(level) route-$(level) eqcheck-$(level)) views-rtt_tile eqcheck
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: $(BUILD)/%/synth/netlist.v
 $(foreach level,$(LEVELS),place-$(level)): place-%: FORCE
 	$(MAKE) --no-print-directory $($*_PLACED)/6_placed.odb
 $(foreach level,$(LEVELS),route-$(level)): route-%: $(BUILD)/%/10_final.odb
-route-alloa_rtt_base: $(BASE)/10_final.odb
 $(foreach level,$(LEVELS),eqcheck-$(level)): eqcheck-%: $(BUILD)/%/eqcheck/passed
 views-rtt_tile: $(TILE_VIEWS)
 eqcheck: eqcheck-rtt_tile eqcheck-alloa_rtt
