@@ -59,10 +59,11 @@ $(CI_DIR)/route-alloa_rtt.passed: $(CI_DIR)/synth-alloa_rtt.passed $(CI_DIR)/vie
 $(CI_ROUTED:%=$(CI_DIR)/%.passed): $(CI_DIR)/route-alloa_rtt.passed
 $(CI_DIR)/scan-shift.passed $(CI_DIR)/reset-x.passed: $(GATE_BUILD)/cells/asap7.v
 
-# Every level to GDS, the whole sign-off of each, tile first, the own checks
-# and the hand-off views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-signoff: route-rtt_tile views-rtt_tile route-alloa_rtt
-	$(MAKE) -k signoff-rtt_tile signoff-alloa_rtt own-checks views vt-mix
+# Every level to GDS, and release 1.1 rebuilt for the frozen checks, then the
+# whole sign-off of each level, tile first, the own checks and the hand-off
+# views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+signoff: route-rtt_tile views-rtt_tile route-alloa_rtt release-1-1
+	$(MAKE) -k signoff-rtt_tile signoff-alloa_rtt own-checks views vt-mix power-report
 
 # Checks that the sign-off command does not make
 own-checks: check-base check-floorplan check-routed scan-shift reset-x flat-timing clock-report check-ir
@@ -83,6 +84,14 @@ units: tester-unit
 	tests/unit/tile/run.sh --real 2
 	tests/unit/exact/run.sh 1
 	$(MAKE) -C tests/unit/results all
+
+# Mutants of the clock gates of release 1.2 and of the tile's control, each
+# caught by its unit bench
+.PHONY: unit-mutants
+unit-mutants:
+	$(PYTHON) tests/unit/tester/mutants.py
+	$(PYTHON) tests/unit/exact/mutants.py
+	$(PYTHON) tests/unit/tile/mutants.py
 
 # Design, bench, coverage and mutants by the sign-off command
 function-%:

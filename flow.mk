@@ -17,38 +17,46 @@ alloa_rtt_CLOCKS := clk axi_clk
 rtt_tile_RESETS := rst_n
 alloa_rtt_RESETS := rst_n axi_rst_n
 
-# The top's base layout
-# Release 1.1 changed the top by a functional ECO on the routed layout of
-# release 1.0. That base is built from the RTL with the ECO's change taken
-# back (flow/release_1_1.patch) in a folder of its own; the ECO stage then
-# makes the top's final layout from it.
-BASE := $(BUILD)/alloa_rtt_base
-BASE_PATCH := flow/release_1_1.patch
-alloa_rtt_base_RTL := $(alloa_rtt_RTL:rtl/%=$(BASE)/rtl/%)
-alloa_rtt_base_SDC := $(alloa_rtt_SDC)
-alloa_rtt_base_BLACKBOXES := $(alloa_rtt_BLACKBOXES)
-$(alloa_rtt_base_RTL) &: $(alloa_rtt_RTL) $(BASE_PATCH)
-	rm -rf $(BASE)/rtl
-	mkdir -p $(BASE)/rtl
-	cp $(alloa_rtt_RTL) $(BASE)/rtl/
-	patch --reverse --quiet -p1 -d $(BASE) < $(BASE_PATCH)
+# Release 1.1, rebuilt
+# Its tile and top are built in a copy of this tree with the changes of
+# release 1.2 taken back (flow/release_1_2.patch, written by make
+# release-patch). The copy builds them as release 1.1 did, the top from the
+# 1.0 base by the ECO stage. Its layouts are the start of the frozen checks,
+# and check-base compares them with the releases' MD5 sums.
+RELEASE_1_1 := 6f2e101
+OLD := $(BUILD)/release_1_1
+OLD_PATCH := flow/release_1_2.patch
+$(OLD)/stamps/tree.sha: $(OLD_PATCH) FORCE
+	@flow/stamp $@ $(OLD_PATCH)
+$(OLD)/Makefile: $(OLD)/stamps/tree.sha
+	find $(OLD) -mindepth 1 -maxdepth 1 ! -name build ! -name stamps -exec rm -rf {} +
+	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(OLD)
+	patch --reverse --quiet -p1 -d $(OLD) < $(OLD_PATCH)
+
+.PHONY: release-1-1
+release-1-1: $(OLD)/Makefile
+	$(MAKE) --no-print-directory -C $(OLD) route-alloa_rtt THREADS=$(THREADS)
+
+# The patch is this tree's build files against release 1.1's commit
+RELEASE_FILES := rtl sdc tools flow flow.mk Makefile tests/gate/gate.mk
+.PHONY: release-patch
+release-patch:
+	{ echo "Release 1.2 against release 1.1 (commit $(RELEASE_1_1)), written by make release-patch"; \
+	  git diff $(RELEASE_1_1) -- $(RELEASE_FILES) ':!$(OLD_PATCH)'; } > $(OLD_PATCH)
 
 # Settings and top module of each build folder
 rtt_tile_SETTINGS := rtt_tile
 alloa_rtt_SETTINGS := alloa_rtt
-alloa_rtt_base_SETTINGS := alloa_rtt
 rtt_tile_TOP := rtt_tile
 alloa_rtt_TOP := alloa_rtt
-alloa_rtt_base_TOP := alloa_rtt
-SYNTHESES := rtt_tile alloa_rtt alloa_rtt_base
-LAYOUTS := rtt_tile alloa_rtt_base
+SYNTHESES := rtt_tile alloa_rtt
+LAYOUTS := rtt_tile alloa_rtt
 
 # The top reads each tile by the views of the routed tile
 TILE_VIEWS := $(BUILD)/rtt_tile/views/rtt_tile.lef \
   $(foreach corner,SS TT FF,$(BUILD)/rtt_tile/views/rtt_tile_$(corner).lib)
 rtt_tile_VIEWS :=
 alloa_rtt_VIEWS := $(TILE_VIEWS)
-alloa_rtt_base_VIEWS := $(TILE_VIEWS)
 
 # Stages: name, script, then the stage it starts from
 STAGES := 1_floorplan 2_grid 3_scan_swap 4_global_place 5_scan_stitch 6_placed 7_cts 8_grt 9_route 10_final
@@ -95,27 +103,12 @@ $(BUILD)/$(1)/stamps/$(stage).sha: $(call $(stage)_FROM,$(1)) $(call $(stage)_SC
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_stamps,$(layout),$($(layout)_SETTINGS))))
 
-# The top's ECO: the patch between the base's routed netlist and the new
-# RTL's, then the patch on the base's routed database
-ECO_LIBS = $(shell tclsh flow/libs.tcl SS) $(BUILD)/rtt_tile/views/rtt_tile_SS.lib
-$(BUILD)/alloa_rtt/stamps/eco_patch.sha: $(BASE)/10_final.odb $(BUILD)/alloa_rtt/synth/netlist.v flow/eco_patch.py FORCE
-	@flow/stamp $@ $(BASE)/final.v $(BUILD)/alloa_rtt/synth/netlist.v flow/eco_patch.py $(TILE_VIEWS)
-$(BUILD)/alloa_rtt/eco/patch.tcl: $(BUILD)/alloa_rtt/stamps/eco_patch.sha
-	@mkdir -p $(@D) $(BUILD)/alloa_rtt/reports
-	python3 flow/eco_patch.py $(BASE)/final.v $(BUILD)/alloa_rtt/synth/netlist.v --liberty $(ECO_LIBS) \
-	  --patch $@ --report $(BUILD)/alloa_rtt/reports/eco_patch.txt
-$(BUILD)/alloa_rtt/stamps/10_final.sha: $(BASE)/10_final.odb $(BUILD)/alloa_rtt/eco/patch.tcl flow/eco.tcl flow/write_final.tcl \
-    flow/alloa_rtt.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(alloa_rtt_SDC) $(alloa_rtt_VIEWS) FORCE
-	@flow/stamp $@ $(BASE)/10_final.odb $(BASE)/final.spef $(BUILD)/alloa_rtt/eco/patch.tcl flow/eco.tcl flow/write_final.tcl \
-	  flow/alloa_rtt.tcl $(FLOW_COMMON) $(TOOL_SETTINGS) $(alloa_rtt_SDC) $(alloa_rtt_VIEWS)
-
-.PHONY: eco
-eco: $(BUILD)/alloa_rtt/10_final.odb
-
-# The base layout against release 1.0's routed DEF and GDS (run R9)
+# Releases 1.0 and 1.1 as rebuilt: the 1.0 base against run R9's MD5 sums,
+# the 1.1 tile and top against run R10's
 .PHONY: check-base
-check-base: $(BASE)/10_final.odb
-	cd $(BASE) && md5sum --check $(CURDIR)/flow/release_1_0.md5
+check-base: release-1-1
+	cd $(OLD)/build/alloa_rtt_base && md5sum --check $(CURDIR)/flow/release_1_0.md5
+	cd $(OLD)/build && md5sum --check $(CURDIR)/flow/release_1_1.md5
 
 $(BUILD)/rtt_tile/stamps/views.sha: $(BUILD)/rtt_tile/10_final.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC) FORCE
 	@flow/stamp $@ $(BUILD)/rtt_tile/10_final.odb $(BUILD)/rtt_tile/final.spef flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC)
@@ -130,10 +123,9 @@ check-floorplan-%: $(BUILD)/%/10_final.odb flow/check_floorplan.tcl
 	  || { tail -30 $(BUILD)/$*/logs/check_floorplan.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/check_floorplan.log
 
-# Constraints and taps of the placed levels, by the sign-off command. The
-# top was placed in its base layout.
+# Constraints and taps of the placed levels, by the sign-off command
 rtt_tile_PLACED := $(BUILD)/rtt_tile
-alloa_rtt_PLACED := $(BASE)
+alloa_rtt_PLACED := $(BUILD)/alloa_rtt
 early-%: FORCE
 	$(MAKE) --no-print-directory $($*_PLACED)/6_placed.odb
 	signoff run signoff/$*.toml --early $($*_PLACED)/6_placed.def -j 4
@@ -162,6 +154,43 @@ check-routed: check-routed-rtt_tile check-routed-alloa_rtt
 .PHONY: check-ir
 check-ir: flow/check_ir.py
 	python3 flow/check_ir.py $(BUILD)/signoff/alloa_rtt/ir --tile-lef $(BUILD)/rtt_tile/views/rtt_tile.lef --def $(BUILD)/alloa_rtt/final.def
+
+# Where the power goes, from a level's last whole sign-off run
+power-report-%: flow/power_report.py flow/power/%.units FORCE
+	@mkdir -p $(BUILD)/$*/reports
+	python3 flow/power_report.py $(BUILD)/signoff/$* --units flow/power/$*.units --config signoff/$*.toml \
+	  > $(BUILD)/$*/reports/power_units.txt
+	@sed -n 1,12p $(BUILD)/$*/reports/power_units.txt
+
+.PHONY: power-report
+power-report: power-report-rtt_tile power-report-alloa_rtt
+
+# DRC of a level on several draws of its windows, side by side
+# Each run's output and wall time are kept in its folder once it ends, since
+# the sign-off command empties the folder first. The windows report is
+# written before a failed draw fails the rule.
+SEEDS ?= 1 2 3 4 5 6
+DRC_RUNS ?= 4
+drc-seeds-%: flow/drc_windows.py FORCE
+	@mkdir -p $(BUILD)/signoff $(BUILD)/$*/reports
+	@failed=0; \
+	printf '%s\n' $(SEEDS) | xargs -P $(DRC_RUNS) -n 1 sh -c \
+	  'out=$(BUILD)/signoff/$*.drc_$$1; start=$$(date +%s); \
+	   log=$$(signoff run signoff/$*.toml --only drc --seed $$1 -j 2 --out $$out 2>&1); status=$$?; \
+	   mkdir -p $$out; echo "$$log" > $$out/run.log; echo "$$(($$(date +%s) - start)) s" > $$out/wall.txt; \
+	   echo "seed $$1, $$(cat $$out/wall.txt): $$(grep "^SIGNOFF" $$out/run.log | sed "s/; not run:.*//")"; \
+	   exit $$status' drc || failed=1; \
+	report=$(BUILD)/$*/reports/drc_windows.txt; \
+	{ for seed in $(SEEDS); do \
+	    echo "seed $$seed, $$(cat $(BUILD)/signoff/$*.drc_$$seed/wall.txt) wall"; \
+	    grep -v "^signoff " $(BUILD)/signoff/$*.drc_$$seed/run.log | sed "s/; not run:.*//"; \
+	  done; \
+	  echo; \
+	  python3 flow/drc_windows.py --level $* --coverage \
+	    $(foreach seed,$(SEEDS),seed$(seed) $(BUILD)/signoff/$*.drc_$(seed)/drc) 2>&1 || failed=1; \
+	} > $$report; \
+	cat $$report; \
+	exit $$failed
 
 # Small copies of the pictures for runs/, committed with this rule
 rtt_tile_PICTURE_WIDTH := 400

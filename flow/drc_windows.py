@@ -1,33 +1,50 @@
 #!/usr/bin/env python3
-"""Where the DRC windows of the top's sign-off runs lie.
+"""Where the DRC windows of a level's sign-off runs lie.
 
 The sign-off command runs its deck on a draw of the die's windows and names
 them only by number. Each window's report (drc/windowN.lyrdb) holds its
 markers, those of the rules that stock blocks break too among them, so the
 centre of a window's markers places it on the die's grid of windows. Usage:
 
-  drc_windows.py [--eco REPORT DEF BASE] NAME FOLDER [NAME FOLDER ...]
+  drc_windows.py [--level LEVEL] [--coverage] [--eco REPORT DEF BASE] NAME FOLDER [NAME FOLDER ...]
 
-with each run's drc folder. With --eco, the ECO stage's report (eco.txt)
-names the cells that it added (fill left out) and the nets that it routed
-again; the routed DEF places them. Nets whose wiring differs between the
-base's DEF (BASE) and DEF count too, since the router also moves its
-neighbours' wires, placed by both DEFs. Each run is told how many of the
-windows that they touch it drew.
+with each run's drc folder. LEVEL is alloa_rtt (the default) or rtt_tile.
+With --coverage, each run is told how many distinct windows the runs up to
+it have drawn, and the windows that no run drew are listed. With --eco, the
+ECO stage's report (eco.txt) names the cells that it added (fill left out)
+and the nets that it routed again; the routed DEF places them. Nets whose
+wiring differs between the base's DEF (BASE) and DEF count too, since the
+router also moves its neighbours' wires, placed by both DEFs. Each run is
+told how many of the windows that they touch it drew.
 """
 
 import glob
 import itertools
+import math
 import re
 import sys
 from collections import Counter
 
-DIE = (861.03, 198.18)
-GRID = (87, 20)
-PITCH = (DIE[0] / GRID[0], DIE[1] / GRID[1])
+# Die and regions of each level. The sign-off command splits the die evenly
+# into ceil(size / 10 um) windows in each direction.
+LEVELS = {
+    # Columns of the strip, from its floorplan: AXI column, tiles 0 to 3, hub, tiles 4 to 7
+    "alloa_rtt": ((861.03, 198.18), 0,
+                  ((28.08, "AXI column"), (365.47, "tiles 0 to 3"), (522.5, "hub"), (861.03, "tiles 4 to 7"))),
+    # Rows of the tile. Its modules spread over its whole height, so the
+    # regions are plain thirds.
+    "rtt_tile": ((76.248, 194.94), 1,
+                 ((64.98, "south third"), (129.96, "middle third"), (194.94, "north third"))),
+}
 
-# Columns of the strip, from its floorplan: AXI column, tiles 0 to 3, hub, tiles 4 to 7
-REGIONS = ((28.08, "AXI column"), (365.47, "tiles 0 to 3"), (522.5, "hub"), (DIE[0], "tiles 4 to 7"))
+
+def use_level(name):
+    global DIE, GRID, PITCH, AXIS, REGIONS
+    if name not in LEVELS:
+        raise SystemExit(f"no level {name}; known: {', '.join(LEVELS)}")
+    DIE, AXIS, REGIONS = LEVELS[name]
+    GRID = tuple(math.ceil(size / 10) for size in DIE)
+    PITCH = (DIE[0] / GRID[0], DIE[1] / GRID[1])
 
 
 def windows(folder):
@@ -123,11 +140,23 @@ def eco_windows(report, def_path, base_path):
 
 
 def region(window):
-    x = (window[0] + 0.5) * PITCH[0]
-    return next(name for edge, name in REGIONS if x < edge)
+    centre = (window[AXIS] + 0.5) * PITCH[AXIS]
+    return next(name for edge, name in REGIONS if centre < edge)
+
+
+def span(window, axis):
+    return f"{window[axis] * PITCH[axis]:.3f} to {(window[axis] + 1) * PITCH[axis]:.3f}"
 
 
 def main(arguments):
+    level = "alloa_rtt"
+    if arguments[:1] == ["--level"]:
+        level = arguments[1]
+        arguments = arguments[2:]
+    use_level(level)
+    coverage = arguments[:1] == ["--coverage"]
+    if coverage:
+        arguments = arguments[1:]
     eco = None
     if arguments[:1] == ["--eco"]:
         cells, listed, others, touched = eco_windows(*arguments[1:4])
@@ -138,12 +167,16 @@ def main(arguments):
     if not arguments or len(arguments) % 2:
         raise SystemExit(__doc__)
     runs = {}
+    drawn = set()
     for name, folder in zip(arguments[0::2], arguments[1::2]):
         count, placed = windows(folder)
         runs[name] = placed
         shares = Counter(region(window) for window in placed)
         print(f"{name}: {count} windows, {len(placed)} placed: "
               + ", ".join(f"{shares[label]} in the {label}" for _, label in REGIONS))
+        if coverage:
+            print(f"{name}: {len(placed - drawn)} new, {len(drawn | placed)} distinct so far")
+            drawn |= placed
         if eco:
             print(f"{name}: drew {len(placed & eco[2])} of the ECO's {len(eco[2])} windows")
     every = set().union(*runs.values())
@@ -153,6 +186,14 @@ def main(arguments):
               f"missed {sorted(eco[2] - every)}")
     for first, second in itertools.combinations(runs, 2):
         print(f"{first} and {second} share {len(runs[first] & runs[second])}")
+    if coverage:
+        left = sorted(set(itertools.product(range(GRID[0]), range(GRID[1]))) - every,
+                      key=lambda window: (window[1], window[0]))
+        shares = Counter(region(window) for window in left)
+        print(f"unchecked: {len(left)} windows: "
+              + ", ".join(f"{shares[label]} in the {label}" for _, label in REGIONS))
+        for window in left:
+            print(f"  {window[0]},{window[1]}  x {span(window, 0)} um, y {span(window, 1)} um")
 
 
 if __name__ == "__main__":

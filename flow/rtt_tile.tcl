@@ -7,15 +7,14 @@ set block_lefs {}
 set block_libs {}
 
 # Outline
-# The core is sized from the synthesized cell area, with the scan swap counted
-# flop by flop and 7% more for the clock tree, hold buffers and repair after
-# routing, to reach 68% once routed. The placed design stands near 65%.
+# Fixed at the RTL freeze: the core was sized from the synthesized cell area,
+# with the scan swap counted flop by flop and 7% more for the clock tree, hold
+# buffers and repair after routing, to reach 68% once routed. A tall tile
+# keeps the hub's wires to the far tiles short: at 2.6 to 1 the farthest tile
+# pins are about 265 um from the hub and the strip stays 4.4 to 1.
 set routed_utilization 0.68
-set later_growth 1.07
-
-# A tall tile keeps the hub's wires to the far tiles short: at 2.6 the
-# farthest tile pins are about 265 um from the hub and the strip stays 4.4:1.
-set height_per_width 2.6
+set core_width 74.088
+set core_height 192.780
 set core_margin 1.08
 
 # Pins on the hub side
@@ -39,7 +38,9 @@ set strap_offset 0.3
 set tap_distance 25
 
 # Placement and repair
-# SLVT on the tester's latest paths, about 6% of the cells
+# SLVT on the tester's latest paths, about 6% of the cells. Power recovery
+# as the top has it saved nothing on the workload (run R13 against R12), and
+# it takes the slack that the ports' paths carry, so it stays off.
 set layout_vts {R L SL}
 set recover_power 0
 set place_density 0.70

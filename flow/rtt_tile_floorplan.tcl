@@ -1,4 +1,4 @@
-# rtt_tile floorplan: outline from the synthesized area, pins on the hub side
+# rtt_tile floorplan: the frozen outline, pins on the hub side
 
 source flow/common.tcl
 read_verilog $netlist
@@ -6,7 +6,10 @@ link_design $top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Synthesized area, with each flop as its scan twin
+# Outline
+# The core was sized at the RTL freeze from the synthesized area, with each
+# flop as its scan twin. It stays as it was, so that the top's floorplan and
+# the tile's LEF stand, and the area now only reports the utilization.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -16,13 +19,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set core_area [expr {$cell_area * $later_growth / $routed_utilization}]
-
-# Outline on whole sites and pairs of rows
-set site_width 0.054
-set row_pair 0.54
-set core_width [expr {ceil(sqrt($core_area / $height_per_width) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_pair) * $row_pair}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $kit_site \

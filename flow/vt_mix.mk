@@ -3,4 +3,4 @@
 # no layout target and can run beside the flow.
 .PHONY: vt-mix
 vt-mix:
-	python3 flow/vt_mix.py --build $(BUILD) --routed alloa_rtt=$(BUILD)/alloa_rtt_base --out $(BUILD)/vt_mix.rst $(LEVELS)
+	python3 flow/vt_mix.py --build $(BUILD) --out $(BUILD)/vt_mix.rst $(LEVELS)

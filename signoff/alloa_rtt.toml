@@ -4,18 +4,22 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
-# The netlist of the RTL as it stands; the layout is release 1.0's with the
-# ECO of release 1.1 on it
+# The netlist of the RTL as it stands, and the top laid out anew on release
+# 1.1's floorplan with the views of the 1.2 tile
 [files]
 synth = "build/alloa_rtt/synth/netlist.v"
 def = "build/alloa_rtt/final.def"
 gds = "build/alloa_rtt/final.gds"
 
 [frozen]
-start = "build/alloa_rtt_base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_28364_", "_28365_", "_28366_", "_28367_", "_28370_", "_28371_", "_28374_", "_28377_", "_28379_", "_28380_"]
-reason = "the ECO of release 1.1 removes these gates of the arbiter's last-winner logic, whose registers now take the thermometer code from the patch (build/alloa_rtt/reports/eco.txt lists them)"
+start = "build/release_1_1/build/alloa_rtt/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays the top out anew on release 1.1's floorplan, whose ports, pins, pin order and outline stay (check-base rebuilds that layout)"
+
+# Target of release 1.2: a tenth below release 1.1's 474.0 mW (run S18)
+[[goal]]
+figure = "power_mw"
+max = 426.6
 
 [[mode]]
 name = "func"

@@ -7,6 +7,18 @@ synth = "build/rtt_tile/synth/netlist.v"
 def = "build/rtt_tile/final.def"
 gds = "build/rtt_tile/final.gds"
 
+# Release 1.2 changes the tile's RTL and layout, not its outline or pins, so
+# that the top's floorplan and the tile's LEF stand
+[frozen]
+start = "build/release_1_1/build/rtt_tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays the tile out again for power; its outline, pins and pin order are release 1.1's (check-base rebuilds that layout)"
+
+# Target of release 1.2: a tenth below release 1.1's 47.26 mW (run S17)
+[[goal]]
+figure = "power_mw"
+max = 42.5
+
 [[mode]]
 name = "func"
 sdc = ["sdc/rtt_tile.sdc"]

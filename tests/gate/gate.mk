@@ -12,8 +12,7 @@ GATE_MEASURE = /usr/bin/time -f "%e s %M KB" -o
 GATE_NETLIST_rtt_tile ?= build/rtt_tile/final.v
 GATE_NETLIST_alloa_rtt ?= build/alloa_rtt/final.v
 GATE_SCAN_REPORT_rtt_tile ?= build/rtt_tile/reports/scan_chains.txt
-# The top's chains were stitched in its base layout, and its ECO left them
-GATE_SCAN_REPORT_alloa_rtt ?= build/alloa_rtt_base/reports/scan_chains.txt
+GATE_SCAN_REPORT_alloa_rtt ?= build/alloa_rtt/reports/scan_chains.txt
 
 # Cell and macro models
 GATE_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
