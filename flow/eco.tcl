@@ -30,7 +30,13 @@ proc report_patch {title} {
     set path [lindex [find_timing_paths -path_delay $side -to [get_pins $::patch_ends]] 0]
     puts [format "  %s slack at the patched registers %.1f ps, worst %.1f ps" $name \
       [get_property $path slack] [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    puts "    from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
   }
+}
+
+# Each corner gets the SPEF by name, as when the corners are timed one at a time
+proc read_parasitics {spef} {
+  foreach corner $::corners { read_spef -corner $corner $spef }
 }
 
 # Slack before the patch, on the base's own extraction
@@ -39,7 +45,7 @@ set text [read [open $patch]]
 foreach {line instance pin} [regexp -all -inline -line {^eco_rewire \{(\S+)\} (\S+)} $text] {
   lappend patch_ends [string map {[ \\[ ] \\]} $instance/$pin]
 }
-read_spef $base/final.spef
+read_parasitics $base/final.spef
 file delete $build/reports/eco_paths.txt
 report_patch "before the patch"
 
@@ -340,3 +346,7 @@ close $report
 puts "patch: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved, [llength $rerouted] nets rerouted, fill included"
 
 source flow/write_final.tcl
+
+# Slack on the database as written, fill included, with its own SPEF
+read_parasitics $build/final.spef
+report_patch "as written"

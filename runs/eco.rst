@@ -98,7 +98,73 @@ the base and on the ECO'd top of the S18 build with their own SPEF:
 The winner's path kept its depth and its slack to within 1.5 ps. The patch's
 own path is the worst from these registers in 1.1 and has 84 ps to spare.
 The stage's figures above come from its own session and read about 10 ps
-lower; the cause of that difference was not looked into.
+lower.
+
+The stage against the checks
+----------------------------
+
+The two figures time different paths. The stage reports the worst path into
+the six patched D pins from any register, which is also what the sign-off
+reports for those endpoints. At ``last_winner[2]`` that path starts at
+``head_valid`` of result input 1 (``u_results.g_input[1].u_input``).
+``make arbiter-paths`` reports only the paths that start at the seven
+``last_winner`` registers, and its worst comes from ``last_winner[0]``. In
+one session on the same database and SPEF the two sets read +74.0 ps and
++84.1 ps, exactly as the two commands print them.
+
+We tested the other suspects one at a time on the ECO'd layout, in scratch
+sessions with the stage's set-up. None of them moved the patched registers'
+slack by 0.01 ps, at SS for setup or at FF for hold:
+
+- SS alone against SS and FF in one session, with the tile's views of both
+  corners loaded
+- the SPEF read once against once for each corner (``read_spef -corner``)
+- the extraction handed straight to the timer (``-for_timing``) against
+  the written SPEF
+- in OpenROAD's timer, which the sign-off uses, its functional mode
+  (``scan_en`` held at 0) against the flow's free ``scan_en``
+
+Derates and clocks come from the same SDC in both, with clocks propagated.
+
+What remains is the extraction. The sign-off extracts the DEF afresh with
+OpenROAD's extractor and the platform's rules, while the stage and
+``final.spef`` use the router's own. On the same wires the sign-off's SPEF
+has 6% less capacitance in total and 12% less on the median net, so the
+patch's path reads 6 ps slower in the stage. With the sign-off's SPEF read
+into the stage's timer, the path reads within 0.2 ps of the sign-off. No
+setting of the router's extraction comes close: its older engines and the
+options ``-lef_res``, ``-cc_model``, ``-context_depth``, ``-max_res`` and
+``-coupling_threshold`` all gave between +73.7 and +74.6 ps. The stage
+stays on the router's extraction. It is 6 ps pessimistic for the patch's
+setup, but 2 ps optimistic for its hold (far above the 5 ps margin), and
+1.4 ps optimistic on the worst setup path of the top (+20.2 against
++18.8 ps, ``u_counters.hits[9]``).
+
+``flow/eco.tcl`` now names the start and end of each path it reports, gives
+each corner the SPEF by name, and times the patched registers again on the
+database as written, fill included, with its own ``final.spef``. That last
+figure is the one to compare with the checks, and it reads 0.15 ps below
+the one after repair. The stage writes the same DEF, GDS, SPEF and netlist
+as before.
+
+All figures below are on the 1.1 build of commit 6f2e101 (DEF d16163f9),
+setup at SS and hold at FF:
+
+.. csv-table::
+   :header: figure, paths, setup, hold, made by
+
+   "stage, after repair (before the change)", "into the patched D pins", +74.2 ps, +73.5 ps, "``make eco``"
+   "stage, as written (after the change)", "into the patched D pins", +74.0 ps, +73.5 ps, "``make eco``"
+   "arbiter paths", "from the seven ``last_winner`` registers", +84.1 ps, , "``make arbiter-paths``"
+   "stage's timer, set of arbiter paths", "from the ``last_winner`` registers into the patched D pins", +84.1 ps, , "a scratch session of the router with the stage's set-up and ``final.spef``"
+   "sign-off", "into the patched D pins", +80.2 ps, +71.5 ps, "``signoff run signoff/alloa_rtt.toml --only slack``, mode func"
+   "stage's timer, sign-off's SPEF", "into the patched D pins", +80.0 ps, +71.3 ps, "the same session with the sign-off run's SS SPEF"
+
+Two questions stay open. The router's and the sign-off's extraction differ
+across the whole top, and the base was closed on the router's. On the top's
+worst path (``u_counters.hits[9]``), the stage's timer reads +14.6 ps with
+the sign-off's SPEF, 4.2 ps below the sign-off's timer on the same SPEF.
+That path does not pass through the patch, and we did not look into it.
 
 What changed
 ============
