@@ -893,8 +893,11 @@ Clock gates
 -----------
 
 Clock gates sit behind one wrapper on the kit's ICG cell, with the test
-enable on ``scan_en``. They gate the tester stages on an empty slot, the
-exact unit when idle, the replay queue entries and the top's counters.
+enable on ``scan_en``. They gate the tester stages on an empty slot or a
+settled pair, the stream's triangle store, the exact unit's turns, the
+replay queue entries, the ray registers, and at the top the broadcast, the
+leaf and ray paths and the counters. The gates of release 1.2 are listed
+under "Power".
 
 Every flop that has a reset uses a synchronous one, because the kit's scan
 flops have no asynchronous reset. The tile has four scan chains and the top
@@ -902,6 +905,33 @@ four of its own on ``clk`` and one on ``axi_clk``. Every tile chain runs to
 its own top ports: ``scan_in[4:0]`` and ``scan_out[4:0]`` are the top's own
 chains (4 on ``axi_clk``), and ``scan_in[5+4*k+c]`` is chain ``c`` of tile
 ``k``.
+
+Power
+-----
+
+Power is measured by the sign-off command on the bench's run ``workload``
+at TT. In release 1.1 the eight tiles drew four fifths of the top's 474 mW,
+and in each tile registers that nothing read drew most of what the work did
+not need (Power analysis). Release 1.2 gates them:
+
+.. csv-table::
+   :header: registers, loaded when, enable
+
+   "tester stage 9 (``edge_9``, ``depth_digits_9``, ``det_high_9``, ``tq_digits_9`` and the rest)", "a valid pair that the cycle-8 edge signs do not settle", "``valid[8] & ~settle_8``"
+   "tester stage 10 (``numerator_rows_10``, ``limit_rows_10`` and the rest)", "the pair in stage 9 is valid and not settled", "``valid[9] & ~settled_9``"
+   "tester stage 11 (``numerator_11``, ``limit_11``, ``numerator_bound_11`` and the rest)", "the pair in stage 10 is valid and not settled", "``valid[10] & ~settled_10``"
+   "tester ``settled_9`` to ``settled_11``", "every cycle", "free clock"
+   "stream triangle store, entry ``k`` of ten (160 bits)", "an entry that some tester works on, at place ``k`` of the ring", "``input_carry & store_place[k]``"
+   "exact unit operands (``x0_operand`` to ``operand_high``)", "every phase of a replay's multiply turn", "``run & mul_valid``"
+   "exact unit products (``m0_sum`` to ``m_high``)", "phases 1 to 15 of the multiply turn, and phase 0 of the next turn", "``run & (mul_valid & ~phase[0] | div_valid & phase[0])``"
+   "exact unit shear base (``shear_base_x``, ``shear_base_y``)", "phases 1 to 3 of the multiply turn", "``run & mul_valid & (phase[1] | phase[2] | phase[3])``"
+   "exact unit accumulator (``acc_sum``, ``acc_carry``)", "phases 5 to 15 of the multiply turn, and phases 0 and 1 of the next", "``run & (mul_valid & ~phase[4:0] | div_valid & (phase[0] | phase[1]))``"
+
+The verdict reads the triangle store at ``store_place``, which holds the
+entry of ten cycles before, and only with a replay (``|replay``); otherwise
+the replay queue's triangle input is zero. Every function stays as it was,
+cycle for cycle, at every port of both levels. The tile then draws 29.6 mW
+on the workload instead of 47.3 mW.
 
 RTL freeze
 ==========
@@ -917,6 +947,13 @@ Release 1.1 made one such change, for the failing strict round-robin check:
 the result arbiter of commits d82dd71 and 730fd16 ("The arbiter of release
 1.0"). It touches the top alone and went into the routed top as an ECO, so
 the outline, pins and tiles below are those of the freeze.
+
+Release 1.2 changed the tile's RTL for power, with the power run of
+release 1.1 as the reason (Power analysis, sections "Tester", "Stream" and
+"Exact unit"): the tester's stages 9 to 11, the stream's triangle store and
+the exact unit's multiply datapath (commits 417a100, 979b798 and 7cded98).
+The top's RTL, the tile's outline, pins and pin order and the top's
+floorplan stay as they were.
 
 The frozen outline is the one that the tile's utilization gives:
 

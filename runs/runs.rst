@@ -49,6 +49,21 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S18, "same (R10 rebuilt, DEF d16163f9)", top, "whole sign-off, OPEN (ir)", +18.8, 0, +7.6, 0, 0, "5,324 cells, 124,739 macros", signoff.rst
    S19, same, top, "release bars, FAIL (ir, open)", +18.8, 0, +7.6, 0, 0, "5,324 cells, 124,739 macros", signoff.rst
    S20, "commit bef3308 on the rebuilt base (R9)", top, "slack and corners only, pass", +18.1, 0, +7.6, , , , signoff.rst
+   S21, "commit 6f2e101, clean checkout (release 1.1 rebuilt: R10's MD5 sums)", tile, "whole sign-off, PASS; 47.26 mW", +14.1, 0, +7.8, 0, 0, "9,736", power.rst
+   S22, same, top, "whole sign-off, OPEN (ir); 474.0 mW", +18.8, 0, +7.6, 0, 0, , power.rst
+   R11, "6f2e101 with the tester gates of 417a100, frozen outline", tile, routed, +10.7, 0, +5.1, 0, 0, "9,729", power.rst
+   S23, same (R11), tile, "power only, 36.98 mW", , , , , , , power.rst
+   R12, "R11 with the stream's triangle ring of 979b798", tile, routed, +5.5, 0, +6.9, 0, 0, "9,942", power.rst
+   S24, same (R12), tile, "power only, 31.26 mW", , , , , , , power.rst
+   R13, "R12 with power recovery (not kept)", tile, routed, +4.2, 0, +6.4, 0, 0, "9,931", power.rst
+   S25, same (R13), tile, "power and slack only, 31.31 mW", +9.0, , +6.4, , , , power.rst
+   R14, "R12 with the exact unit's gates of 7cded98: release 1.2's tile", tile, routed, +8.3, 0, +5.3, 0, 0, "9,867", power.rst
+   S26, same (R14), tile, "power and slack only, 29.61 mW", +14.5, , +5.9, , , , power.rst
+   R15, "R13 with sink clusters of 20", tile, routed, +8.2, 0, +6.1, 0, 0, "9,851", power.rst
+   R16, "R14 with recovery and clusters of 20", tile, routed, +10.4, 0, +5.4, 0, 0, "9,956", power.rst
+   R17, "R14 with recovery and clusters of 16", tile, routed, +8.8, 0, +6.9, 0, 0, "9,956", power.rst
+   R18, "release 1.1's top RTL laid out anew with R16's views", top, routed, +12.3, 0, +7.0, 0, 0, "130,594", power.rst
+   R19, "commit f19efa6, the top anew with R14's views: release 1.2", top, routed, +13.3, 0, +8.1, 0, 0, "130,498", signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).
