@@ -126,7 +126,8 @@ module rtt_tile_stream
   end
 
   for (genvar k = 0; k < STAGES; k++) begin : g_store
-    logic store_clk;
+    logic                store_clk;
+    logic [TRI_BITS-1:0] tri_q;
 
     // Written only for an entry that some tester works on
     rtt_clock_gate u_gate (
@@ -137,8 +138,10 @@ module rtt_tile_stream
     );
 
     always_ff @(posedge store_clk) begin
-      store_tri[k] <= input_tri;
+      tri_q <= input_tri;
     end
+
+    assign store_tri[k] = tri_q;
   end
 
   // Verdict
