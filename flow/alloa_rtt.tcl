@@ -67,6 +67,9 @@ set recover_power 100
 set place_density 0.60
 set repair_effort high
 set max_wire_length 80
+# Repair after the tree took the buffer off ray_valid once (S30); such a
+# port gets one back
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Scan: chains by clock port
 set scan_chains {clk {0 1 2 3} axi_clk {4}}

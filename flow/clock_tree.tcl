@@ -60,6 +60,7 @@ report_clock_skew > $build/reports/7_skew_before_repair.txt
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_buffer]} { buffer_bare_inputs $port_buffer }
 detailed_placement
 check_placement -verbose
 

@@ -60,6 +60,28 @@ proc driver_of {net} {
   return NULL
 }
 
+# Input ports whose net reaches logic other than a buffer get a buffer of
+# their own. Repair after the tree can take out a port's buffer, and the
+# sign-off wants one between every port and its logic.
+proc buffer_bare_inputs {cell} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_${name} -net_name port_${name}
+    puts "port buffer on [$bterm getName]"
+    incr count
+  }
+  return $count
+}
+
 # The clock port that reaches a net through buffers, inverters and clock gates
 proc clock_port {net} {
   global clock_of

@@ -34,6 +34,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_buffer]} { buffer_bare_inputs $port_buffer }
 global_route -start_incremental
 detailed_placement
 route_or_stop -end_incremental
