@@ -10,17 +10,12 @@ middle, four tester tiles stand on each side of it, and the AXI4-Lite slave
 has a narrow column at the west end. The function and the protocols are in
 the Alloa-RTT design specification and the Alloa-RTT interfaces.
 
-The block is released as 1.1 and is not signed off. The tile signs off
-(SIGNOFF PASS, runs S12 and, on the same GDS, S17). The top's whole run S18,
-on the layout of R10, passes every check but ``ir``: the command's own drop
-check fails at one row of nodes in each tile, which is a fault of the command
-and is listed in ``signoff/pending``. ``make check-ir`` stands in for it and
-reads the top's part of the static drop at 1.49% at most, within its 2%. Run
-names are those of the run table (Runs) and of the sign-off record (Sign-off
-of the levels). Figures marked R9 were read from the routed 1.0 top, now
-``build/alloa_rtt_base``; the ECO of release 1.1 (R10, in ``build/alloa_rtt``)
-changed none of its pins, grid, outline or clock tree, and the figures that it
-changed are under "Release 1.1" below.
+The block is released as 1.2. The tile and the top sign off (SIGNOFF PASS, runs S31 and S32), and nothing is pending. Run names are those of the run
+table (Runs) and of the sign-off record (Sign-off of the levels). Figures
+marked R9 were read from the routed 1.0 top. Release 1.1 changed none of its
+pins, grid, outline or clock tree, and release 1.2 laid the top out anew on
+the same floorplan; what each release changed for the parent is under
+"Release 1.1" and "Release 1.2" below.
 
 Outline and pins
 ================
@@ -408,3 +403,32 @@ S18): output setup slack at SS went from +97.3 to +96.1 ps, output hold
 slack at FF from +67.8 to +67.6 ps. The top's worst setup (+18.8 ps, 1.0:
 +18.1) and hold (+7.6 ps, as in 1.0) slack stand on the same paths as in
 1.0.
+
+Release 1.2
+===========
+
+Release 1.2 recovers power: each tile draws 29.61 mW on the workload at TT
+instead of 47.26, and the strip 332.6 mW instead of 474.0 (Power analysis).
+The tile's RTL gates registers that loaded with no reader, and both levels
+were laid out again. For the parent:
+
+.. csv-table::
+   :header: view, against release 1.1, how it was compared
+
+   "pins, pin order, outline of both levels", unchanged, "the sign-off command's ``frozen`` check against the rebuilt 1.1 layouts (S28, S29)"
+   "LEF of the tile", "unchanged, the same file", "``cmp`` of the views of both builds"
+   "LEF of the top", "unchanged, the same file", "``cmp`` of the views of both builds"
+   "SDC of both modes", "the same constraints", "``sdc/`` is untouched since release 1.1; the written SDC of each level names another register as the reference pin of its port budgets, the one at the new layout's mean clock arrival (``diff`` of the views)"
+   "power grid and supply pins", unchanged, "the grid scripts are untouched, and the pins are checked by ``frozen``"
+   "netlists", "changed: the tile's new gates, and the top laid out anew", "``make equivalence`` proves both against the RTL"
+   "Liberty, timing and power", "changed", "written again from the new layouts"
+   "SPEF and GDS", "changed", "new layouts"
+
+A parent that holds release 1.1's views keeps its floorplan, pin assignment
+and constraints, takes every other view again and times again. The power
+that a parent should budget for one strip on the workload is 332.6 mW at TT,
+of which the memories are 70.3 mW by their Liberty figures and the
+specification's fixed ``macro_mw``. The top's static drop, which the sign-off
+command lumps at one row of nodes in each tile, now reads 1.65% on VSS and
+1.53% on VDD there, under its 2%.
+

@@ -809,8 +809,12 @@ Clock trees
 Each level builds its tree from LVT buffers (``BUFx4`` to ``BUFx16f``) on M5
 trunks, with sink clusters of at most 24 and a skew bound of 30 ps, the
 distance that the port registers may stand from the mean arrival. In the
-routed tile the registers see 252 to 269 ps of insertion delay at the slow
-corner.
+routed tile of release 1.2 the registers see 219.7 to 245.9 ps of insertion
+delay at the slow corner, 231.3 ps on average (R20, ``make clock-report``).
+The figure follows the sinks' placement, so a new tile layout can move it by
+some 20 ps, and the top's tree, which balances it from the tile's views, is
+built again with each new tile (Power analysis, "Clock latency and the
+top").
 
 The top's tree takes each tile's insertion delay from its timing view, so it
 reaches the tiles' clock pins about 220 ps before the top's own registers:
@@ -860,8 +864,9 @@ Synthesis maps to RVT and LVT, and layout repair may take SLVT. The two
 levels recover threshold flavours differently.
 
 The tile's repairs run without power recovery, and its timing leaves little
-to give back: repair takes SLVT for 5.0% of the cells, and no stage swaps
-flavours after routing.
+to give back: repair takes SLVT for 5.2% of the cells (5.0% in release 1.1),
+and no stage swaps flavours after routing. Power recovery in its repair was
+tried in release 1.2 and saved nothing on the workload.
 
 The top's repairs after the tree aim at 12 ps of setup slack: timed flat,
 with the tiles' netlists, the mean clock arrival that the port budgets count

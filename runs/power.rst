@@ -179,36 +179,76 @@ Release 1.2
 Tile
 ----
 
-29.61 mW (S26; the whole run of the release gives the same figure), 37.3%
-below release 1.1:
+The first clean run of the release (S28) stopped in the ``rtl`` check, whose
+reader took the triangle ring, written as one array, for a memory. Each
+entry now keeps its register in its own block (commit bdfb328), which
+changes no function but gives a new layout (R20). The release's tile draws
+29.63 mW (S29), 37.3% below release 1.1 and 0.02 mW off R14:
 
 .. csv-table::
-   :header: group, "1.1, mW", "1.2, mW"
+   :header: group, "1.1 (S21), mW", "1.2 (S29), mW"
 
-   clock network, 7.18, 4.37
-   registers, 20.67, 12.10
-   combinational, 19.35, 13.08
+   clock network, 7.18, 4.34
+   registers, 20.67, 12.12
+   combinational, 19.35, 13.11
    leakage, 0.06, 0.06
-   all, 47.26, 29.61
+   all, 47.26, 29.63
 
 .. csv-table::
    :header: unit, "1.1, mW", "1.2, mW", held off in 1.2
 
-   tester 0 multiply trees, 8.06, 5.09, 42.1%
+   tester 0 multiply trees, 8.06, 5.13, 42.1%
    tester 1 multiply trees, 8.20, 5.22, 42.1%
-   tester 0 other, 5.27, 3.67, 34.8%
-   tester 1 other, 5.32, 3.74, 34.8%
-   clock network, 7.06, 4.28,
-   exact unit, 5.94, 4.27, 70.3%
-   stream, 6.21, 2.66, 73.6%
-   replay queue, 0.76, 0.25, 98.8%
+   tester 0 other, 5.27, 3.66, 34.8%
+   tester 1 other, 5.32, 3.69, 34.8%
+   clock network, 7.06, 4.25,
+   exact unit, 5.94, 4.24, 70.3%
+   stream, 6.21, 2.74, 73.6%
+   replay queue, 0.76, 0.26, 98.8%
    results, 0.33, 0.33, 0.0%
-   ray registers, 0.10, 0.09, 96.2%
+   ray registers, 0.10, 0.10, 96.2%
 
 What is left is the work itself: the testers' shear and edge stages load on
 every broadcast entry, since every slot holds a live ray, and those stages
 decide the cull. The stream's input register still loads every cycle, since
 its gate would take its enable from the pins (specification, "RTL freeze").
+
+Top
+---
+
+333.3 mW (S32), 29.7% below release 1.1. The tiles account for 141.0 mW of
+the 140.7 mW saved; the top's own cells and memories draw 96.2 mW against
+95.9 in release 1.1, from its new layout.
+
+.. csv-table::
+   :header: group, "1.1 (S22), mW", "1.2 (S32), mW"
+
+   clock network, 4.86, 4.94
+   registers, 8.66, 8.89
+   combinational, 10.79, 10.83
+   "macros: eight tiles", 378.08, 237.06
+   "macros: ten SRAMs, Liberty and ``macro_mw``", 70.27, 70.26
+   leakage, 1.35, 1.35
+   all, 474.0, 333.3
+
+.. csv-table::
+   :header: unit, "1.1, mW", "1.2, mW"
+
+   eight tiles, 378.08, 237.06
+   leaf buffer with its six SRAMs, 39.80, 40.02
+   hit table with its two register files, 21.26, 21.26
+   ray buffer with its two SRAMs, 12.72, 12.73
+   broadcast repeaters, 5.19, 4.79
+   clock tree, 4.77, 4.84
+   "leaf reader, leaf input and groups", 3.84, 3.85
+   result inputs, 1.94, 1.95
+   broadcast registers, 1.55, 1.72
+   ray loader and input, 1.63, 1.79
+   arbiter and commit, 1.41, 1.38
+
+No change was made for the top's own power. Its logic draws under a tenth
+of what its memories do, and the memories' figure is fixed by their views
+and the specification.
 
 Clock latency and the top
 -------------------------
@@ -235,5 +275,6 @@ Smaller clusters brought the mean back, but not the single paths of the
 interface, which follow the tile's hold buffers on its inputs. The top was
 therefore laid out anew on its frozen floorplan, so that its tree balances
 the tiles' insertion delay as their views give it. A trial top on the R16
-tile (R18) passed flat timing at +10.9 ps, and the release's top on the R14
-tile passes it too (see the release's sign-off record).
+tile (R18) passed flat timing at +10.9 ps, the top on the R14 tile (R19) at
++1.7 ps, and the release's top on the R20 tile (R21), whose registers see
+231.3 ps, at +9.3 ps setup and +6.6 ps hold (``make flat-timing``).

@@ -63,7 +63,19 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    R16, "R14 with recovery and clusters of 20", tile, routed, +10.4, 0, +5.4, 0, 0, "9,956", power.rst
    R17, "R14 with recovery and clusters of 16", tile, routed, +8.8, 0, +6.9, 0, 0, "9,956", power.rst
    R18, "release 1.1's top RTL laid out anew with R16's views", top, routed, +12.3, 0, +7.0, 0, 0, "130,594", power.rst
-   R19, "commit f19efa6, the top anew with R14's views: release 1.2", top, routed, +13.3, 0, +8.1, 0, 0, "130,498", signoff.rst
+   R19, "commit f19efa6, the top anew with R14's views", top, routed, +13.3, 0, +8.1, 0, 0, "130,498", power.rst
+   S27, "commit f19efa6 (R14, R19)", top, "power and ir only: 332.6 mW, ir pass", , , , , , , power.rst
+   S28, "commit ae333b5, clean checkout", tile, "whole sign-off, FAIL (rtl: the store read as a memory); the top's run stopped", , , , , , , signoff.rst
+   R20, "commit 08a9e1b, clean checkout: release 1.2's tile (DEF 3a6a0b31)", tile, routed, +9.7, 0, +6.6, 0, 0, "9,866", signoff.rst
+   R21, "same: the top (DEF 8eb37dcc)", top, routed, +11.7, 0, +7.7, 0, 0, "130,634", signoff.rst
+   S29, same (R20), tile, "whole sign-off, PASS; 29.63 mW", +17.2, 0, +6.0, 0, 0, "9,804", signoff.rst
+   S30, same (R21), top, "whole sign-off, FAIL (electrical: ray_valid without a port buffer)", , , , , , , signoff.rst
+   R22, "commit 2f5f5ba: release 1.2's top, port buffers restored (tile as R20)", top, routed, +14.0, 0, +8.1, 0, 0, "130,608", signoff.rst
+   S31, "commit 2f5f5ba, clean checkout (R20, R22)", tile, "whole sign-off, PASS; 29.63 mW", +17.2, 0, +6.0, 0, 0, "9,804", signoff.rst
+   S32, same, top, "whole sign-off, PASS; 333.3 mW", +14.5, 0, +3.5, 0, 0, "5,413 cells, 124,739 macros", signoff.rst
+   S33, same, tile, "release bars, PASS (998 s)", +17.2, 0, +6.0, 0, 0, "9,804", signoff.rst
+   S34, same, top, "release bars, not ended when this table was written", , , , , , , signoff.rst
+   S35 to S50, "R20's tile (GDS 17f7efb5)", tile, "drc only, seeds 1 to 16, all pass; 156 of 160 windows", , , , , 0, , signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).

@@ -1,27 +1,27 @@
 name,figure,value
 alloa_rtt,bench_tests_per_cycle,15.964
-alloa_rtt,cell_area_um2,5324.35
+alloa_rtt,cell_area_um2,5412.66
 alloa_rtt,core_area_um2,152343
 alloa_rtt,die_area_um2,170639
 alloa_rtt,excepted_endpoints,74
 alloa_rtt,exceptions,4
-alloa_rtt,hold_slack_ns,0.007559
+alloa_rtt,hold_slack_ns,0.003479
 alloa_rtt,period_ns,0.68
-alloa_rtt,power_mw,474.015
-alloa_rtt,setup_slack_ns,0.01879
+alloa_rtt,power_mw,333.273
+alloa_rtt,setup_slack_ns,0.014527
 alloa_rtt,synth_cells,19206
 alloa_rtt,timed_endpoints,29342
-alloa_rtt,wire_length_um,647925
+alloa_rtt,wire_length_um,644152
 rtt_tile,bench_tests_per_cycle,15.964
-rtt_tile,cell_area_um2,9735.81
+rtt_tile,cell_area_um2,9803.52
 rtt_tile,core_area_um2,14282.7
 rtt_tile,die_area_um2,14863.8
 rtt_tile,excepted_endpoints,8
 rtt_tile,exceptions,4
-rtt_tile,hold_slack_ns,0.007829
+rtt_tile,hold_slack_ns,0.006032
 rtt_tile,period_ns,0.68
-rtt_tile,power_mw,47.2601
-rtt_tile,setup_slack_ns,0.014081
-rtt_tile,synth_cells,52234
-rtt_tile,timed_endpoints,46010
-rtt_tile,wire_length_um,281673
+rtt_tile,power_mw,29.633
+rtt_tile,setup_slack_ns,0.0172
+rtt_tile,synth_cells,52829
+rtt_tile,timed_endpoints,46022
+rtt_tile,wire_length_um,289372

@@ -446,3 +446,172 @@ same counts as S13's), and both cover all 23:
 The other 1,392 windows of the die were not checked on the 1.1 layout; the
 ECO changed no cell or wire in them, and S14 and S15 had drawn further
 windows of the 1.0 layout.
+
+Release 1.2
+===========
+
+Release 1.2 lays out the tile with its new clock gates and the top anew on
+the frozen floorplan (power.rst). Release 1.1 is rebuilt beside it in
+``build/release_1_1`` for the frozen checks and ``make check-base``.
+
+Earlier clean checkouts (S28 to S30)
+------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit ae333b5
+stopped at the tile: its ``rtl`` check could not read the triangle store,
+which the RTL wrote as one array and which the check's reader took for a
+memory.
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 142 s
+   SIGNOFF FAIL rtt_tile (not signed off): 27 passed; failed: rtl; ...
+
+Commit bdfb328 gives each entry of the store its own register in its block.
+The next clean clone (commit 08a9e1b) passed the tile (S29, the same layout
+as S31 below, DEF 3a6a0b31) and failed the top on one item (S30):
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 142 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: ray_valid
+   SIGNOFF FAIL alloa_rtt (not signed off): 29 passed; failed: electrical; ...
+
+Repair after the tree had taken out the input buffer of ``ray_valid`` (it
+drove a buffer at 6_placed and a NAND2 at 7_cts). Commit 2f5f5ba gives such
+a port a buffer again at the end of the tree's and the global route's
+repairs (R22). The tile's layout did not change.
+
+Clean checkout (S31, S32)
+-------------------------
+
+``make -j2 route-rtt_tile views-rtt_tile route-alloa_rtt release-1-1`` and
+then ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+2f5f5ba with an empty build folder. The layouts and the rebuild of release
+1.1 took 251 s. They gave the tile of R20 (DEF 3a6a0b31, GDS 17f7efb5) and
+the top of R22 (DEF c9acfb31, GDS 2ee0bfe2), the same files as the working
+build, and ``make check-base`` found R9's and R10's MD5 sums on the rebuilt
+releases 1.0 and 1.1.
+
+The tile's whole run:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 186 s
+   PASS  rtl          6 of 6 items passed, 585 s
+           note: not a full proof: 6 of 34600 compare points rest on 20000 random cycles (g_tester[1].u_tester.negative_9, g_tester[1].u_tester.numerator_11[38], g_tester[0].u_tester.bound_8[0][18] and 3 more)
+   PASS  gatesim      22 of 22 items passed, 604 s
+   PASS  mutants      2 of 2 items passed, 646 s
+   PASS  power        3 of 3 items passed, 858 s
+   PASS  ir           2 of 2 items passed, 912 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS rtt_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Six compare points of the ``rtl`` check rest on random runs rather than a
+proof; four of them are registers behind the new stage gates. The flow's own
+equivalence proof (``make equivalence``) covers the whole routed netlist.
+
+The top's first run in this checkout was killed by the kernel for memory
+149 s in, while the tile's release run and a run of CI on another clone went
+beside it (``dmesg``: out of memory, a 7 GB Python process). It was started
+again with the same command line (S32):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 140 s
+   PASS  electrical   13 of 13 items passed, 147 s
+   PASS  slack        36 of 36 items passed, 150 s
+   PASS  rtl          6 of 6 items passed, 210 s
+   PASS  bench        15 of 15 items passed, 214 s
+   PASS  gatesim      22 of 22 items passed, 290 s
+   PASS  power        4 of 4 items passed, 562 s
+           note: each rtt_tile counts with the 29.63 mW of its own run
+   PASS  ir           2 of 2 items passed, 733 s
+           drop/VDD 1.5339 % (at most 2), 10.7 mV at u_tile_7 (823.224, 99.63)
+           drop/VSS 1.6557 % (at most 2), 11.6 mV at u_tile_2 (238.656, 99.63)
+   PASS  mutants      2 of 2 items passed, 1474 s
+   PASS  drc          3 of 3 items passed, 2094 s
+           note: the deck ran on 348 of the die's 1740 windows; --seed draws others
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS alloa_rtt: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top draws 333.3 mW (S32; 1.1: 474.0), setup slack at SS is +14.5 ps
+and hold slack at FF +3.5 ps. Mutants: 27 of 30 and 17 of 20 in control
+(bars 85% and 70%). The new control survivor 91 holds the exact unit's
+product gate open, which only loads the products on more cycles and changes
+no output. ``signoff/pending`` is empty, and ``ir`` passes at the
+command's tile node with the tile at 29.63 mW.
+
+The own checks of ``make signoff`` ran in the same build while S32 was
+stopped, so ``make check-ir`` and ``make power-report``, which read the
+top's run, ran again after S32. All passed:
+
+.. code-block:: text
+
+   final.def: OK   final.gds: OK   (the rebuilt 1.0 base)
+   rtt_tile/final.def: OK ... alloa_rtt/final.gds: OK   (the rebuilt 1.1)
+   check_floorplan rtt_tile: 19 passed, 0 failed
+   check_floorplan alloa_rtt: 56 passed, 0 failed
+   rtt_tile: routed worst setup slack 9.7 ps, hold 6.6 ps, 0 router DRC violations
+   alloa_rtt: routed worst setup slack 14.0 ps, hold 8.1 ps, 0 router DRC violations
+   build/gate/rtt_tile/scan_shift: scan shift passed: 4 chains, 3134 cycles
+   build/gate/alloa_rtt/scan_shift: scan shift passed: 37 chains, 3134 cycles
+   build/gate/rtt_tile/reset_x: reset check passed: 200 cycles after 16 of reset
+   build/gate/alloa_rtt/reset_x: reset check passed: 200 cycles after 32 of reset
+   SS pass     worst setup slack 9.3 at SS      (flat timing)
+   FF pass     worst hold slack 4.3 at FF
+   SS pass     clk skew 28.5, at most 68.0      (the top)
+   SS pass     axi_clk mean 525.5 against clk mean 513.1 at the bridge, +12.4, within 30
+   FF pass     axi_clk mean 304.7 against clk mean 312.6 at the bridge, -7.9, within 30
+   pass VDD: 0.99% (6.9 mV) at clkbuf_leaf_7__06807_, at most 2.0%, tiles' nodes left out
+   pass VDD: 0.93% (6.5 mV) where the top lands on u_tile_7's pins, at most 2.0%; the command's tile node reads 1.53% (10.7 mV)
+   pass VSS: 1.20% (8.4 mV) at rebuffer6670, at most 2.0%, tiles' nodes left out
+   pass VSS: 0.63% (4.4 mV) where the top lands on u_tile_3's pins, at most 2.0%; the command's tile node reads 1.65% (11.5 mV)
+   alloa_rtt: 12 hand-off files, VDD and VSS pins on M9, MANIFEST written
+   rtt_tile: 12 hand-off files, VDD and VSS pins on M5, MANIFEST written
+   vt-mix: pass, build/vt_mix.rst written
+
+Release bars (S33, S34)
+-----------------------
+
+``signoff run signoff/rtt_tile.toml --release`` in the same checkout, with
+its own out folder, 998 s (S33):
+
+.. code-block:: text
+
+   SIGNOFF PASS rtt_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+The top's release run was first started beside S32 and stopped by a
+memory guard after 852 s, to keep S32 alive; it was started again alone
+after S32 (S34). S34 had not ended when this record was written.
+
+
+DRC windows of the tile
+-----------------------
+
+``make drc-seeds-rtt_tile SEEDS="1 ... 16"`` drew sixteen draws of the 1.2
+tile's windows (DEF 3a6a0b31, GDS 17f7efb5), four at a time, 736 to 1,208 s
+each. Every draw passed, with 12,500 to 14,000 markers in the rules that
+stock blocks break too. From ``build/rtt_tile/reports/drc_windows.txt``:
+
+.. code-block:: text
+
+   seed1: 36 new, 36 distinct so far       seed9: 5 new, 141 distinct so far
+   seed2: 27 new, 63 distinct so far       seed10: 6 new, 147 distinct so far
+   seed3: 18 new, 81 distinct so far       seed11: 4 new, 151 distinct so far
+   seed4: 19 new, 100 distinct so far      seed12: 1 new, 152 distinct so far
+   seed5: 9 new, 109 distinct so far       seed13: 1 new, 153 distinct so far
+   seed6: 12 new, 121 distinct so far      seed14: 1 new, 154 distinct so far
+   seed7: 6 new, 127 distinct so far       seed15: 2 new, 156 distinct so far
+   seed8: 9 new, 136 distinct so far       seed16: 0 new, 156 distinct so far
+   all runs: 156 distinct windows of 160
+   unchecked: 4 windows: 2 in the south third, 0 in the middle third, 2 in the north third
+     0,3  x 0.000 to 9.531 um, y 29.241 to 38.988 um
+     4,5  x 38.124 to 47.655 um, y 48.735 to 58.482 um
+     7,13  x 66.717 to 76.248 um, y 126.711 to 136.458 um
+     4,16  x 38.124 to 47.655 um, y 155.952 to 165.699 um
+
+The four windows that no draw reached were not checked on the 1.2 tile.
+The draw favours windows with more signal wire, and later seeds added
+fewer and fewer. Windows are placed on the grid by the centre of their
+markers, since the command names them only by number.

@@ -11,118 +11,114 @@ the distance once to FP32. The block is hardened on ASAP7 at 1.47 GHz as two
 levels: the tile `rtt_tile`, placed eight times, and the top `alloa_rtt` with
 ten SRAMs.
 
-![Routed top level of release 1.1, run R10](runs/alloa_rtt_routed.png)
+![Routed top level of release 1.2, run R19](runs/alloa_rtt_routed.png)
 
-The routed top of release 1.1 (R10, as rebuilt in S18), drawn by cell kind
+The routed top of release 1.2 (R19, as rebuilt in S29), drawn by cell kind
 with wires and fill left out: the eight tiles in yellow, the ten SRAMs in
 cyan, the hub's standard cells in green, and in gray the two placement
 regions of the AXI slave (the column at the left edge and its read-out
 block in the hub).
 
-The design is released as 1.1 and is not signed off. Release 1.1 is release
-1.0 (commit bef3308) with one functional change, the result arbiter's
-strict round robin, made as an ECO on the routed top (`runs/eco.rst`,
-`doc/release.rst`). The tile signs off (SIGNOFF PASS, S17, on the same GDS
-as in 1.0). The top's whole run S18 ends SIGNOFF OPEN on one check, `ir`,
-whose figure is a fault of the sign-off command and stands in
-`signoff/pending` (see below); every other check of the top passes, and so
-do the top's own scripts. Under the release bars, where an open item fails,
-the top fails on that check alone (S19). The RTL was frozen as of commit
-4d6cc5d and changed once since, for release 1.1 (specification, "RTL
+The design is released as 1.2. The tile and the top both sign off (SIGNOFF PASS, runs S31 and S32, from a clean checkout of commit 2f5f5ba), and `signoff/pending` is empty. Release 1.2 is release 1.1 (commit
+6f2e101) with its power recovered: three RTL changes in the tile gate
+registers that loaded with nothing to read them, and both levels were laid
+out again on the frozen floorplan (`runs/power.rst`, `doc/release.rst`).
+The tile draws 29.61 mW on the workload instead of 47.26, and the top
+332.6 mW instead of 474.0. The RTL was frozen as of commit 4d6cc5d and
+changed since for release 1.1 and release 1.2 (specification, "RTL
 freeze"), with the strip outline 861.03 x 198.18 um.
 
 ## Targets and results
 
 S-runs are whole or partial runs of the sign-off command, R-runs the flow's
-own reports (`runs/runs.rst`, with records in `runs/`). S17 and S18 are the
+own reports (`runs/runs.rst`, with records in `runs/`). S29 and S30 are the
 tile's and the top's whole runs of `make signoff` from a clean checkout of
-commit 83d09a8, release 1.1 (`runs/signoff.rst`, "Release 1.1"). That build
-rebuilt the tile of S2 and the 1.0 base of the top (R9) bit for bit, then
-the ECO'd top of R10 (same MD5 sums), so the R10 rows below hold for the
-release; the own checks named beside them ran in the same build.
+commit 2f5f5ba, release 1.2 (`runs/signoff.rst`, "Release 1.2"). That
+build laid out the tile (R20) and the top (R21) and rebuilt release 1.1 with
+its MD5 sums; the own checks named beside them ran in the same build.
+Release 1.1's figures are those of S17 and S18 (and S21, S22 on its
+rebuild).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained workload | 15.8 tests per cycle | 15.964 (1.0: 15.964) | S18 goals check |
-| results against the reference model | bit for bit | every bench run passes on the RTL and on the synthesized and routed netlists of both levels | S17, S18 gatesim |
-| result arbiter, strict round robin | no tile served twice while another head waits | holds: unit bench `strict` (longest wait 7 turns), the arbiter's assertion in every top bench run on the RTL | `make units`, S18 bench |
-| line and branch coverage | 90% | tile 100% and 100%, top 99.8% and 99.6% | S17, S18 |
-| mutants caught | 85%, and 70% in control | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | S17, S18 |
-| setup slack, every mode and corner | not negative | tile +14.1 ps, top +18.8 ps (func, SS; 1.0: +18.1) | S17, S18 |
-| hold slack, every mode and corner | not negative | tile +7.8 ps, top +7.6 ps (func, FF; 1.0: +7.6) | S17, S18 |
-| flat timing across the hierarchy | not negative | +3.1 ps setup at SS, +8.0 ps hold at FF (as in 1.0) | R10, `make flat-timing` |
-| clock skew at the registers | 10% of the period | tile 20.2 ps, top 34.4 ps | S17, S18 clocks check |
-| port registers against the mean clock arrival | 5% or 30 ps | tile 6.4 ps, top 12.2 ps (func) | S17, S18 clocks check |
-| axi_clk against clk at the bridge | within 30 ps | +14.9 ps at SS, -6.4 ps at FF | R10, `make clock-report` |
-| static IR drop, tile | 1% | 0.40% | S17 |
-| static IR drop, top's own grid | 2% | 1.04% on VSS and 0.77% on VDD at its cells; 1.00% and 1.49% where it lands on the tiles' pins | S18, `make check-ir` |
-| static IR drop, both levels | 3% per rail | 1.40% on VSS and 1.88% on VDD at worst | S17, S18 |
-| static IR drop, the command's tile node | 2% | 2.64% on VSS, 2.45% on VDD: open, a fault of the command | S18 |
-| power on the workload | | tile 47.3 mW, top 474.0 mW (TT) | S17, S18 |
-| DRC | no class beyond a stock block's | both levels clean; the top's draw covers every window that the ECO touched (23 of 23); three draws on 1.0 covered 674 of 1,740 windows | S17, S18, S14, S15 |
-| LVS, router DRC, routing | clean | both levels clean | S17, S18 |
-| layout kept from 1.0 | ports, pins, pin order, outline, clock tree, placement | unchanged; 49 cells added, 10 removed (listed), 0 resized, 0 moved, 105 nets rerouted | S18 frozen check |
-| tile utilization | 68% routed | 68.6% | S17 |
-| strip aspect, outline | at least 4:1, frozen | 4.34 to 1, 170,639 um2 | S18 goals check |
-| channels between tiles | at most 12 um | 10.8 um | `make check-floorplan` |
-| SLVT and RVT shares, tile | at most 25%, at least 35% | 5.0%, 71.1% | `make vt-mix`, layout of S17 |
-| SLVT and RVT shares, top | at most 25%, at least 35% | 6.5%, 64.8% after recovery | `make vt-mix`, R10 |
-| routed netlists equal to the RTL | proved | both levels equivalent | R10, `make equivalence`, S18 equiv |
-| scan chains shift, four-state reset | every chain, no unknown control output | 4 tile and 37 top chains, both levels | R10, `make scan-shift reset-x` |
-| tile cells | about 38,000 (estimate); at most 76,000 | 52,234 synthesized | S17 |
-| top cells, own logic | about 28,000 (estimate); at most 56,000 | 19,206 synthesized, 36,917 placed | S18 |
-| `TESTERS_PER_TILE` | 1 to 2, planned 2 | 2 | `runs/first-synthesis.rst` |
+| power on the workload, tile | at most 42.5 mW (goal) | 29.63 mW (1.1: 47.26) | S31 (1.1: S17) |
+| power on the workload, top | at most 426.6 mW (goal) | 333.3 mW (1.1: 474.0) | S32 (1.1: S18) |
+| tile power by group | | clock 4.34, registers 12.12, logic 13.11, leakage 0.06 mW (1.1: 7.18, 20.67, 19.35, 0.06) | S31, `make power-report` |
+| top's own power by group | | its own cells and memories 96.2 mW: clock 4.94, registers 8.89, logic 10.83, memories 70.3, leakage 1.35 (1.1: 4.86, 8.66, 10.79, 70.3, 1.35); the eight tiles 237.1 (1.1: 378.1) | S32, `make power-report` |
+| throughput, sustained workload | 15.8 tests per cycle | 15.964 (1.1: 15.964) | S31, S32 goals check |
+| results against the reference model | bit for bit | every bench run passes on the RTL and on the synthesized and routed netlists of both levels | S31, S32 gatesim |
+| verdict latency and hit-table update | 16 cycles, one cycle | unchanged: no stage was added or taken out (the stream's 10 stages, the testers' cycles 4 to 13), the stream's assertions `verdict_follows_input` and `testers_in_step` hold in every bench run, and the top's RTL is release 1.1's | S31, S32 bench |
+| result arbiter, strict round robin | no tile served twice while another head waits | holds: unit bench `strict`, the arbiter's assertion in every top bench run | `make units`, S32 bench |
+| line and branch coverage | 90% | tile 100% and 100%, top 99.8% and 99.6% | S31, S32 |
+| mutants caught | 85%, and 70% in control | tile 29 of 30 and 19 of 20, top 27 of 30 and 17 of 20 (1.1: 27 and 18) | S31, S32 |
+| mutants of the new gates and the tile's control | every one caught | tester 6 of 6, exact unit 11 of 11, tile 27 of 27 | `make unit-mutants` |
+| setup slack, every mode and corner | not negative | tile +17.2 ps, top +14.5 ps (func, SS; 1.1: +14.1 and +18.8) | S31, S32 |
+| hold slack, every mode and corner | not negative | tile +6.0 ps, top +3.5 ps (func, FF; 1.1: +7.8 and +7.6) | S31, S32 |
+| flat timing across the hierarchy | not negative | +9.3 ps setup at SS, +4.3 ps hold at FF (1.1: +3.1 and +8.0) | R22, `make flat-timing` |
+| clock skew at the registers | 10% of the period | tile 26 ps, top 36.4 ps | S31, S32 clocks check |
+| port registers against the mean clock arrival | 5% or 30 ps | tile 11.8 ps, top 18.6 ps (func) | S31, S32 clocks check |
+| axi_clk against clk at the bridge | within 30 ps | +12.4 ps at SS, -7.9 ps at FF (1.1: +14.9 and -6.4) | R22, `make clock-report` |
+| static IR drop, tile | 1% | 0.40% | S31 |
+| static IR drop, top, at the command's tile node | 2% | 1.66% on VSS, 1.53% on VDD (1.1: 2.64% and 2.45%, open) | S32 |
+| static IR drop, top's own grid | 2% | 1.20% on VSS and 0.99% on VDD at its cells; 0.63% and 0.93% where it lands on the tiles' pins | S32, `make check-ir` |
+| DRC | no class beyond a stock block's | both levels clean; the tile on 16 draws, 156 of its 160 windows | S31, S32, `make drc-seeds-rtt_tile` |
+| LVS, router DRC, routing | clean | both levels clean | S31, S32 |
+| kept from 1.1 | ports, pins, pin order, outline | unchanged at both levels; the tile's LEF is the same file | S31, S32 frozen check |
+| tile utilization | 68% routed | 69.1% | S31 |
+| strip aspect, outline | at least 4:1, frozen | 4.34 to 1, 170,639 um2 | S32 goals check |
+| SLVT and RVT shares, tile | at most 25%, at least 35% | 5.2%, 68.4% (no recovery) | `make vt-mix`, R20 |
+| SLVT and RVT shares, top | at most 25%, at least 35% | 6.5%, 62.8% after recovery | `make vt-mix`, R22 |
+| routed netlists equal to the RTL | proved | both levels equivalent | `make equivalence`, S31, S32 equiv |
+| scan chains shift, four-state reset | every chain, no unknown control output | 4 tile and 37 top chains shift; both levels come out of reset known | `make scan-shift reset-x` |
+| tile cells | about 38,000 (estimate); at most 76,000 | 52,829 synthesized | S31 |
+| top cells, own logic | about 28,000 (estimate); at most 56,000 | 19,206 synthesized, 37,892 placed | S32 |
+| release 1.0 and 1.1 rebuilt | their MD5 sums | 1.0 base and 1.1 tile and top: all match | `make check-base` |
 
 The SRAMs have typical views only, so every timing and power figure whose
 paths pass through them is an estimate.
 
 ## Closed and open
 
-Closed in release 1.1: `alloa_rtt.round_robin`. The result arbiter now
-serves the waiting tiles in strict turn after the last winner (specification,
-"Hit table" and "The arbiter of release 1.0"); `make -C tests/unit/results
-strict` runs in `make units` and CI and passes, and the row has left
-`signoff/pending`. The change went in as an ECO on the routed 1.0 top
-(`make eco`, `runs/eco.rst`).
+Closed in release 1.2:
 
-Closed before: the top's own static drop (2.38% on R8, 1.04% on R9,
-`runs/power-grid.rst`), the M6 width markers of the top's DRC, and the six
-surviving mutants that had no test: four now have one, the divider's shift
-count is shown equivalent, and a part gate's inverted clock cannot be told
-apart by a simulation without delays (specification, "Surviving mutants").
+- The power goals of both levels (`[[goal]]` on `power_mw`), met with the
+  tile's three RTL changes (`runs/power.rst`).
+- `alloa_rtt:ir`. The command still joins each tile's whole current to one
+  row of nodes across the tile, but with the tile at 29.6 mW that row reads
+  1.66% on VSS and 1.53% on VDD (S32), under the 2%, so the row left `signoff/pending`. `make check-ir`
+  still runs as an own check.
+- The ECO stage's timing against the sign-off's (`runs/eco.rst`, "The stage
+  against the checks"): the 10 ps were two different sets of paths, and the
+  6 ps left against the sign-off are the router's extraction, which the
+  stage keeps.
+- DRC of the tile over 16 draws (`make drc-seeds-rtt_tile`): every draw is clean, and 156 of its 160 windows were drawn.
 
-Open, with its entry in `signoff/pending`:
-
-- `alloa_rtt:ir`, a fault of the command, run again in S18 with the same
-  figures. Its `ir` check joins each tile's whole 47.26 mW to one row of
-  nodes across the middle of the tile, on the tile's 0.12 um M5 pins, and
-  reads 2.64% on VSS and 2.45% on VDD there. About 11 mV of the 18.5 mV lies
-  along the tile's own pin between that row and the top's via stacks.
-  `make check-ir` stands in for it: it judges the top's own cells and the
-  junctions where the top lands on the tiles' pins against the top's 2%, and
-  with the tile's own 0.40% the worst sum is 1.88% of the 3% per rail.
+`signoff/pending` is empty.
 
 Further limits of what was checked:
 
+- Four of the tile's 160 DRC windows were in none of the 16 draws and were
+  not checked on release 1.2 (`runs/signoff.rst`, "DRC windows of the tile").
+- The ECO stage still repairs on the router's extraction, which on the 1.1
+  layout reads the patch's setup 6 ps lower and its hold 2 ps higher than
+  the sign-off does. It is no longer in the top's build.
 - The drop is fed at each level's pins as ideal supplies (the tile's M5
   straps, the top's M9 straps), since no bump map is given.
-- The DRC deck runs on a fifth of the die's windows per draw. The 1.0 top
-  was checked on three draws (S13, S14, S15), 674 distinct windows of 1,740;
-  the 1.1 top on one draw (S18, again in S19), which covers all 23 windows
-  that the ECO's cells and wires touch (`flow/drc_windows.py --eco`).
-  ASAP7 has no antenna rules and no LVS deck: LVS traces metal and vias to
-  the cells' pins.
-- Surviving mutants: five at the top and two at the tile, listed with their
-  tests or reasons in the specification. Two of them are killed by unit
-  benches that the sign-off check does not run. One of these is the top's
-  control survivor 91 (`|pop` inverted ahead of `last_winner`), which
-  breaks the strict order: the top bench sees the order only through the
-  arbiter's assertion, which the command's mutant runs of the synthesized
-  design do not carry, and the unit bench's `last_winner_held` catches it.
+- The top's DRC draw covers a fifth of its windows (S32 drew 348 of 1,740). ASAP7 has
+  no antenna rules and no LVS deck: LVS traces metal and vias to the cells'
+  pins.
+- Surviving mutants: two at the tile (the divider's shift count, shown equivalent, and the refusal's reset, caught by the tile bench's `refusal_without_reset`) and six at the top (S32). Top survivor 91 holds the exact unit's product gate open, which changes power and no output. The others are those of release 1.1 (specification, "Surviving mutants"); the top has one control mutant fewer caught than in 1.1 because that draw now holds the product gate. Control survivor 91 of the top (`|pop`
+  inverted ahead of `last_winner`) breaks the strict order and survives the
+  command's mutant runs, which do not carry the arbiter's assertion; the
+  unit bench's `last_winner_held` catches it, and the top bench has no check
+  of its own that does.
+- Four edits of the exact unit's new enables change no output (listed in
+  `tests/unit/exact/mutants.py`), so no bench can catch them; they are left
+  out of the mutant list with the reason.
+- Every tester slot held a live ray throughout the workload, so the testers'
+  gate on an empty slot is not exercised by the power run.
 - The tile's `refuse_seq` outputs feed only an assertion at the top, since the
   hub finds a refused entry by the age of its read.
-- The tester is about 15,000 cells, twice the plan's share, so the tile is
-  about 52,000 cells against the 38,000 estimate.
 - The four-state reset run of the top's RTL runs without the tiles'
   assertions, which an unknown reset does not disable.
 - The `rtl` check pairs the retire queue's first two rows by random runs, not
@@ -135,25 +131,29 @@ The project needs the sign-off command `signoff` (1.6d), which is its
 sign-off: only SIGNOFF PASS is signed off. It also needs the synthesis,
 layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), Verilator, OpenROAD (for pictures and
-the floorplan check), ImageMagick and Python 3. `make model` also needs
+the floorplan check), ImageMagick, Python 3, and tar and GNU patch for the rebuild of release 1.1. `make model` also needs
 Debian's `rumur`.
 
 ## Building and hand-off
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration (`.ci/run`), about 20 minutes |
-| `make signoff` | every level to GDS, the whole sign-off of each, the own checks, the hand-off views and the Vt mix |
+| `make ci` | the test command of continuous integration (`.ci/run`), 31 minutes on a loaded machine |
+| `make signoff` | every level to GDS, release 1.1 rebuilt, the whole sign-off of each level, the own checks, the hand-off views, the Vt mix and the power report |
 | `make release-LEVEL` | one level under the release bars, where an open item fails |
 | `make views` | the hand-off views of both levels in `build/handoff/LEVEL/` |
 | `make vt-mix` | threshold flavours of both levels, before and after recovery |
 | `make model-check` | reference model self-check |
 | `make units` | unit benches of the tester, exact unit, tile, stream and result side |
 | `make function-LEVEL` | design, bench, coverage and mutants by the sign-off command |
-| `make route-LEVEL` | synthesis and layout to the final database, GDS and SPEF; for the top, the 1.0 base and then the ECO |
-| `make eco` | the top's ECO stage alone: the patch from the new netlist (`flow/eco_patch.py`) applied to the base's routed database (`flow/eco.tcl`) |
-| `make check-base` | the base's DEF and GDS against release 1.0's MD5 sums |
-| `make arbiter-paths` | setup paths from the result arbiter's registers at SS, on the base and on the ECO'd top |
+| `make route-LEVEL` | synthesis and layout to the final database, GDS and SPEF |
+| `make release-1-1` | release 1.1 rebuilt in `build/release_1_1` from a copy of the tree with `flow/release_1_2.patch` taken back |
+| `make check-base` | the rebuilt release 1.0 base and release 1.1 tile and top against their MD5 sums |
+| `make eco-stage` | this tree's ECO stage on the rebuilt 1.0 base; its DEF must be release 1.1's |
+| `make arbiter-paths` | setup paths from the result arbiter's registers at SS, on the 1.0 base and the 1.1 top |
+| `make power-report` | power by group and unit from each level's last whole sign-off run |
+| `make drc-seeds-LEVEL` | the DRC check on several draws of windows (`SEEDS`), and the windows covered |
+| `make unit-mutants` | mutants of the tile's control and of the gates of release 1.2, each against its unit bench |
 | `make check-floorplan`, `make check-routed` | floorplan, scan and threshold targets, and routed slack and router DRC |
 | `make check-ir` | the top's own drop, from the node voltages of its last whole sign-off run |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset run |
@@ -163,11 +163,9 @@ Debian's `rumur`.
 | `make model` | the Murphi models of the protocol (outside CI) |
 | `make cases` | regenerate the bench's case files from the reference model |
 
-`build/` holds every result and is not committed. The top is built in two
-steps from this checkout alone: `build/alloa_rtt_base` is release 1.0's top,
-from a copy of the RTL with the arbiter change (`flow/release_1_1.patch`)
-taken back, and `build/alloa_rtt` is that layout with the ECO. Release 1.0
-itself still builds from its own commit. Chip integration receives
+`build/` holds every result and is not committed. Both levels are built
+from this checkout alone; release 1.1 is rebuilt beside them, and release
+1.1 itself still builds from its own commit (6f2e101). Chip integration receives
 the routed databases `build/rtt_tile/10_final.odb` and
 `build/alloa_rtt/10_final.odb`, and from `make views`, for each level in
 `build/handoff/LEVEL/`: `LEVEL.gds`, `LEVEL.lef`, `LEVEL_{SS,TT,FF}.lib`,
