@@ -407,8 +407,8 @@ slack at FF from +67.8 to +67.6 ps. The top's worst setup (+18.8 ps, 1.0:
 Release 1.2
 ===========
 
-Release 1.2 recovers power: each tile draws 29.61 mW on the workload at TT
-instead of 47.26, and the strip 332.6 mW instead of 474.0 (Power analysis).
+Release 1.2 recovers power: each tile draws 29.63 mW on the workload at TT
+instead of 47.26, and the strip 333.3 mW instead of 474.0 (Power analysis).
 The tile's RTL gates registers that loaded with no reader, and both levels
 were laid out again. For the parent:
 
@@ -426,7 +426,7 @@ were laid out again. For the parent:
 
 A parent that holds release 1.1's views keeps its floorplan, pin assignment
 and constraints, takes every other view again and times again. The power
-that a parent should budget for one strip on the workload is 332.6 mW at TT,
+that a parent should budget for one strip on the workload is 333.3 mW at TT,
 of which the memories are 70.3 mW by their Liberty figures and the
 specification's fixed ``macro_mw``. The top's static drop, which the sign-off
 command lumps at one row of nodes in each tile, now reads 1.65% on VSS and

@@ -6,7 +6,7 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1 with its power recovered: the tile draws 29.63 mW
-on the workload instead of 47.26, and the top 332.6 mW instead of 474.0
+on the workload instead of 47.26, and the top 333.3 mW instead of 474.0
 (targets 42.5 and 426.6). Its design and scripts are those of commit
 2f5f5ba, from which ``make signoff`` ran on a clean checkout with an empty
 build folder (runs S31 and S32; the layouts and release 1.1's rebuild were

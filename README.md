@@ -19,22 +19,24 @@ cyan, the hub's standard cells in green, and in gray the two placement
 regions of the AXI slave (the column at the left edge and its read-out
 block in the hub).
 
-The design is released as 1.2. The tile and the top both sign off (SIGNOFF PASS, runs S31 and S32, from a clean checkout of commit 2f5f5ba), and `signoff/pending` is empty. Release 1.2 is release 1.1 (commit
+The design is released as 1.2. The tile and the top both sign off
+(SIGNOFF PASS, runs S31 and S32, from a clean checkout of commit 2f5f5ba),
+and `signoff/pending` is empty. Release 1.2 is release 1.1 (commit
 6f2e101) with its power recovered: three RTL changes in the tile gate
 registers that loaded with nothing to read them, and both levels were laid
 out again on the frozen floorplan (`runs/power.rst`, `doc/release.rst`).
-The tile draws 29.61 mW on the workload instead of 47.26, and the top
-332.6 mW instead of 474.0. The RTL was frozen as of commit 4d6cc5d and
+The tile draws 29.63 mW on the workload instead of 47.26, and the top
+333.3 mW instead of 474.0. The RTL was frozen as of commit 4d6cc5d and
 changed since for release 1.1 and release 1.2 (specification, "RTL
 freeze"), with the strip outline 861.03 x 198.18 um.
 
 ## Targets and results
 
 S-runs are whole or partial runs of the sign-off command, R-runs the flow's
-own reports (`runs/runs.rst`, with records in `runs/`). S29 and S30 are the
+own reports (`runs/runs.rst`, with records in `runs/`). S31 and S32 are the
 tile's and the top's whole runs of `make signoff` from a clean checkout of
 commit 2f5f5ba, release 1.2 (`runs/signoff.rst`, "Release 1.2"). That
-build laid out the tile (R20) and the top (R21) and rebuilt release 1.1 with
+build laid out the tile (R20) and the top (R22) and rebuilt release 1.1 with
 its MD5 sums; the own checks named beside them ran in the same build.
 Release 1.1's figures are those of S17 and S18 (and S21, S22 on its
 rebuild).
