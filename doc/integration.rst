@@ -429,6 +429,6 @@ and constraints, takes every other view again and times again. The power
 that a parent should budget for one strip on the workload is 333.3 mW at TT,
 of which the memories are 70.3 mW by their Liberty figures and the
 specification's fixed ``macro_mw``. The top's static drop, which the sign-off
-command lumps at one row of nodes in each tile, now reads 1.65% on VSS and
+command lumps at one row of nodes in each tile, now reads 1.66% on VSS and
 1.53% on VDD there, under its 2%.
 

@@ -53,7 +53,7 @@ What checked it
 
    "tile, whole run S31", "SIGNOFF PASS, 28 passed; 29.63 mW, setup +17.2 ps, hold +6.0 ps"
    "top, whole run S32", "SIGNOFF PASS, 30 passed; 333.3 mW, setup +14.5 ps, hold +3.5 ps; ``frozen``, ``ir`` (1.66% and 1.53% at the tile node) and every other check pass"
-   "release bars S33 (tile), S34 (top)", "tile: SIGNOFF PASS, 29 passed, record included (S33); top: S34 had not ended when this was written"
+   "release bars S33 (tile), S34 (top)", "tile: SIGNOFF PASS, 29 passed, record included (S33); top: SIGNOFF PASS, 31 passed, record included (S34)"
    "``frozen`` against release 1.1's layouts", "tile and top: ports, pins, pin order and outline unchanged"
    "``make check-base``", "the rebuilt release 1.0 base and release 1.1 tile and top have R9's and R10's MD5 sums"
    "unit benches (``make units``, CI)", "tester, stream, tile, exact unit with its new paced round, results: all pass"

@@ -74,7 +74,7 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S31, "commit 2f5f5ba, clean checkout (R20, R22)", tile, "whole sign-off, PASS; 29.63 mW", +17.2, 0, +6.0, 0, 0, "9,804", signoff.rst
    S32, same, top, "whole sign-off, PASS; 333.3 mW", +14.5, 0, +3.5, 0, 0, "5,413 cells, 124,739 macros", signoff.rst
    S33, same, tile, "release bars, PASS (998 s)", +17.2, 0, +6.0, 0, 0, "9,804", signoff.rst
-   S34, same, top, "release bars, not ended when this table was written", , , , , , , signoff.rst
+   S34, same, top, "release bars, PASS (1760 s)", +14.5, 0, +3.5, 0, 0, "5,413 cells, 124,739 macros", signoff.rst
    S35 to S50, "R20's tile (GDS 17f7efb5)", tile, "drc only, seeds 1 to 16, all pass; 156 of 160 windows", , , , , 0, , signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and

@@ -583,7 +583,11 @@ its own out folder, 998 s (S33):
 
 The top's release run was first started beside S32 and stopped by a
 memory guard after 852 s, to keep S32 alive; it was started again alone
-after S32 (S34). S34 had not ended when this record was written.
+after S32 (S34), 1760 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS alloa_rtt: 31 passed; not applicable: antenna, rebuilt, faults
 
 
 DRC windows of the tile

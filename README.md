@@ -21,7 +21,7 @@ block in the hub).
 
 The design is released as 1.2. The tile and the top both sign off
 (SIGNOFF PASS, runs S31 and S32, from a clean checkout of commit 2f5f5ba),
-and `signoff/pending` is empty. Release 1.2 is release 1.1 (commit
+and both pass under the release bars (S33, S34); `signoff/pending` is empty. Release 1.2 is release 1.1 (commit
 6f2e101) with its power recovered: three RTL changes in the tile gate
 registers that loaded with nothing to read them, and both levels were laid
 out again on the frozen floorplan (`runs/power.rst`, `doc/release.rst`).
