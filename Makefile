@@ -62,7 +62,7 @@ $(CI_DIR)/scan-shift.passed $(CI_DIR)/reset-x.passed: $(GATE_BUILD)/cells/asap7.
 # Every level to GDS, and release 1.1 rebuilt for the frozen checks, then the
 # whole sign-off of each level, tile first, the own checks and the hand-off
 # views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-signoff: route-rtt_tile views-rtt_tile route-alloa_rtt release-1-1
+signoff: route-rtt_tile views-rtt_tile route-alloa_rtt release-1-2
 	$(MAKE) -k signoff-rtt_tile signoff-alloa_rtt own-checks views vt-mix power-report
 
 # Checks that the sign-off command does not make
@@ -85,13 +85,14 @@ units: tester-unit
 	tests/unit/exact/run.sh 1
 	$(MAKE) -C tests/unit/results all
 
-# Mutants of the clock gates of release 1.2 and of the tile's control, each
-# caught by its unit bench
+# Mutants of the clock gates and of the tile's control, each caught by its
+# unit bench
 .PHONY: unit-mutants
 unit-mutants:
 	$(PYTHON) tests/unit/tester/mutants.py
 	$(PYTHON) tests/unit/exact/mutants.py
 	$(PYTHON) tests/unit/tile/mutants.py
+	$(PYTHON) tests/unit/stream/mutants.py
 
 # Design, bench, coverage and mutants by the sign-off command
 function-%:

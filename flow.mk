@@ -17,15 +17,15 @@ alloa_rtt_CLOCKS := clk axi_clk
 rtt_tile_RESETS := rst_n
 alloa_rtt_RESETS := rst_n axi_rst_n
 
-# Release 1.1, rebuilt
+# Release 1.2, rebuilt
 # Its tile and top are built in a copy of this tree with the changes of
-# release 1.2 taken back (flow/release_1_2.patch, written by make
-# release-patch). The copy builds them as release 1.1 did, the top from the
-# 1.0 base by the ECO stage. Its layouts are the start of the frozen checks,
-# and check-base compares them with the releases' MD5 sums.
-RELEASE_1_1 := 6f2e101
-OLD := $(BUILD)/release_1_1
-OLD_PATCH := flow/release_1_2.patch
+# release 1.3 taken back (flow/release_1_3.patch, written by make
+# release-patch). Its layouts are the start of the frozen checks, and
+# check-base compares them with the release's MD5 sums. Releases 1.0 and 1.1
+# are rebuilt inside that copy by its own check-base (make release-history).
+RELEASE_1_2 := 9207efd
+OLD := $(BUILD)/release_1_2
+OLD_PATCH := flow/release_1_3.patch
 $(OLD)/stamps/tree.sha: $(OLD_PATCH) FORCE
 	@flow/stamp $@ $(OLD_PATCH)
 $(OLD)/Makefile: $(OLD)/stamps/tree.sha
@@ -33,16 +33,16 @@ $(OLD)/Makefile: $(OLD)/stamps/tree.sha
 	tar -c --exclude=./build --exclude=./.git . | tar -x -C $(OLD)
 	patch --reverse --quiet -p1 -d $(OLD) < $(OLD_PATCH)
 
-.PHONY: release-1-1
-release-1-1: $(OLD)/Makefile
-	$(MAKE) --no-print-directory -C $(OLD) route-alloa_rtt THREADS=$(THREADS)
+.PHONY: release-1-2
+release-1-2: $(OLD)/Makefile
+	$(MAKE) --no-print-directory -C $(OLD) route-rtt_tile views-rtt_tile route-alloa_rtt THREADS=$(THREADS)
 
-# The patch is this tree's build files against release 1.1's commit
+# The patch is this tree's build files against release 1.2's commit
 RELEASE_FILES := rtl sdc tools flow flow.mk Makefile tests/gate/gate.mk
 .PHONY: release-patch
 release-patch:
-	{ echo "Release 1.2 against release 1.1 (commit $(RELEASE_1_1)), written by make release-patch"; \
-	  git diff $(RELEASE_1_1) -- $(RELEASE_FILES) ':!$(OLD_PATCH)'; } > $(OLD_PATCH)
+	{ echo "Release 1.3 against release 1.2 (commit $(RELEASE_1_2)), written by make release-patch"; \
+	  git diff $(RELEASE_1_2) -- $(RELEASE_FILES) ':!$(OLD_PATCH)'; } > $(OLD_PATCH)
 
 # Settings and top module of each build folder
 rtt_tile_SETTINGS := rtt_tile
@@ -103,12 +103,15 @@ $(BUILD)/$(1)/stamps/$(stage).sha: $(call $(stage)_FROM,$(1)) $(call $(stage)_SC
 endef
 $(foreach layout,$(LAYOUTS),$(eval $(call layout_stamps,$(layout),$($(layout)_SETTINGS))))
 
-# Releases 1.0 and 1.1 as rebuilt: the 1.0 base against run R9's MD5 sums,
-# the 1.1 tile and top against run R10's
+# Release 1.2 as rebuilt, against the MD5 sums of its sign-off build
 .PHONY: check-base
-check-base: release-1-1
-	cd $(OLD)/build/alloa_rtt_base && md5sum --check $(CURDIR)/flow/release_1_0.md5
-	cd $(OLD)/build && md5sum --check $(CURDIR)/flow/release_1_1.md5
+check-base: release-1-2
+	cd $(OLD)/build && md5sum --check $(CURDIR)/flow/release_1_2.md5
+
+# Releases 1.0 and 1.1, rebuilt and checked by the rebuilt release 1.2
+.PHONY: release-history
+release-history: release-1-2
+	$(MAKE) --no-print-directory -C $(OLD) check-base THREADS=$(THREADS)
 
 $(BUILD)/rtt_tile/stamps/views.sha: $(BUILD)/rtt_tile/10_final.odb flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC) FORCE
 	@flow/stamp $@ $(BUILD)/rtt_tile/10_final.odb $(BUILD)/rtt_tile/final.spef flow/abstract.tcl flow/rtt_tile.tcl $(FLOW_COMMON) $(rtt_tile_SDC)
