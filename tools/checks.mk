@@ -40,27 +40,27 @@ $(foreach level,$(LEVELS),$(eval $(call clock_report_rules,$(level))))
 .PHONY: clock-report
 clock-report: $(foreach level,$(LEVELS),clock-report-$(level))
 
-# Setup paths from the result arbiter's last_winner registers at SS, on the
-# rebuilt 1.0 base and 1.1 top, each in a session of its own with release
-# 1.1's settings and tile views
-.PHONY: arbiter-paths
-arbiter-paths: release-1-1 flow/arbiter_paths.tcl
-	@for level_build in build/alloa_rtt_base build/alloa_rtt; do \
-	  ( cd $(OLD) && LEVEL=alloa_rtt LEVEL_BUILD=$$level_build CORNER=SS FLOW_THREADS=$(CHECK_THREADS) \
-	    $(LAYPNR) -exit $(CURDIR)/flow/arbiter_paths.tcl > $$level_build/reports/arbiter_paths.txt 2>&1 ) \
-	    || { tail -5 $(OLD)/$$level_build/reports/arbiter_paths.txt; exit 1; }; \
-	  echo "$$level_build:"; grep -m4 -A4 "^Endpoint" $(OLD)/$$level_build/reports/arbiter_paths.txt | grep "(MET)\|(VIOLATED)"; \
-	done
+# Setup paths from the result arbiter's last_winner registers on the 1.0 base
+# and the 1.1 top, and the ECO stage on the 1.0 base: both run in the rebuilt
+# release 1.2, which holds those layouts and release 1.1's settings
+.PHONY: arbiter-paths eco-stage
+arbiter-paths eco-stage: release-1-2
+	$(MAKE) --no-print-directory -C $(OLD) $@ THREADS=$(THREADS)
 
-# The ECO stage of this tree on the rebuilt 1.0 base, with release 1.1's
-# patch, settings and tile views, in a folder of its own. Its DEF must be
-# release 1.1's.
-.PHONY: eco-stage
-eco-stage: release-1-1 flow/eco.tcl
-	@mkdir -p $(OLD)/build/alloa_rtt_stage/logs $(OLD)/build/alloa_rtt_stage/reports
-	cd $(OLD) && LEVEL=alloa_rtt LEVEL_BUILD=build/alloa_rtt_stage ECO_BASE=build/alloa_rtt_base \
-	  ECO_PATCH=build/alloa_rtt/eco/patch.tcl FLOW_THREADS=$(THREADS) REPAIR_SETTINGS=tools/repair.tcl \
-	  $(LAYPNR) -exit $(CURDIR)/flow/eco.tcl > build/alloa_rtt_stage/logs/eco.log 2>&1 \
-	  || { tail -20 build/alloa_rtt_stage/logs/eco.log; exit 1; }
-	@grep -h "^patch:\|slack at the patched" $(OLD)/build/alloa_rtt_stage/logs/eco.log
-	cmp $(OLD)/build/alloa_rtt_stage/final.def $(OLD)/build/alloa_rtt/final.def
+# Setup paths by class of logic at the placement, the tree and the final
+# stage of each level
+SPEED_STAGES ?= 4_global_place 6_placed 7_cts 10_final
+define speed_report_rules
+.PHONY: speed-report-$(1)
+speed-report-$(1): $(BUILD)/$(1)/10_final.odb flow/speed_report.tcl
+	@for stage in $(SPEED_STAGES); do \
+	  LEVEL=$(1) STAGE=$$$$stage FLOW_THREADS=$(CHECK_THREADS) \
+	    $(LAYPNR) -exit flow/speed_report.tcl > $(BUILD)/$(1)/logs/speed_$$$$stage.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/logs/speed_$$$$stage.log; exit 1; }; \
+	  sed -n '/^Setup paths/,/^$$$$/p;/^class/,/^$$$$/p' $(BUILD)/$(1)/reports/speed_$$$$stage.txt; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call speed_report_rules,$(level))))
+
+.PHONY: speed-report
+speed-report: $(foreach level,$(LEVELS),speed-report-$(level))
