@@ -33,10 +33,8 @@ module alloa_hit_output
   logic [1:0]            read_slot;
   logic [1:0]            write_slot;
   logic [ENTRY_BITS-1:0] incoming;
+  logic [ENTRY_BITS-1:0] head_next;
   logic                  pop;
-  logic                  head_free;
-  logic                  take_back;
-  logic                  push_back;
 
   // Entry: last flag, hit flag, ray ID, triangle ID and distance
   assign incoming = {result_last, result_hit, result_ray, result_hit ? read_data : 48'b0};
@@ -49,11 +47,30 @@ module alloa_hit_output
 
   assign queue_used = {back_count == 2'd3, back_count >= 2'd2, back_count != 2'd0, head_valid};
 
-  // Moves; hit_ready reaches only the head register and the counts
-  assign head_free = !head_valid || pop;
-  assign take_back = head_free && back_count != 2'd0;
-  assign push_back = result_valid && !(head_free && back_count == 2'd0);
-  assign head_valid_next = head_free ? (back_count != 2'd0 || result_valid) : 1'b1;
+  // Moves, worked out for a head that stays (case 0) and for one that
+  // hit_ready pops (case 1). hit_ready arrives late in the cycle, so it only
+  // picks between the two at the registers' inputs.
+  logic [1:0]                 free;
+  logic [1:0]                 take;
+  logic [1:0]                 push;
+  logic [1:0]                 valid_next;
+  logic [1:0][1:0]            count_next;
+  logic [1:0][1:0]            read_next;
+  logic [1:0][1:0]            write_next;
+  logic [1:0][ENTRY_BITS-1:0] head_moved;
+
+  assign free[0] = !head_valid;
+  assign free[1] = !head_valid || hit_valid;
+  for (genvar c = 0; c < 2; c++) begin : g_case
+    assign take[c] = free[c] && back_count != 2'd0;
+    assign push[c] = result_valid && !(free[c] && back_count == 2'd0);
+    assign valid_next[c] = free[c] ? (back_count != 2'd0 || result_valid) : 1'b1;
+    assign count_next[c] = back_count + 2'(push[c]) - 2'(take[c]);
+    assign read_next[c] = !take[c] ? read_slot : (read_slot == 2'(BACK - 1)) ? 2'd0 : read_slot + 2'd1;
+    assign write_next[c] = !push[c] ? write_slot : (write_slot == 2'(BACK - 1)) ? 2'd0 : write_slot + 2'd1;
+    assign head_moved[c] = free[c] ? head_next : head;
+  end
+  assign head_valid_next = hit_ready ? valid_next[1] : valid_next[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,13 +82,9 @@ module alloa_hit_output
     end else begin
       head_valid <= head_valid_next;
       hit_valid <= head_valid_next && hit_enable;
-      back_count <= back_count + 2'(push_back) - 2'(take_back);
-      if (take_back) begin
-        read_slot <= (read_slot == 2'(BACK - 1)) ? 2'd0 : read_slot + 2'd1;
-      end
-      if (push_back) begin
-        write_slot <= (write_slot == 2'(BACK - 1)) ? 2'd0 : write_slot + 2'd1;
-      end
+      back_count <= hit_ready ? count_next[1] : count_next[0];
+      read_slot <= hit_ready ? read_next[1] : read_next[0];
+      write_slot <= hit_ready ? write_next[1] : write_next[0];
     end
   end
 
@@ -87,10 +100,9 @@ module alloa_hit_output
   end
 
   // Entries; the free slot takes every result, whether or not it stays there
+  assign head_next = back_count != 2'd0 ? back_head : incoming;
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      head <= take_back ? back_head : incoming;
-    end
+    head <= hit_ready ? head_moved[1] : head_moved[0];
   end
 
   always_ff @(posedge clk) begin

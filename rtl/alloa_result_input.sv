@@ -46,14 +46,14 @@ module alloa_result_input
     if (full && pop) begin
       head_end <= tail_end;
       head_data <= tail_data;
-    end else if (push && (!head_valid || pop)) begin
+    end else if (!full && (!head_valid || pop)) begin
       head_end <= res_end;
       head_data <= res_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push && head_valid && !pop) begin
+    if (!full && head_valid && !pop) begin
       tail_end <= res_end;
       tail_data <= res_data;
     end

@@ -37,7 +37,6 @@ module rtt_ray_registers
   logic                   load_slot;
   logic                   load_live;
   logic [RAY_BITS-1:0]    load_ray;
-  logic                   load_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,17 +50,7 @@ module rtt_ray_registers
     load_tester <= rl_tester;
     load_slot   <= rl_slot;
     load_live   <= rl_live;
-  end
-
-  rtt_clock_gate u_load_gate (
-    .clk       (clk),
-    .enable    (rl_valid),
-    .scan_en   (scan_en),
-    .gated_clk (load_clk)
-  );
-
-  always_ff @(posedge load_clk) begin
-    load_ray <= rl_ray;
+    load_ray    <= rl_ray;
   end
 
   // Filter values from tmax
