@@ -46,13 +46,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.68,
-      "target_ns": 0.68
+      "period_ns": 0.625,
+      "target_ns": 0.625
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.36,
-      "target_ns": 1.36
+      "period_ns": 1.25,
+      "target_ns": 1.25
     }
   ],
   "reset": {

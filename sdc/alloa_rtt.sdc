@@ -1,7 +1,11 @@
 # alloa_rtt, functional mode (times in ps, loads in fF)
 
 # Core clock
-create_clock -name clk -period 680 [get_ports clk]
+# Release 1.3 runs at 625 ps. CLOCK_PERIOD (in ps) times the same layout at
+# another speed grade, such as release 1.2's 680 ps.
+set period 625
+if {[info exists ::env(CLOCK_PERIOD)]} { set period $::env(CLOCK_PERIOD) }
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -9,7 +13,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # axi_clk is clk divided by two outside the block, and each of its rising edges
 # falls on a rising edge of clk. Both clocks start at 0, so crossings between
 # them are timed as the ordinary synchronous paths that they are.
-create_clock -name axi_clk -period 1360 -waveform {0 680} [get_ports axi_clk]
+create_clock -name axi_clk -period [expr {2 * $period}] -waveform [list 0 $period] [get_ports axi_clk]
 set_clock_uncertainty -setup 20 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 

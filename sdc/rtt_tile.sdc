@@ -1,7 +1,11 @@
 # rtt_tile, functional mode (times in ps, loads in fF)
 
 # Core clock
-create_clock -name clk -period 680 [get_ports clk]
+# Release 1.3 runs at 625 ps. CLOCK_PERIOD (in ps) times the same layout at
+# another speed grade, such as release 1.2's 680 ps.
+set period 625
+if {[info exists ::env(CLOCK_PERIOD)]} { set period $::env(CLOCK_PERIOD) }
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -40,18 +44,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Broadcast and ray load from the hub
-# The hub's registers reach the farthest tile over about 300 um of M6 with
-# repeaters in the channels; the tile keeps 260 ps for its input registers.
+# The hub's registers reach the farthest tile in up to 470 ps, repeaters in
+# the channels included, and the nearest no sooner than 30 ps after the mean
+# arrival at the fast corner, so the tile needs no hold buffers of its own on
+# these inputs.
 set hub_inputs [get_ports {bc_* rl_*}]
-set_input_delay {*}$outside -max 400 $hub_inputs
-set_input_delay {*}$outside -min 0 $hub_inputs
+set_input_delay {*}$outside -max 470 $hub_inputs
+set_input_delay {*}$outside -min 30 $hub_inputs
 
 # Results, refusals and counts to the hub
-# The tile keeps 210 ps from its output registers to the pins.
+# The hub takes up to 480 ps from the pins of the farthest tile.
 set hub_outputs [get_ports {refuse_* room res_valid res_end res_data* stat_*}]
-set_output_delay {*}$outside -max 450 $hub_outputs
+set_output_delay {*}$outside -max 480 $hub_outputs
 set_output_delay {*}$outside -min 0 $hub_outputs
-set_input_delay {*}$outside -max 340 [get_ports res_ready]
+set_input_delay {*}$outside -max 400 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
 # Reset and scan from the hub

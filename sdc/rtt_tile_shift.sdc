@@ -23,9 +23,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port on the shift clock, with the functional budgets
-set_input_delay {*}$outside -max 400 [get_ports {bc_* rl_*}]
-set_input_delay {*}$outside -max 340 [get_ports {res_ready rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 470 [get_ports {bc_* rl_*}]
+set_input_delay {*}$outside -max 400 [get_ports res_ready]
+set_input_delay {*}$outside -max 340 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 450 [get_ports {refuse_* room res_valid res_end res_data* stat_*}]
+set_input_delay {*}$outside -min 30 [get_ports {bc_* rl_*}]
+set_output_delay {*}$outside -max 480 [get_ports {refuse_* room res_valid res_end res_data* stat_*}]
 set_output_delay {*}$outside -max 340 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -4,22 +4,33 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "axi_clk"]]
 
-# The netlist of the RTL as it stands, and the top laid out anew on release
-# 1.1's floorplan with the views of the 1.2 tile
+# The netlist of the RTL as it stands, and the top laid out anew at 625 ps on
+# release 1.2's floorplan with the views of the 1.3 tile
 [files]
 synth = "build/alloa_rtt/synth/netlist.v"
 def = "build/alloa_rtt/final.def"
 gds = "build/alloa_rtt/final.gds"
 
 [frozen]
-start = "build/release_1_1/build/alloa_rtt/final.def"
+start = "build/release_1_2/build/alloa_rtt/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 lays the top out anew on release 1.1's floorplan, whose ports, pins, pin order and outline stay (check-base rebuilds that layout)"
+reason = "release 1.3 lays the top out anew at 625 ps on release 1.2's floorplan, whose ports, pins, pin order and outline stay (check-base rebuilds that layout)"
 
-# Target of release 1.2: a tenth below release 1.1's 474.0 mW (run S18)
+# Targets of release 1.3: clk at 625 ps and axi_clk at 1,250 ps, and the
+# power of eight tiles at their goal and the top's own logic of release 1.2
+# scaled by 680/625 with 5% to spare, the memories' 22.5 mW and leakage of
+# 1.35 mW as they were (run S32)
+[[goal]]
+figure = "period_ns"
+max = 0.625
+
+[[goal]]
+figure = "period_axi_clk_ns"
+max = 1.25
+
 [[goal]]
 figure = "power_mw"
-max = 426.6
+max = 377.7
 
 [[mode]]
 name = "func"

@@ -7,17 +7,22 @@ synth = "build/rtt_tile/synth/netlist.v"
 def = "build/rtt_tile/final.def"
 gds = "build/rtt_tile/final.gds"
 
-# Release 1.2 changes the tile's RTL and layout, not its outline or pins, so
-# that the top's floorplan and the tile's LEF stand
+# Release 1.3 lays the tile out again at 625 ps on release 1.2's outline and
+# pins, so that the top's floorplan and the tile's LEF stand
 [frozen]
-start = "build/release_1_1/build/rtt_tile/final.def"
+start = "build/release_1_2/build/rtt_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 lays the tile out again for power; its outline, pins and pin order are release 1.1's (check-base rebuilds that layout)"
+reason = "release 1.3 lays the tile out again for 1.6 GHz; its outline, pins and pin order are release 1.2's (check-base rebuilds that layout)"
 
-# Target of release 1.2: a tenth below release 1.1's 47.26 mW (run S17)
+# Targets of release 1.3: 625 ps, and the power of release 1.2 (29.63 mW,
+# run S31) scaled by 680/625 with 5% to spare
+[[goal]]
+figure = "period_ns"
+max = 0.625
+
 [[goal]]
 figure = "power_mw"
-max = 42.5
+max = 33.9
 
 [[mode]]
 name = "func"
@@ -31,15 +36,19 @@ sdc = ["sdc/rtt_tile_shift.sdc"]
 # specification (section "Tile port budgets")
 [[timing.port]]
 name = ["bc_*", "rl_*"]
+input_ns = [0.030, 0.470]
+
+[[timing.port]]
+name = ["res_ready"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
-name = ["res_ready", "rst_n", "scan_en", "scan_in*"]
+name = ["rst_n", "scan_en", "scan_in*"]
 input_ns = [0.0, 0.340]
 
 [[timing.port]]
 name = ["refuse_*", "room", "res_valid", "res_end", "res_data*", "stat_*"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["scan_out*"]
