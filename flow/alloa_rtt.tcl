@@ -95,6 +95,10 @@ set setup_margin 12
 # Threshold recovery at the end, to the same margin
 set vt_recovery_margin 12
 set vt_recovery_batch 250
+# Output paths keep SLVT up to 35 ps of slack in this stage's timing, which
+# read hit_data[3] 16 ps better than a session of the slow corner alone and
+# 19 ps better than flat timing (R30)
+set output_margin 35
 
 # Routing
 set route_adjustment 0.25

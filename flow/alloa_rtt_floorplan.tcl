@@ -210,9 +210,21 @@ set bridge {}
 foreach inst [dict get $flops clk] {
   if {[string match u_axi.* [$inst getName]]} { lappend bridge $inst }
 }
-foreach inst [concat [dict get $flops axi_clk] $bridge] {
+foreach inst [dict get $flops axi_clk] {
   set visited($inst) 1
   $axi_group addInst $inst
+}
+
+# The slave's clk registers feed the hub across the strip. Placed freely
+# they sank to the column's foot, and their wires then ran along the south
+# edge into the hub's most crowded corner, so they keep to the column's
+# middle, level with the read-out box.
+set middle [expr {($y0 + $y1) / 2}]
+set bridge_group [region axi_bridge $x0 [expr {$middle - $readout_box_height / 2}] \
+  [expr {$x0 + $axi_column}] [expr {$middle + $readout_box_height / 2}]]
+foreach inst $bridge {
+  set visited($inst) 1
+  $bridge_group addInst $inst
 }
 set read_registers {}
 foreach inst [concat [dict get $flops axi_clk] $bridge] {
@@ -225,7 +237,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set middle [expr {($y0 + $y1) / 2}]
 set readout_group [region axi_readout [expr {$hub_x0 + $hub_edge}] [expr {$middle - $readout_box_height / 2}] \
   [expr {$hub_x0 + $hub_edge + $readout_box_width}] [expr {$middle + $readout_box_height / 2}]]
 set readout 0
