@@ -102,6 +102,11 @@ function-%:
 release-%:
 	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*.release
 
+# Slack and clocks of one level's layout at release 1.2's clocks
+PERIOD_1_2 := 680
+at-680-%:
+	CLOCK_PERIOD=$(PERIOD_1_2) signoff run signoff/$*.toml --only slack,clocks --out $(BUILD)/signoff/$*.at680
+
 # Whole sign-off of one level
 signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
