@@ -36,6 +36,22 @@ module exact_bench;
     .out_ray_id (out_ray_id)
   );
 
+  // Clock gates, read at their enable pins
+  exact_gates u_gates (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .out_valid (out_valid),
+    .enable    ({u_exact.u_divide.u_gate_result.enable, u_exact.u_divide.u_gate_divide.enable,
+                 u_exact.u_divide.u_gate_divisor.enable, u_exact.u_gate_output.enable,
+                 u_exact.u_gate_chain.enable, u_exact.u_gate_edge_w.enable, u_exact.u_gate_edge_v.enable,
+                 u_exact.u_gate_edge_u.enable, u_exact.u_gate_sum.enable, u_exact.u_gate_sheared_c.enable,
+                 u_exact.u_gate_sheared_b.enable, u_exact.u_gate_sheared_a.enable,
+                 u_exact.u_gate_shear_base.enable, u_exact.u_gate_product.enable,
+                 u_exact.u_gate_operand.enable, u_exact.u_gate_input.enable, u_exact.u_gate_unit.enable})
+  );
+
   // Vectors
   // +vectors=FILE in the format of alloa_model.py vectors; +sustained=N pairs
   // go in back to back, the rest with +gap percent of gaps while out_ready
@@ -396,12 +412,21 @@ module exact_bench;
       $display("ERROR: no edge functions were checked for their low bits");
       errors++;
     end
+    for (int gate = 0; gate < u_gates.GATES; gate++) begin
+      if (u_gates.open_count[gate] == 0) begin
+        $display("ERROR: the schedule never opened %s", u_gates.GATE_NAME[gate]);
+        errors++;
+      end
+    end
+    errors += u_gates.errors;
     if (errors > 0 || interval_errors > 0) begin
       $display("exact bench FAILED: %0d errors, %0d interval errors", errors, interval_errors);
       $fatal(1);
     end
     $display("exact bench passed: %0d pairs, %0d hits, %0d back to back at one per %.2f cycles, %0d paced",
              total, hits, sustained, rate, paced);
+    $display("gate checks: %0d cycles, %0d with the product gate open, %0d with the accumulator open",
+             u_gates.cycle, u_gates.open_count[u_gates.PRODUCT], u_gates.open_count[u_gates.SUM]);
     $display("paced cases: %0d closing, %0d tail, %0d from idle, %0d and %0d empty turns, %0d stalled cycles",
              arrive_closing, arrive_tail, taken_from_idle, empty_divide_turns, empty_rounding_turns, stalled_waits);
     $finish;

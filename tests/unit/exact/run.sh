@@ -1,6 +1,7 @@
 #!/bin/bash
 # Exact unit and divider benches under Verilator; usage: run.sh [seed..] (1 to 3 by default)
-# EXACT_BENCH_DIR sets the build folder and EXACT_RTL_DIR another copy of rtl/.
+# EXACT_BENCH_DIR sets the build folder, EXACT_RTL_DIR another copy of rtl/ and
+# EXACT_THREADS the build threads (4).
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -11,21 +12,22 @@ work=${EXACT_BENCH_DIR:-$root/build/exact/bench}
 count=${EXACT_COUNT:-3000}
 sustained=${EXACT_SUSTAINED:-1000}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+threads=${EXACT_THREADS:-4}
 seeds=("$@")
 [ ${#seeds[@]} -eq 0 ] && seeds=(1 2 3)
 
 mkdir -p "$work"
 [ -f "$cells" ] || { echo "missing cell models: $cells"; exit 1; }
 
-verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+verilator --binary --timing --assert --timescale 1ns/1ps -j "$threads" \
   --top-module exact_bench --Mdir "$work/obj" -o exact_bench \
   -Wno-TICKCOUNT -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-UNOPTFLAT \
   "$rtl/alloa_pkg.sv" "$rtl/rtt_clock_gate.sv" \
   "$rtl/rtt_exact_recode.sv" "$rtl/rtt_exact_booth.sv" "$rtl/rtt_exact_divide.sv" "$rtl/rtt_exact.sv" \
-  "$root/tests/unit/exact/exact_bench.sv" \
+  "$root/tests/unit/exact/exact_gates.sv" "$root/tests/unit/exact/exact_bench.sv" \
   -v "$cells" > "$work/build.log" 2>&1 || { tail -40 "$work/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
-verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+verilator --binary --timing --assert --timescale 1ns/1ps -j "$threads" \
   --top-module divide_bench --Mdir "$work/divide_obj" -o divide_bench \
   -Wno-TICKCOUNT -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-SPECIFYIGN -Wno-UNOPTFLAT \
   "$rtl/rtt_clock_gate.sv" "$rtl/rtt_exact_divide.sv" "$root/tests/unit/exact/divide_bench.sv" \

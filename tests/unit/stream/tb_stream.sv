@@ -656,6 +656,34 @@ module tb_stream;
     end
   end
 
+  // Clock gates of the broadcast and ray-load registers, read at their enable
+  // pins and checked a cycle later against the pins they load: a triangle
+  // register only for a valid entry that is not null, and a half's ray
+  // register only for a load of a live lane into one of its tiles.
+  logic [3:0] gate_opened;
+  logic       gate_sampled = 1'b0;
+
+  always @(posedge clk) begin
+    logic [3:0] expected;
+    string      name [4];
+
+    name = '{"u_broadcast.u_west_gate", "u_broadcast.u_east_gate", "u_ray_loader.u_west_gate",
+             "u_ray_loader.u_east_gate"};
+    expected = {rl_valid[TILES-1:TILES/2] != '0 && rl_east_live, rl_valid[TILES/2-1:0] != '0 && rl_west_live,
+                bc_east_valid && !bc_east_null, bc_west_valid && !bc_west_null};
+    if (gate_sampled) begin
+      for (int gate = 0; gate < 4; gate++) begin
+        if (gate_opened[gate] !== expected[gate]) begin
+          fail($sformatf("%s enable %b in the cycle before, the pins show %s", name[gate], gate_opened[gate],
+                         expected[gate] ? "a load" : "no load"));
+        end
+      end
+    end
+    gate_opened = {dut.u_ray_loader.u_east_gate.enable, dut.u_ray_loader.u_west_gate.enable,
+                   dut.u_broadcast.u_east_gate.enable, dut.u_broadcast.u_west_gate.enable};
+    gate_sampled = rst_n;
+  end
+
   // Ray writes and lane-valid bits
   int ray_writes = 0;
   int free_seen_cycle[int];

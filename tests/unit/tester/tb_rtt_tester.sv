@@ -37,6 +37,7 @@ module tb_rtt_tester;
   logic [15:0]  tq_list [$];
   logic         far_off_list [$];
   logic         replay_list [$];
+  logic         settled_list [$];
 
   task automatic read_vectors(input string path);
     int           file;
@@ -49,19 +50,22 @@ module tb_rtt_tester;
     int           replay;
     int           hit;
     logic [31:0]  distance;
+    int           settled;
 
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
     end
     while (!$feof(file)) begin
-      fields = $fscanf(file, "%h %h %h %d %d %d %d %h\n", tri_word, ray_word, tq, far_off, no_hit, replay, hit, distance);
-      if (fields == 8) begin
+      fields = $fscanf(file, "%h %h %h %d %d %d %d %h %d\n", tri_word, ray_word, tq, far_off, no_hit, replay, hit,
+                       distance, settled);
+      if (fields == 9) begin
         tri_list.push_back(tri_word);
         ray_list.push_back(ray_word);
         tq_list.push_back(tq);
         far_off_list.push_back(far_off[0]);
         replay_list.push_back(replay[0]);
+        settled_list.push_back(settled[0]);
       end else if (fields > 0) begin
         $fatal(1, "%s: line %0d has %0d fields", path, tri_list.size() + 1, fields);
       end
@@ -91,6 +95,7 @@ module tb_rtt_tester;
   int gap_percent = 0;
   int pending [$];
   logic [LATENCY-1:0] sent_history = '0;
+  logic in_settled = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
@@ -146,6 +151,7 @@ module tb_rtt_tester;
         in_ray <= ray_list[next];
         in_tq <= tq_list[next];
         in_far_off <= far_off_list[next];
+        in_settled <= settled_list[next];
         pending.push_back(next);
         next++;
       end else begin
@@ -156,6 +162,65 @@ module tb_rtt_tester;
         in_far_off <= 1'($urandom);
       end
     end
+  end
+
+  // Stage clock gates
+  // Stage 4 loads the pair at the inputs and stage c the pair that stage c - 1
+  // holds. Stages 4 to 8 open for every pair, and stages 9 to 11 only for a
+  // pair that the edge signs of cycle 8 leave open, so they stay shut for an
+  // empty slot and for a settled pair.
+  localparam int FIRST_STAGE = 4;
+  localparam int LAST_STAGE = 11;
+  localparam int SETTLE_STAGE = 9;
+
+  logic [LAST_STAGE:FIRST_STAGE]   stage_enable;
+  logic [LAST_STAGE-1:FIRST_STAGE] held = '0;
+  logic [LAST_STAGE-1:FIRST_STAGE] held_settled = '0;
+  int   gate_cycle = 0;
+  int   gate_errors = 0;
+  int   shut_settled = 0;
+  int   open_unsettled = 0;
+  bit   gate_known = 1'b0;
+
+  for (genvar stage = FIRST_STAGE; stage <= LAST_STAGE; stage++) begin : g_stage_enable
+    assign stage_enable[stage] = u_dut.g_gate[stage].u_gate.enable;
+  end
+
+  always @(posedge clk) begin
+    logic [LAST_STAGE:FIRST_STAGE] present;
+    logic [LAST_STAGE:FIRST_STAGE] settled;
+    logic                          expected;
+
+    gate_cycle++;
+    present = {held, in_valid};
+    settled = {held_settled, in_settled};
+    if (gate_known) begin
+      for (int stage = FIRST_STAGE; stage <= LAST_STAGE; stage++) begin
+        expected = present[stage] && !(stage >= SETTLE_STAGE && settled[stage]);
+        if (stage_enable[stage] !== expected) begin
+          string slot;
+
+          slot = "an open pair";
+          if (!present[stage]) begin
+            slot = "an empty slot";
+          end else if (settled[stage]) begin
+            slot = "a pair settled in cycle 8";
+          end
+          gate_errors++;
+          if (gate_errors <= 10) begin
+            $display("ERROR cycle %0d: stage %0d gate (g_gate[%0d].u_gate) enable %b, expected %s for %s", gate_cycle,
+                     stage, stage, stage_enable[stage], expected ? "open" : "shut", slot);
+          end
+        end
+      end
+      shut_settled += int'(present[SETTLE_STAGE] && settled[SETTLE_STAGE]);
+      open_unsettled += int'(present[SETTLE_STAGE] && !settled[SETTLE_STAGE]);
+    end
+
+    // Pairs held after this edge, cleared by a reset
+    gate_known = gate_known || !rst_n;
+    held = rst_n ? present[LAST_STAGE-1:FIRST_STAGE] : '0;
+    held_settled = settled[LAST_STAGE-1:FIRST_STAGE];
   end
 
   initial begin
@@ -183,8 +248,14 @@ module tb_rtt_tester;
     missing = tri_list.size() - checked - dropped;
     $display("tester bench: %0d pairs, %0d checked, %0d dropped by the reset, %0d never out, %0d errors of out_valid",
              tri_list.size(), checked, dropped, missing, errors);
+    $display("stage gates: %0d errors, %0d pairs shut out of stages 9 to 11, %0d let in",
+             gate_errors, shut_settled, open_unsettled);
     $display("%0d passed, %0d failed", checked - mismatches, mismatches + missing);
-    if (mismatches != 0 || missing != 0 || errors != 0) begin
+    if (shut_settled == 0 || open_unsettled == 0) begin
+      $display("ERROR: the stage gates met no settled pair or no open one");
+      errors++;
+    end
+    if (mismatches != 0 || missing != 0 || errors != 0 || gate_errors != 0) begin
       $fatal(1, "tester bench failed");
     end
     $finish;

@@ -3,6 +3,7 @@
 bench on it. Every broken rule must make the bench fail."""
 
 import argparse
+import concurrent.futures
 import os
 import shutil
 import subprocess
@@ -10,6 +11,9 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 BENCH = os.path.join(ROOT, "tests", "unit", "tile", "run.sh")
+THREADS = 4
+
+STORE = ".enable    (input_carry && store_place[k]),"
 
 # Name: file, text as written, text of the broken rule, or a list of such
 # changes for a rule that takes several
@@ -76,6 +80,16 @@ MUTANTS = {
     "store_read_without_place": ("rtt_tile_stream.sv",
                                  "({TRI_BITS{store_place[k] && |replay}} & store_tri[k])",
                                  "({TRI_BITS{|replay}} & store_tri[k])"),
+    "store_stuck_open": ("rtt_tile_stream.sv", STORE, ".enable    (1'b1),"),
+    "store_every_place": ("rtt_tile_stream.sv", STORE, ".enable    (input_carry),"),
+    "store_every_entry": ("rtt_tile_stream.sv", STORE, ".enable    (stage_valid[0] && store_place[k]),"),
+    "store_without_entry": ("rtt_tile_stream.sv", STORE, ".enable    (store_place[k]),"),
+    "register_gate_without_load": ("rtt_ray_registers.sv", "assign write        = load_valid && ",
+                                   "assign write        = "),
+    "filter_gate_without_load": ("rtt_ray_registers.sv", "assign filter_write = filter_valid && ",
+                                 "assign filter_write = "),
+    "entry_gate_without_push": ("rtt_replay_queue.sv", ".enable    (push && |select),", ".enable    (|select),"),
+    "entry_gate_stuck_open": ("rtt_replay_queue.sv", ".enable    (push && |select),", ".enable    (1'b1),"),
 
     # A queue entry also keeps its tester and slot, and the exact unit takes
     # the ray from that register, not from the entry, at the head.
@@ -149,52 +163,55 @@ MUTANTS = {
 }
 
 
+def run_mutant(name, args, threads):
+    """Builds and runs one broken copy; gives the line to print and whether it survived."""
+    if name not in MUTANTS:
+        return "no such mutant", True
+    changes = MUTANTS[name]
+    if isinstance(changes, tuple):
+        changes = [changes]
+    folder = os.path.join(os.path.realpath(args.work), name)
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
+    for path, written, broken in changes:
+        source = os.path.join(folder, "rtl", path)
+        with open(source) as handle:
+            text = handle.read()
+        if text.count(written) != 1:
+            return f"the text to break is not in {path} exactly once", True
+        with open(source, "w") as handle:
+            handle.write(text.replace(written, broken))
+
+    env = dict(os.environ, TILE_RTL_DIR=os.path.join(folder, "rtl"),
+               TILE_BENCH_DIR=os.path.join(folder, "bench"), TILE_THREADS=str(threads))
+    run = subprocess.run([BENCH, *args.seeds.split()], env=env, capture_output=True, text=True)
+    lines = [line for line in run.stdout.splitlines() if "ERROR" in line or "Error" in line]
+    if "Exiting due to" in run.stdout + run.stderr:
+        return "the broken copy does not build", True
+    if run.returncode != 0:
+        return f"caught, {lines[0].strip() if lines else 'bench failed'}", False
+    return "NOT CAUGHT", True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="mutants to run (all by default)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "tile", "mutants"))
     parser.add_argument("--seeds", default="1 2")
+    parser.add_argument("--jobs", type=int, default=4, help=f"copies built at once, sharing {THREADS} threads")
     args = parser.parse_args()
 
+    names = args.names or list(MUTANTS)
+    jobs = max(1, min(args.jobs, THREADS))
     survivors = []
-    for name in args.names or list(MUTANTS):
-        if name not in MUTANTS:
-            print(f"{name}: no such mutant")
-            survivors.append(name)
-            continue
-        changes = MUTANTS[name]
-        if isinstance(changes, tuple):
-            changes = [changes]
-        folder = os.path.join(os.path.realpath(args.work), name)
-        shutil.rmtree(folder, ignore_errors=True)
-        shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
-        missing = None
-        for path, written, broken in changes:
-            source = os.path.join(folder, "rtl", path)
-            with open(source) as handle:
-                text = handle.read()
-            if text.count(written) != 1:
-                missing = path
-                break
-            with open(source, "w") as handle:
-                handle.write(text.replace(written, broken))
-        if missing:
-            print(f"{name}: the text to break is not in {missing} exactly once")
-            survivors.append(name)
-            continue
+    with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
+        for name, (message, survived) in zip(names, pool.map(lambda name: run_mutant(name, args, THREADS // jobs),
+                                                             names)):
+            print(f"{name}: {message}", flush=True)
+            if survived:
+                survivors.append(name)
 
-        env = dict(os.environ, TILE_RTL_DIR=os.path.join(folder, "rtl"),
-                   TILE_BENCH_DIR=os.path.join(folder, "bench"))
-        run = subprocess.run([BENCH, *args.seeds.split()], env=env, capture_output=True, text=True)
-        lines = [line for line in run.stdout.splitlines() if "ERROR" in line or "Error" in line]
-        if run.returncode != 0:
-            print(f"{name}: caught, {lines[0].strip() if lines else 'bench failed'}")
-        else:
-            print(f"{name}: NOT CAUGHT")
-            survivors.append(name)
-
-    caught = len(args.names or MUTANTS) - len(survivors)
-    print(f"{caught} passed, {len(survivors)} failed")
+    print(f"{len(names) - len(survivors)} passed, {len(survivors)} failed")
     return 1 if survivors else 0
 
 

@@ -5,7 +5,8 @@
 # Without names the stand-in run takes every directed case after its seeds
 # (seeds 1 to 4 without numbers). --real takes the real tester and exact unit
 # instead of the stand-ins, and no directed case.
-# TILE_BENCH_DIR sets the build folder and TILE_RTL_DIR another copy of rtl/.
+# TILE_BENCH_DIR sets the build folder, TILE_RTL_DIR another copy of rtl/ and
+# TILE_THREADS the build threads (4).
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -18,7 +19,7 @@ mode=stand_in
 plusargs=()
 if [ "${1:-}" = "--real" ]; then
   shift
-  units=("$rtl"/rtt_tester*.sv "$rtl"/rtt_exact*.sv)
+  units=("$rtl"/rtt_tester*.sv "$rtl"/rtt_exact*.sv "$root/tests/unit/exact/exact_gates.sv" "$bench/real_gates.sv")
   mode=real
   plusargs=(+real_units)
 fi
@@ -46,7 +47,7 @@ work=$(readlink -m "$work")
 mkdir -p "$work"
 [ -f "$cells" ] || { echo "missing cell models: $cells"; echo "0 passed, 1 failed"; exit 1; }
 
-verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+verilator --binary --timing --assert --timescale 1ns/1ps -j "${TILE_THREADS:-4}" \
   --top-module tile_bench --Mdir "$work/obj" -o tile_bench \
   -Wno-TICKCOUNT -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND \
   -Wno-WIDTHTRUNC -Wno-SPECIFYIGN -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \

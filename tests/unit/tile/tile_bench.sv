@@ -1,9 +1,11 @@
 // A hub model drives three tiles through their pins, rewinds on refusals and
 // loads rays as the hub does. We check each tile's tester inputs, replays,
-// results, ends and counters against the stream it was sent. With the
+// results, ends and counters against the stream it was sent, and the clock
+// gates of its triangle store, ray registers and replay queue. With the
 // stand-in units the bits of each triangle decide its replays and hits, and we
 // check those too. With the real units (+real_units) we take the testers'
-// verdicts and the exact unit's answers as they come. A directed case
+// verdicts and the exact unit's answers as they come, and check the exact
+// unit's clock gates against its schedule. A directed case
 // (+case=NAME, stand-ins only) builds its own stream and times every entry,
 // refusal, rewind and result release itself, with the same checks.
 module tile_bench;
@@ -875,6 +877,132 @@ module tile_bench;
     end
   end
 
+  // Clock gates of each tile, read at their enable pins
+  // The triangle store writes place p of its ring of ten, counted from 0 at
+  // reset, for an entry at the tester inputs that some tester of the tile
+  // works on. A ray load registered at the pins is written into its tester's
+  // slot a cycle later and its filter values a cycle after that. A replay
+  // queue entry is written only when a push puts a replay at it, at the tail
+  // and after it in tester order.
+  localparam int STORE_PLACES = 10;
+
+  int cover_store_skipped [TILE_COUNT];
+
+  for (genvar k = 0; k < TILE_COUNT; k++) begin : g_gates
+    typedef struct packed {
+      logic                   valid;
+      logic [TESTER_BITS-1:0] tester;
+      logic                   slot;
+    } load_t;
+
+    logic [STORE_PLACES-1:0] store_enable;
+    logic [T-1:0][1:0]       slot_enable;
+    logic [T-1:0][1:0]       filter_enable;
+    logic [REPLAY_DEPTH-1:0] entry_enable;
+    int                      gate_cycle;
+    bit                      known = 1'b0;
+    load_t                   load_past [2];
+    int                      tail;
+
+    function automatic string describe_load(load_t load);
+      if (!load.valid) begin
+        return "no load";
+      end
+      return $sformatf("load for tester %0d slot %0d", load.tester, load.slot);
+    endfunction
+
+    for (genvar place = 0; place < STORE_PLACES; place++) begin : g_place
+      assign store_enable[place] = g_tile[k].u_tile.u_stream.g_store[place].u_gate.enable;
+    end
+
+    for (genvar t = 0; t < T; t++) begin : g_tester
+      for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        assign slot_enable[t][slot] = g_tile[k].u_tile.u_rays.g_tester[t].g_slot[slot].u_gate.enable;
+        assign filter_enable[t][slot] = g_tile[k].u_tile.u_rays.g_tester[t].g_slot[slot].u_filter_gate.enable;
+      end
+    end
+
+    for (genvar entry = 0; entry < REPLAY_DEPTH; entry++) begin : g_entry
+      assign entry_enable[entry] = g_tile[k].u_tile.u_queue.g_entry[entry].u_gate.enable;
+    end
+
+    always @(posedge clk) begin
+      logic                    push;
+      logic [T-1:0]            replays;
+      logic [REPLAY_DEPTH-1:0] written;
+      int                      count;
+
+      // Triangle store
+      if (!rst_n) begin
+        gate_cycle = 0;
+        cover_store_skipped[k] = 0;
+      end else if (known) begin
+        int  history_slot;
+        int  index;
+        bit  worked;
+        logic [STORE_PLACES-1:0] expected;
+
+        gate_cycle++;
+        history_slot = (gate_cycle - 2 + HISTORY) % HISTORY;
+        index = history_index[history_slot];
+        worked = 1'b0;
+        for (int t = 0; t < T; t++) begin
+          worked |= history_valid[history_slot] && tested(index, T * k + t);
+        end
+        expected = worked ? STORE_PLACES'(1) << ((gate_cycle - 1) % STORE_PLACES) : '0;
+        if (store_enable !== expected) begin
+          string entry;
+
+          entry = "no tested entry";
+          if (worked) begin
+            entry = $sformatf("entry %0d", index);
+          end
+          fail($sformatf("tile %0d triangle store gates g_store[*].u_gate enable %b, expected %b for %s at place %0d",
+                         k, store_enable, expected, entry, (gate_cycle - 1) % STORE_PLACES));
+        end
+        if (history_valid[history_slot] && !worked) begin
+          cover_store_skipped[k]++;
+        end
+      end
+
+      // Ray registers
+      if (known) begin
+        for (int t = 0; t < T; t++) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            if (slot_enable[t][slot] !== (load_past[0].valid && load_past[0].tester == t && load_past[0].slot == slot)) begin
+              fail($sformatf("tile %0d ray register gate g_tester[%0d].g_slot[%0d].u_gate enable %b, %s", k, t, slot,
+                             slot_enable[t][slot], describe_load(load_past[0])));
+            end
+            if (filter_enable[t][slot] !== (load_past[1].valid && load_past[1].tester == t && load_past[1].slot == slot)) begin
+              fail($sformatf("tile %0d filter gate g_tester[%0d].g_slot[%0d].u_filter_gate enable %b, %s", k, t, slot,
+                             filter_enable[t][slot], describe_load(load_past[1])));
+            end
+          end
+        end
+      end
+      load_past[1] = rst_n ? load_past[0] : '0;
+      load_past[0] = rst_n ? '{valid: rl_valid, tester: rl_tester, slot: rl_slot} : '0;
+
+      // Replay queue entries
+      push = g_tile[k].u_tile.u_queue.push;
+      replays = g_tile[k].u_tile.u_queue.push_replay;
+      count = 0;
+      written = '0;
+      for (int t = 0; t < T; t++) begin
+        if (replays[t]) begin
+          written[(tail + count) % REPLAY_DEPTH] = push;
+          count++;
+        end
+      end
+      if (known && entry_enable !== written) begin
+        fail($sformatf("tile %0d replay queue gates g_entry[*].u_gate enable %b, expected %b (push %b, replays %b, tail %0d)",
+                       k, entry_enable, written, push, replays, tail));
+      end
+      tail = !rst_n ? 0 : push ? (tail + count) % REPLAY_DEPTH : tail;
+      known = known || !rst_n;
+    end
+  end
+
   // Registered outputs of every tile hold their reset values in the cycle
   // after each reset edge, whatever the tile was doing when the reset came
   bit reset_edge = 1'b0;
@@ -1322,6 +1450,7 @@ module tile_bench;
       check_cover("result stall", cover_res_stall, 1'b1);
       check_cover("spare result entry", cover_spare, 1'b1);
       check_cover("hits sent", cover_hits, 1'b1);
+      check_cover("store shut for an entry", cover_store_skipped, 1'b1);
       $display("tile bench passed: %0d cycles, %0d broadcasts, %0d refusals, %0d rewinds",
                cycle, broadcasts, refusals, rewinds);
       $finish;
