@@ -59,7 +59,7 @@ $(CI_DIR)/route-alloa_rtt.passed: $(CI_DIR)/synth-alloa_rtt.passed $(CI_DIR)/vie
 $(CI_ROUTED:%=$(CI_DIR)/%.passed): $(CI_DIR)/route-alloa_rtt.passed
 $(CI_DIR)/scan-shift.passed $(CI_DIR)/reset-x.passed: $(GATE_BUILD)/cells/asap7.v
 
-# Every level to GDS, and release 1.1 rebuilt for the frozen checks, then the
+# Every level to GDS, and release 1.2 rebuilt for the frozen checks, then the
 # whole sign-off of each level, tile first, the own checks and the hand-off
 # views; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 signoff: route-rtt_tile views-rtt_tile route-alloa_rtt release-1-2

@@ -91,6 +91,16 @@ set hold_margin 5
 # the tiles' registers and moves about 10 ps later, which the input paths
 # from hit_ready must stand.
 set setup_margin 12
+# Port paths get a repair of their own to 35 ps: flat timing read hit_ready to the hit output's head
+# 4 to 10 ps worse than this flow (-3.1 ps, eight levels of cells, E8b) and
+# hit_data up to 23 ps worse (flow/common.tcl, repair_port_paths)
+set port_repair_margin 35
+set port_repair_options {}
+# Registers that take an input port's path with under 12 ps of slack after
+# the tree are clocked by RVT leaf buffers (flow/clock_tree.tcl): hit_ready
+# reaches the hit output's head with every cell SLVT, while its paths out
+# to hit_data can be repaired
+set late_input_margin 12
 
 # Threshold recovery at the end, to the same margin
 set vt_recovery_margin 12

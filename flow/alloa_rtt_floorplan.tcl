@@ -187,11 +187,14 @@ proc fan_in {iterm group {found {}}} {
   }
   return $found
 }
-proc region {name left bottom right top} {
+proc region {name boxes} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  }
   odb::dbGroup_create $region $name
 }
 proc inputs_of {inst} {
@@ -201,7 +204,17 @@ proc inputs_of {inst} {
   }
 }
 
-set axi_group [region axi_column $x0 $y0 [expr {$x0 + $axi_column}] $y1]
+# The slave's clk registers feed the hub across the strip. Placed freely
+# they sank to the column's foot, and their wires then ran along the south
+# edge into the hub's most crowded corner, so they keep to a band at the
+# column's middle, level with the read-out box. The rest of the column lies
+# above and below the band, since regions must not overlap.
+set middle [expr {($y0 + $y1) / 2}]
+set band_bottom [expr {$middle - $readout_box_height / 2}]
+set band_top [expr {$middle + $readout_box_height / 2}]
+set column_right [expr {$x0 + $axi_column}]
+set axi_group [region axi_column [list [list $x0 $y0 $column_right $band_bottom] [list $x0 $band_top $column_right $y1]]]
+set bridge_group [region axi_bridge [list [list $x0 $band_bottom $column_right $band_top]]]
 set flops [flops_by_clock]
 if {![dict exists $flops axi_clk]} { error "no register on axi_clk" }
 # The slave's clk registers stand beside its axi_clk registers, so that the
@@ -214,14 +227,6 @@ foreach inst [dict get $flops axi_clk] {
   set visited($inst) 1
   $axi_group addInst $inst
 }
-
-# The slave's clk registers feed the hub across the strip. Placed freely
-# they sank to the column's foot, and their wires then ran along the south
-# edge into the hub's most crowded corner, so they keep to the column's
-# middle, level with the read-out box.
-set middle [expr {($y0 + $y1) / 2}]
-set bridge_group [region axi_bridge $x0 [expr {$middle - $readout_box_height / 2}] \
-  [expr {$x0 + $axi_column}] [expr {$middle + $readout_box_height / 2}]]
 foreach inst $bridge {
   set visited($inst) 1
   $bridge_group addInst $inst
@@ -237,8 +242,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set readout_group [region axi_readout [expr {$hub_x0 + $hub_edge}] [expr {$middle - $readout_box_height / 2}] \
-  [expr {$hub_x0 + $hub_edge + $readout_box_width}] [expr {$middle + $readout_box_height / 2}]]
+set readout_group [region axi_readout [list [list [expr {$hub_x0 + $hub_edge}] $band_bottom \
+  [expr {$hub_x0 + $hub_edge + $readout_box_width}] $band_top]]]
 set readout 0
 foreach inst [lsort -unique $read_registers] {
   if {[info exists visited($inst)] || [clock_port [[$inst findITerm CLK] getNet]] ne "clk"} continue

@@ -56,9 +56,38 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew > $build/reports/7_skew_before_repair.txt
 
+# Late leaves (useful skew)
+# Registers that take an input port's path with less than late_input_margin
+# of slack are clocked a little later: the leaf buffer that clocks them goes
+# from LVT to RVT, which shares its footprint and pins. The repairs below
+# then see the paths that those registers launch.
+if {[info exists late_input_margin]} {
+  set ends [find_timing_paths -path_delay max -from [all_inputs] -slack_max $late_input_margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set leaves [dict create]
+  foreach end $ends {
+    set cell [get_cells -of_objects [get_property $end endpoint]]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $clock_pin]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+      dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set later 0
+  foreach name [dict keys $leaves] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {![regexp {^(BUF.*_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+    incr later
+  }
+  puts [format "late leaves: %d ends from inputs under %.0f ps on %d leaves, %d leaves to RVT" \
+    [llength $ends] $late_input_margin [dict size $leaves] $later]
+}
+
 # Repair
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+if {[info exists port_repair_margin]} { repair_port_paths $port_repair_margin $port_repair_options }
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists port_buffer]} { buffer_bare_inputs $port_buffer }
 detailed_placement

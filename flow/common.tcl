@@ -144,3 +144,45 @@ proc buffer_bare_ports {cell} {
   }
   puts "port buffers added: $count"
 }
+
+# Repair of the port paths to a margin of their own
+# Flat timing reads the top's port paths worse than a layout session does:
+# its mean clock arrival takes in the tiles' registers, which share less of
+# the tree with the top's registers, so inputs launch later and outputs get
+# less reconvergence credit. Every cell off the port paths under the margin
+# and every net that meets none of their cells is dont_touch here, so the
+# repair sizes, buffers and rebuilds only those paths.
+proc repair_port_paths {margin options} {
+  set block [ord::get_db_block]
+  set paths [concat \
+    [find_timing_paths -path_delay max -from [all_inputs] -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay max -to [all_outputs] -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
+  set free [dict create]
+  set free_nets [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      dict set free $inst 1
+    }
+  }
+  dict for {inst value} $free {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { dict set free_nets [$iterm getNet] 1 }
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $free $inst] && ![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend held $inst }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $free_nets $net] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} { $net setDoNotTouch 1; lappend held_nets $net }
+  }
+  puts [format "port paths: %d ends under %.0f ps, %d cells free" [llength $paths] $margin [dict size $free]]
+  repair_timing -setup -skip_pin_swap {*}$options -setup_margin $margin
+  foreach inst $held { $inst setDoNotTouch 0 }
+  foreach net $held_nets { $net setDoNotTouch 0 }
+}

@@ -33,6 +33,7 @@ route_or_stop
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+if {[info exists port_repair_margin]} { repair_port_paths $port_repair_margin $port_repair_options }
 repair_timing -hold -hold_margin $hold_margin
 if {[info exists port_buffer]} { buffer_bare_inputs $port_buffer }
 global_route -start_incremental
