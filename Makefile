@@ -98,9 +98,10 @@ unit-mutants:
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/$*.function
 
-# The release bars of one level, under which an open item fails
+# The release bars of one level, under which an open item fails; SEED draws
+# other DRC windows than the whole run's
 release-%:
-	signoff run signoff/$*.toml --release --out $(BUILD)/signoff/$*.release
+	signoff run signoff/$*.toml --release $(if $(SEED),--seed $(SEED)) --out $(BUILD)/signoff/$*.release
 
 # Slack and clocks of one level's layout at release 1.2's clocks
 PERIOD_1_2 := 680

@@ -38,6 +38,8 @@ MUTANTS = {
     "sum_starts_phase6": (SUM_START, SUM_START.replace(" || phase[4])", " || phase[4] || phase[5])")),
     "sum_starts_phase4": (SUM_START, SUM_START.replace(" || phase[4])", ")")),
     "sum_every_phase": (SUM_START, "1'b1"),
+    # the tile's control survivor 105 of the sign-off's draw: the sums open on every run cycle
+    "sum_on_run": ("mul_valid && " + SUM_START, "1'b1"),
     "product_no_div": (PRODUCT, "(run && mul_valid && !phase[0])"),
     "product_tail_phase1": (PRODUCT, "(run && ((mul_valid && !phase[0]) || (div_valid && phase[1])))"),
     "product_in_phase0": (PRODUCT, "(run && (mul_valid || (div_valid && phase[0])))"),
