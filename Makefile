@@ -85,14 +85,15 @@ units: tester-unit
 	tests/unit/exact/run.sh 1
 	$(MAKE) -C tests/unit/results all
 
-# Mutants of the clock gates and of the tile's control, each caught by its
-# unit bench
+# Mutants of the clock gates, of the tile's control and of the result side,
+# each caught by its unit bench
 .PHONY: unit-mutants
 unit-mutants:
 	$(PYTHON) tests/unit/tester/mutants.py
 	$(PYTHON) tests/unit/exact/mutants.py
 	$(PYTHON) tests/unit/tile/mutants.py
 	$(PYTHON) tests/unit/stream/mutants.py
+	$(MAKE) -C tests/unit/results mutants
 
 # Design, bench, coverage and mutants by the sign-off command
 function-%:

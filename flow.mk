@@ -174,12 +174,14 @@ power-report: power-report-rtt_tile power-report-alloa_rtt
 # written before a failed draw fails the rule.
 SEEDS ?= 1 2 3 4 5 6
 DRC_RUNS ?= 4
+# threads of each draw
+DRC_JOBS ?= 2
 drc-seeds-%: flow/drc_windows.py FORCE
 	@mkdir -p $(BUILD)/signoff $(BUILD)/$*/reports
 	@failed=0; \
 	printf '%s\n' $(SEEDS) | xargs -P $(DRC_RUNS) -n 1 sh -c \
 	  'out=$(BUILD)/signoff/$*.drc_$$1; start=$$(date +%s); \
-	   log=$$(signoff run signoff/$*.toml --only drc --seed $$1 -j 2 --out $$out 2>&1); status=$$?; \
+	   log=$$(signoff run signoff/$*.toml --only drc --seed $$1 -j $(DRC_JOBS) --out $$out 2>&1); status=$$?; \
 	   mkdir -p $$out; echo "$$log" > $$out/run.log; echo "$$(($$(date +%s) - start)) s" > $$out/wall.txt; \
 	   echo "seed $$1, $$(cat $$out/wall.txt): $$(grep "^SIGNOFF" $$out/run.log | sed "s/; not run:.*//")"; \
 	   exit $$status' drc || failed=1; \
