@@ -6,7 +6,8 @@ The plan was reviewed in two rounds by reviewers who had only the
 requirements and the plan. Each row below is one finding: the case that
 breaks the plan, its severity, what we changed (or why nothing), and the
 test or run that must show the fix. Rows 1 to 11 come from the first round
-and rows 12 to 17 from the second. The last column names the check; its
+and rows 12 to 17 from the second; rows 18 to 22 are the findings on the
+plan of release 1.3. The last column names the check; its
 state at each landing is in the README and in runs/.
 
 .. list-table::
@@ -170,3 +171,46 @@ state at each landing is in the README and in runs/.
        and the filling bank holds the end of a leaf or is full.
      - bench run ``review``, a leaf crossing a bank end that ends its group
        with no later traffic
+   * - 18
+     - The 16-cycle bound is already spent (verdict in cycle 14, refusal at
+       the hub in 16, the rewound read in 17), so a stage added for the
+       1.6 GHz grade would break the refusal and the rewind.
+     - high
+     - No stage was added or moved. The three RTL changes of release 1.3
+       change enables only, and the pipeline table stands.
+     - the pipeline table (specification, "Pipeline"); the stream's
+       assertions ``verdict_follows_input`` and ``testers_in_step`` in every
+       bench run of the 1.3 whole runs; the result unit bench on the
+       rewritten result input and hit output
+   * - 19
+     - The tile's power sets the top's ``ir`` reading, a locked limit: at
+       about 35.7 mW a tile, the command's tile node reaches 2%.
+     - medium
+     - The tile's power is paid for in frequency alone, and its goal is
+       33.9 mW.
+     - the top's whole run of release 1.3, with the tile node's figure
+       beside release 1.2's 1.66% and 1.53% (runs/signoff.rst)
+   * - 20
+     - The frozen tile has about three points of utilization to spare, so
+       sizing cannot buy the speed.
+     - medium
+     - The tile's own logic closes at 625 ps with SLVT; its changes are in
+       its budgets and one ungated register.
+     - the tile's area at each trial (runs/speed.rst) and the floorplan
+       check on the release tile (``make check-floorplan``)
+   * - 21
+     - A new multicycle or false path at 625 ps would be too kind without a
+       proof.
+     - high
+     - No exception was added: the constraints changed in their periods
+       and the tile's budgets only.
+     - the ``sdc``, ``constrained`` and ``exceptions`` checks and their
+       record in the 1.3 whole runs
+   * - 22
+     - A few DRC draws leave much of a new top unchecked.
+     - medium
+     - The 1.3 top is drawn with further seeds while draws still add
+       windows, and the tile until its 160 windows are covered.
+     - ``make drc-seeds-alloa_rtt`` and ``make drc-seeds-rtt_tile``, with
+       the windows after each draw and the unchecked ones by area
+       (runs/signoff.rst, "DRC windows of release 1.3")

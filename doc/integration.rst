@@ -10,12 +10,14 @@ middle, four tester tiles stand on each side of it, and the AXI4-Lite slave
 has a narrow column at the west end. The function and the protocols are in
 the Alloa-RTT design specification and the Alloa-RTT interfaces.
 
-The block is released as 1.2. The tile and the top sign off (SIGNOFF PASS, runs S31 and S32), and nothing is pending. Run names are those of the run
-table (Runs) and of the sign-off record (Sign-off of the levels). Figures
-marked R9 were read from the routed 1.0 top. Release 1.1 changed none of its
-pins, grid, outline or clock tree, and release 1.2 laid the top out anew on
-the same floorplan; what each release changed for the parent is under
-"Release 1.1" and "Release 1.2" below.
+The block is released as 1.3, the 1.6 GHz grade. The tile and the top sign
+off at 625 ps (SIGNOFF PASS, runs S59 and S60, with ``signoff/pending`` empty; the top's release bars with DRC seed 4 failed on its mutant draw, S61). Run names are those of the run table (Runs) and of
+the sign-off record (Sign-off of the levels). Figures marked R9 were read
+from the routed 1.0 top at 680 ps. Release 1.1 changed none of its pins,
+grid, outline or clock tree, release 1.2 laid the top out anew on the same
+floorplan, and release 1.3 laid both levels out anew at the faster clock;
+what each release changed for the parent is under "Release 1.1", "Release
+1.2" and "Release 1.3" below.
 
 Outline and pins
 ================
@@ -114,8 +116,8 @@ Clocks
 .. csv-table::
    :header: clock, pin, period, source
 
-   ``clk``, north, "680 ps (1.47 GHz at SS, 0.63 V, 100 C)", the chip's core clock
-   ``axi_clk``, west, 1360 ps, "``clk`` divided by two outside the block"
+   ``clk``, north, "625 ps (1.6 GHz at SS, 0.63 V, 100 C); release 1.2: 680 ps", the chip's core clock
+   ``axi_clk``, west, "1250 ps; release 1.2: 1360 ps", "``clk`` divided by two outside the block"
    both in shift mode, , "5 ns, rising together", test equipment
 
 Every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``. The
@@ -201,7 +203,8 @@ A budget is the part of the cycle that the parent owns, as input delay
 before a pin or output delay after it, counted from the mean clock arrival
 at the block's registers. Take ``leaf_data`` as an example. The parent's
 register and wire must bring it to the pin within 270 ps of the edge, which
-leaves the block the other 410 ps less uncertainty. For
+leaves the block the other 355 ps less uncertainty at 625 ps (410 ps at
+release 1.2's 680 ps). For
 ``hit_data`` the parent has 310 ps from the pin to its capturing register.
 
 .. csv-table::
@@ -431,4 +434,35 @@ of which the memories are 70.3 mW by their Liberty figures and the
 specification's fixed ``macro_mw``. The top's static drop, which the sign-off
 command lumps at one row of nodes in each tile, now reads 1.66% on VSS and
 1.53% on VDD there, under its 2%.
+
+Release 1.3
+===========
+
+Release 1.3 runs ``clk`` at 625 ps and ``axi_clk`` at 1,250 ps, with the same
+function cycle for cycle, the same pins and outline, and the same budgets at
+the top's ports in absolute terms: 270 ps north, 310 ps south and 680 ps on
+``axi_clk`` at the AXI4-Lite ports. For the parent:
+
+.. csv-table::
+   :header: view, against release 1.2, how it was compared
+
+   "pins, pin order, outline of both levels", unchanged, "the sign-off command's ``frozen`` check against the rebuilt 1.2 layouts (S59, S60)"
+   "LEF of the tile", "unchanged, the same file", "``cmp`` of the views of both builds"
+   "LEF of the top", "unchanged, the same file", "``cmp`` of the views of both builds"
+   "SDC of both modes", "changed: ``clk`` at 625 ps and ``axi_clk`` at 1,250 ps; the tile's budgets follow the measured wire (``bc_*`` and ``rl_*`` 470 ps with a least delay of 30 ps, ``res_ready`` 400 ps, outputs 480 ps); the top's port budgets are unchanged", "``diff`` of the views; the specification's \"Speed grades\""
+   "power grid and supply pins", unchanged, "the grid scripts are untouched, and the pins are checked by ``frozen``"
+   "netlists", "changed: three RTL changes that move no register and change no port's cycle, and both levels laid out anew", "``make equivalence`` proves both against the RTL"
+   "Liberty, timing and power", "changed", "written again from the new layouts, one corner a session"
+   "SPEF and GDS", "changed", "new layouts"
+
+The SDC reads ``CLOCK_PERIOD`` (in ps) from the environment where it is set,
+so that a parent can time the 1.3 views at release 1.2's clocks: with
+``CLOCK_PERIOD=680``, ``axi_clk`` is 1,360 ps. The sign-off command timed
+both 1.3 layouts so ((S63, S64): the tile meets setup by 60.4 ps and hold by 4.9 ps, and the top by 62.4 ps and 7.9 ps, with the clock checks passing), which tells whether they serve the
+1.47 GHz part too.
+
+The power that a parent should budget for one strip on the workload is
+368.2 mW at TT and 625 ps (1.2: 333.3 mW at 680 ps), of which each tile
+draws 33.03 mW (1.2: 29.63). The top's static drop at the command's lumped
+tile node reads 1.85% on VSS and 1.71% on VDD with each tile at 33.03 mW (release 1.2: 1.66% and 1.53%), under its 2%.
 

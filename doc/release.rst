@@ -2,6 +2,102 @@
 Alloa-RTT releases
 ==================
 
+Release 1.3
+===========
+
+Release 1.3 is the 1.6 GHz speed grade of the same block: ``clk`` at 625 ps
+and ``axi_clk`` at 1,250 ps at SS, 0.63 V, 100 C, where release 1.2 ran at
+680 and 1,360 ps. The function is release 1.2's, cycle for cycle at every
+port. Its design and scripts are those of commit 2ac42bf, from which ``make
+signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout with an empty build
+folder (runs S59 and S60), followed by the top's release bars (S61) and
+the timing of both layouts at release 1.2's clocks (S63, S64), in the same
+checkout (Runs, "Sign-off of the levels", "Release 1.3").
+
+What changed and why
+--------------------
+
+Release 1.2's RTL and floorplan were first timed at 625 ps (runs/speed.rst,
+R23 and R24). The tile's own logic closed with SLVT; what failed were the
+broadcast and result wires across the strip, whose delay the tile's budgets
+of 1.2 no longer described, a clock gate driven from a tile pin, and at the
+top two enables that fan out after a long wire or a late port. Each fix went
+in at its cause:
+
+.. csv-table::
+   :header: change, where, reason, gain
+
+   "tile budgets from the measured wire: ``bc_*`` and ``rl_*`` 470 ps (least 30 ps), ``res_ready`` 400 ps, outputs 480 ps", "``sdc/rtt_tile*.sdc``, ``signoff/rtt_tile.toml``", "flat timing of R24: the broadcast reached tile 0 up to 477 ps after the mean clock arrival, the results needed 511 ps of the hub", "hold buffers on the tile's inputs 750 to 265"
+   "the tile's ray load register loads every cycle, without its gate", ``rtl/rtt_ray_registers.sv``, "the gate's enable came from ``rl_valid`` at the pin (R25: -68.4 ps)", "tile +1.0 ps routed (R27)"
+   "the top's result inputs load their head and tail whenever the entry is free", ``rtl/alloa_result_input.sv``, "``res_valid`` from the far tile fanned out to 64 bits", "arbiter and commit class -22.0 to +15.6 ps"
+   "the hit output works out its next state for both values of ``hit_ready``", ``rtl/alloa_hit_output.sv``, "four levels of muxes after ``hit_ready``", "flat inputs -11.8 to +13.6 ps (R33)"
+   "the AXI slave's ``clk`` registers in a band at the column's middle, the column itself two boxes beside it", ``flow/alloa_rtt_floorplan.tcl``, "detours of 2.5 times into the hub's crowded corner (R29); the sign-off's ``placement`` check fails overlapping regions", "AXI class -127 ps to closed; ``placement`` passes"
+   "the final stage times on extracted wires with its constraints read again, and recovers Vt to the layout's own worst slack", ``flow/final.tcl``, "stale port budgets left 30.7% SLVT at the top (R28)", "top SLVT 30.7% to 9.3%"
+   "registers behind an input path under 12 ps get RVT leaf buffers after the tree (useful skew), and port paths get a repair of their own to 35 ps", "``flow/clock_tree.tcl``, ``flow/common.tcl``, ``flow/global_route.tcl``", "flat timing reads the top's port paths worse than the layout's own timing (R35: -3.2 ps at ``hit_ready``)", "flat timing +5.2 ps setup, +6.5 ps hold (R43)"
+
+No stage was added or moved, no exception was added, and the constraints
+changed only in the clocks' periods and the tile's budgets. The tile's
+outline, pins, pin order and power grid are release 1.2's; the top was laid
+out anew inside the same outline and pins, with the macros, channels and grid
+of 1.2 (``make check-floorplan``). Release 1.2 is rebuilt beside 1.3 from
+this tree with ``flow/release_1_3.patch`` taken back, and still builds from
+its own commit (9207efd).
+
+What checked it
+---------------
+
+.. csv-table::
+   :header: check, result
+
+   "tile, whole run S59", "SIGNOFF PASS, 28 passed; period 0.625 ns, 33.03 mW (goal 33.9), setup +5.4 ps, hold +4.9 ps"
+   "top, whole run S60", "SIGNOFF PASS, 30 passed; period 0.625 ns and ``axi_clk`` 1.25 ns, 368.2 mW (goal 377.7), setup +7.4 ps, hold +7.9 ps; ``frozen``, ``ir`` (1.85% and 1.71% at the tile node) and every other check pass"
+   "release bars S61 (top), S62 (tile)", "top with DRC seed 4 (S61): SIGNOFF FAIL, 30 passed; failed: mutants, since the seed drew other mutants and 25 of 30 were caught (83.3%, bar 85%). The tile's release bars were not run."
+   "release 1.2's clocks, S63 (tile), S64 (top)", "tile: setup +60.4 ps, hold +4.9 ps, slack and clocks pass (S63); top: +62.4 ps, +7.9 ps, pass (S64)"
+   "``frozen`` against release 1.2's layouts", "tile and top: ports, pins, pin order and outline unchanged"
+   "``make check-base``", "the rebuilt release 1.2 tile and top have their MD5 sums"
+   "unit benches (``make units``, CI)", "tester, stream, tile, exact unit and results, with the gate checks: all pass"
+   "``make unit-mutants``", "tester 18, exact unit 28, tile 35, stream 6 and result side 18 mutants, all caught; four added after that run for the survivors of S61 were each run alone and caught"
+   "``make equivalence``", "both routed netlists equivalent to the RTL"
+   "own checks of the S60 build", "check-base, floorplan (19 and 56 passed), routed slack and router DRC, the top's own drop (1.46% and 1.07%), flat timing (+5.2 ps at SS, +6.5 ps at FF), clock report (bridge +8.6 and +0.9 ps), scan shift, four-state reset, hand-off views and Vt mix: all pass"
+
+Setup slack at SS is +5.4 ps at the tile and +7.4 ps at the top (1.2:
++17.2 and +14.5), and hold slack at FF +4.9 ps and +7.9 ps (1.2: +6.0 and
++3.5); flat timing is +5.2 ps setup and +6.5 ps hold (1.2: +9.3 and +4.3). Throughput is 15.964 tests
+per cycle, 25.54 G tests per second (1.2: 23.48 G).
+
+What is open
+------------
+
+- The top's release bars with DRC seed 4 (S61) fail ``mutants`` (25 of 30,
+  bar 85%). Four of its eight survivors now have unit-bench mutants that
+  catch them, one is of the kind of the specification's row 22, and three
+  (4, 25, 109) have neither a test nor an analysis (README, "Closed and
+  open"). The tile's release bars were not run.
+- DRC covers 675 of the top's 1,740 windows in three draws (1,065 unchecked:
+  37 in the AXI column, 80 in the hub, 948 over the tiles) and 108 of the
+  tile's 160 in five draws; the six further top seeds that were planned were
+  not reached.
+- No continuous-integration dry run was made of the last commits.
+
+Views
+-----
+
+The paths are those of release 1.2, built by ``make signoff`` or ``make
+views``. For the integrator (``doc/integration.rst``, "Release 1.3"): the
+clocks of both SDC modes, every Liberty view (timing and power), the
+netlists, SPEF and GDS changed; the LEF of each level (the same files as 1.2's), the pins and the outlines did not.
+
+.. csv-table::
+   :header: view, release 1.3
+
+   "tile GDS, netlist, SPEF, Liberty", "``build/handoff/rtt_tile/``: changed"
+   "tile LEF", "``build/handoff/rtt_tile/rtt_tile.lef``: same file as 1.2"
+   "tile SDC", "``rtt_tile_func.sdc``, ``rtt_tile_shift.sdc``: 625 ps, new port budgets"
+   "top GDS, DEF, netlist, SPEF, Liberty", "``build/handoff/alloa_rtt/``: changed, laid out anew"
+   "top LEF", "``build/handoff/alloa_rtt/alloa_rtt.lef``: same file as 1.2"
+   "top SDC", "``alloa_rtt_func.sdc``, ``alloa_rtt_shift.sdc``: 625 and 1,250 ps, the same port budgets"
+   "release 1.2, rebuilt", "``build/release_1_2/build/``, checked by ``make check-base``"
+
 Release 1.2
 ===========
 

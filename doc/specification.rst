@@ -8,7 +8,8 @@ in groups of up to sixteen. The top level keeps both in SRAM, broadcasts one
 triangle per cycle to eight identical tester tiles, and collects the closest
 hit of every ray in a hit table that drains south to the load-store unit.
 Each tile holds one ray per tester, two testers per tile, so the unit runs
-sixteen ray-triangle tests per cycle at 1.47 GHz.
+sixteen ray-triangle tests per cycle at 1.6 GHz (release 1.3; release
+1.2 ran at 1.47 GHz, see "Speed grades").
 
 A tester only filters. It works on coordinates truncated to 12 bits and
 settles the pairs that certainly miss. Every other pair, a possible hit or an
@@ -30,8 +31,8 @@ AXI4-Lite slave.
 ========================  =====================================================
 item                      value
 ========================  =====================================================
-``clk``                   680 ps (1.47 GHz) at SS, 0.63 V, 100 C
-``axi_clk``               1360 ps, ``clk`` divided by two outside the block;
+``clk``                   625 ps (1.6 GHz) at SS, 0.63 V, 100 C
+``axi_clk``               1250 ps, ``clk`` divided by two outside the block;
                           every ``axi_clk`` rising edge coincides with a
                           ``clk`` rising edge
 resets                    ``rst_n`` and ``axi_rst_n``, active low, synchronous
@@ -518,7 +519,11 @@ stand along the south edge, nearest the hit pins. Every SRAM has its pins on
 one edge, and every pair faces a channel of logic between its two macros.
 The counters' read word sits in a region at the hub's west side, and the
 slave with its ``clk`` registers in its own column at the west end, so that
-its 680 ps of input and output delay meets registers at the pins.
+its 680 ps of input and output delay meets registers at the pins. The
+slave's ``clk`` registers that feed the hub (the select, ``pause`` and
+``clear``) keep to the column's middle, level with the read-out box, so that
+their wires cross the strip at mid-height and not along the crowded south
+edge (runs/speed.rst).
 
 The die has 1.08 um margins, except on the south, where it has 2.16 um: the
 least common multiple of the row height (0.27 um) and the M4 pitch
@@ -530,21 +535,63 @@ Tile port budgets
 -----------------
 
 The broadcast and ray-load registers stand at the hub's edge, and the
-farthest tile pins are about 271 um away (the plan estimated 240 um for a
-smaller tile). Over M6 with repeaters in the channels we estimate 200 to
-250 ps from the clock edge to the far tile's pins, including the register's
-clock-to-output delay. That leaves the tile its own budget from pin to input
-register, and sets these budgets, counted from the mean clock arrival as
-every block budget is:
+farthest tile pins are about 271 um away. In release 1.2 we estimated 200 to
+250 ps from the clock edge to the far tile's pins over M6 with repeaters in
+the channels, and gave the tile 400 ps on its inputs and 450 ps on its
+outputs. Flat timing of release 1.2 at 625 ps measured more: the broadcast
+reaches tile 0's pins up to 477 ps after the mean clock arrival, and the
+results of tile 7 need up to 511 ps of the hub, because the hub's broadcast
+registers sit behind their clock gates and the result inputs lie at the
+hub's middle (runs/speed.rst, R24). The budgets of release 1.3 follow that
+wire. The tile keeps what is left of the 625 ps less 20 ps of uncertainty:
+135 ps from a ``bc_*`` or ``rl_*`` pin to its register, and 125 ps from its
+output registers to the pins.
 
-====================================================  =========  =========
-tile ports                                            input      output
-====================================================  =========  =========
-``bc_*``, ``rl_*``                                    400 ps
-``res_ready``, ``rst_n``, ``scan_en``, ``scan_in``    340 ps
-``refuse_*``, ``room``, ``res_*``, ``stat_*``                    450 ps
-``scan_out``                                                     340 ps
-====================================================  =========  =========
+====================================================  ===============  =========
+tile ports                                            input            output
+====================================================  ===============  =========
+``bc_*``, ``rl_*``                                    470 ps, least 30
+``res_ready``                                         400 ps
+``rst_n``, ``scan_en``, ``scan_in``                   340 ps
+``refuse_*``, ``room``, ``res_*``, ``stat_*``                          480 ps
+``scan_out``                                                           340 ps
+====================================================  ===============  =========
+
+Every budget counts from the mean clock arrival, as every block budget does,
+and the least delay of every other port is 0. The least delay of 30 ps on
+the broadcast is what the hub gives its nearest tile at the fast corner, 13
+to 36 ps in release 1.2, and the top's hold repair pads the shorter
+paths to it. Without it, the tile held 750 hold buffers on these
+inputs (86 ps at SS on the worst of them). Both modes use the same budgets.
+Flat timing confirms them (``make flat-timing``).
+
+Speed grades
+------------
+
+The same RTL, floorplan and pins serve two clocks. Release 1.3 is laid out
+and signed off at 1.6 GHz. The layouts are also timed with release 1.2's
+clocks by the sign-off command, with ``CLOCK_PERIOD=680`` in the environment,
+which the constraints of both levels read (runs/signoff.rst).
+
+======================  ======================  ======================
+item                    1.6 GHz (release 1.3)   1.47 GHz (release 1.2)
+======================  ======================  ======================
+``clk``                 625 ps                  680 ps
+``axi_clk``             1,250 ps                1,360 ps
+north ports             270 ps                  270 ps
+south ports             310 ps                  310 ps
+AXI4-Lite ports         680 ps on ``axi_clk``   680 ps on ``axi_clk``
+tile ``bc_*``, ``rl_*``  470 ps, least 30 ps    400 ps, least 0
+tile ``res_ready``      400 ps                  340 ps
+tile outputs            480 ps                  450 ps
+scan shift              5 ns                    5 ns
+======================  ======================  ======================
+
+The neighbours' budgets at the top keep their absolute values, since their
+own paths do not get shorter with this block's clock. Every cycle count
+stays: no stage was added or moved, so the pipeline table holds at both
+grades. At 1.6 GHz the block runs 15.964 tests per cycle, 25.54 G tests per
+second (23.48 G at 1.47 GHz).
 
 Model checking
 ==============
@@ -724,6 +771,35 @@ no.   change                              test or reason
                                           for which the specification sets no cycle.
 ====  ==================================  ==========================================================
 
+Release 1.3
+-----------
+
+The draws are numbered anew with each RTL, so the numbers move between
+releases. The whole runs of release 1.3 (S59, S60) left these, each of them
+one of the rows above or caught by a unit bench that ``make unit-mutants``
+runs:
+
+=====  =====================================================  ==========================================================
+no.    change                                                 test or reason
+=====  =====================================================  ==========================================================
+t8     leading-sign count constant (``rtt_exact_divide.sv``)  stays, as row 9: no input reaches it
+t99    ``refuse_valid`` without its reset                     row 100: ``refusal_without_reset``, tile unit bench
+t105   the accumulator gate open on every running cycle       the exact unit bench's gate checks:
+                                                              ``sum_on_run`` in ``tests/unit/exact/mutants.py``
+1      ``edge_v[8]`` stuck at 0                               stays, as row 1: the bit is always zero
+18     tile 3's bit 28 always passed into the winner's data   the result unit bench, which gives every tile its own
+                                                              results: ``winner_bit_stuck`` in
+                                                              ``tests/unit/results/mutants.sh``. Bit 28 is an exponent
+                                                              bit of the distance; that the bench's hits all share it
+                                                              would explain why the top bench passes (not checked).
+20     part gate on the inverted clock                        stays, as row 20: a timing fault
+22     hit table read enable stuck at 1                       stays, as row 22
+91     the exact unit's product gate stuck open               the exact unit bench's gate checks:
+                                                              ``product_stuck_open``
+92     ``|pop`` inverted ahead of ``last_winner``             row 91: ``last_winner_held``, result unit bench
+102    rewound null entry read from its bank                  stays, as row 101
+=====  =====================================================  ==========================================================
+
 Why the edge functions have no low bits
 ---------------------------------------
 
@@ -836,6 +912,16 @@ nets again. On R9 the two clocks then meet at the bridge within 14.9 ps at
 the slow corner and 6.3 ps at the fast one (``make clock-report``), against
 the 30 ps that the flow's check allows.
 
+Since release 1.3 the top also spends a little useful skew at its ports.
+After the tree, each leaf buffer that clocks a register behind an input
+path with under 12 ps of slack goes from LVT to RVT, which shares its
+footprint and clocks those registers about 16 ps later at the slow corner;
+the repairs that follow see the paths that they launch. On R43 that moved
+33 leaves, the hit output's ``head`` among them, which takes ``hit_ready``
+from the south pins. The skew stays within the clock check's bound of 10%
+of the period and the port registers within 30 ps of the mean arrival
+(runs/speed.rst, "The top after the region fix").
+
 Power grid
 ----------
 
@@ -900,9 +986,11 @@ Clock gates
 Clock gates sit behind one wrapper on the kit's ICG cell, with the test
 enable on ``scan_en``. They gate the tester stages on an empty slot or a
 settled pair, the stream's triangle store, the exact unit's turns, the
-replay queue entries, the ray registers, and at the top the broadcast, the
-leaf and ray paths and the counters. The gates of release 1.2 are listed
-under "Power".
+replay queue entries, the ray registers' slots, and at the top the
+broadcast, the leaf and ray paths and the counters. The gates of release 1.2
+are listed under "Power". The ray load register at the tile's pins has no
+gate since release 1.3, for the same reason as the input register at the
+freeze: its enable came from ``rl_valid`` at the pin.
 
 Every flop that has a reset uses a synchronous one, because the kit's scan
 flops have no asynchronous reset. The tile has four scan chains and the top
@@ -936,7 +1024,10 @@ The verdict reads the triangle store at ``store_place``, which holds the
 entry of ten cycles before, and only with a replay (``|replay``); otherwise
 the replay queue's triangle input is zero. Every function stays as it was,
 cycle for cycle, at every port of both levels. The tile then draws 29.6 mW
-on the workload instead of 47.3 mW.
+on the workload instead of 47.3 mW. At 625 ps (release 1.3) the same
+workload draws 33.03 mW in the tile and 368.2 mW in the top (S59, S60),
+within the goals of 33.9 and 377.7 mW that scale release 1.2's figures
+with the frequency.
 
 RTL freeze
 ==========
@@ -959,6 +1050,14 @@ release 1.1 as the reason (Power analysis, sections "Tester", "Stream" and
 the exact unit's multiply datapath (commits 417a100, 979b798 and 7cded98).
 The top's RTL, the tile's outline, pins and pin order and the top's
 floorplan stay as they were.
+
+Release 1.3 changed three modules for the 1.6 GHz grade, with the timing
+reports of release 1.2's RTL at 625 ps as the reason (runs/speed.rst): the
+tile's ray load register lost its port-driven gate, the top's result inputs
+load an entry whenever it is free, and the hit output works out its next
+state for both values of ``hit_ready``. None adds or moves a register, and
+every port keeps its behaviour cycle for cycle. The outline, pins and pin
+order stay.
 
 The frozen outline is the one that the tile's utilization gives:
 

@@ -76,6 +76,43 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S33, same, tile, "release bars, PASS (998 s)", +17.2, 0, +6.0, 0, 0, "9,804", signoff.rst
    S34, same, top, "release bars, PASS (1760 s)", +14.5, 0, +3.5, 0, 0, "5,413 cells, 124,739 macros", signoff.rst
    S35 to S50, "R20's tile (GDS 17f7efb5)", tile, "drc only, seeds 1 to 16, all pass; 156 of 160 windows", , , , , 0, , signoff.rst
+   R23, "commit 9207efd (release 1.2) at 625 ps", tile, routed, +1.1, 0, +6.6, 0, 0, "9,977", speed.rst
+   R24, same, top, routed, -22.0, "-1,981", +6.3, 0, 0, "130,869", speed.rst
+   S51, same (R23), tile, "slack and clocks only, FAIL (setup -0.5 ps, one end)", -0.5, , , , , , speed.rst
+   R25, "R23 with the tile budgets of 470, 480 and 400 ps, least 30 ps", tile, routed, -68.4, -69, +2.4, 0, 0, "9,963", speed.rst
+   R26, same, top, routed, -39.9, -506, +7.1, 0, 0, "130,876", speed.rst
+   R27, "R25 with the ray load register ungated", tile, routed, +1.0, 0, +5.5, 0, 0, "9,883", speed.rst
+   R28, "R27 and the result inputs loading when free", top, routed, +3.6, 0, +6.8, 0, 0, "130,719", speed.rst
+   S52, same, top, "design and bench only, pass", , , , , , , speed.rst
+   S53, same (R27), tile, "slack and clocks only, FAIL (shift hold, old shift budgets)", , , -25.1, , , , speed.rst
+   S54, same (R28), top, "slack and clocks only, pass", +3.8, , +7.0, , , , speed.rst
+   R29, "R28 with a first rewrite of the hit output", top, routed, -127.2, "-8,741", +7.1, 0, 0, "131,455", speed.rst
+   R30, "R29 with wide rules for late nets (not kept)", top, routed, -127.2, "-8,741", +7.1, 0, 0, , speed.rst
+   R31, "R28 with wide rules for late nets (not kept)", top, routed, -4.4, -4, +6.8, 0, 0, , speed.rst
+   R32, "R29 with the AXI slave's clk registers at the column's middle", top, routed, -4.8, -17, +7.2, 0, 0, , speed.rst
+   S55, same (R32), top, "slack only, pass", +3.8, , +7.0, , , , speed.rst
+   R33, "R32 with the hit output's two cases", top, routed, -5.0, -65, +6.9, 0, 0, , speed.rst
+   S56, same (R33), top, "slack only, pass", +16.7, , +6.9, , , , speed.rst
+   R34, "R33 with the final stage's constraints read after extraction and its recovery", top, routed, +10.2, 0, +8.2, 0, 0, , speed.rst
+   R35, "R34 with the AXI column as two boxes beside the bridge band", top, routed, +0.3, 0, , 0, , , speed.rst
+   S57, same (R35), top, "placement, slack and clocks only; placement pass", , , , , , , speed.rst
+   R36, "R35 with SLVT on input paths in the final stage (not kept)", top, routed, +0.3, 0, +6.3, 0, , , speed.rst
+   R37, "R35 with logic rebuilt in the repairs after the tree (not kept)", top, routed, +1.4, 0, +7.3, 0, , , speed.rst
+   R38, "R35 with the hit output's cases as kept nets (not kept)", top, routed, -19.5, "-3,691", +6.2, 0, , , speed.rst
+   R39, "R35 with RVT leaves behind late inputs in the final stage (not kept)", top, routed, +8.9, 0, +5.4, 0, , , speed.rst
+   R40, "R39 keeping 30 ps to the outputs (not kept)", top, routed, +0.3, 0, +5.4, 0, , , speed.rst
+   R41, "R39 with a port-path repair to 35 ps, logic rebuilt (not kept)", top, routed, -6.8, , +5.5, 0, , , speed.rst
+   R42, "R41 without the late leaves, 7 threads (not kept)", top, routed, -6.9, , , 0, , , speed.rst
+   R43, "R35 with late leaves after the tree and a port-path repair to 35 ps: release 1.3's top", top, routed, +6.3, 0, +7.9, 0, 0, "130,879", speed.rst
+   S58, same (R43), top, "placement, slack and clocks only", , , , , , , speed.rst
+   R44, "R43 without the late leaves (not kept)", top, routed, +0.2, 0, , 0, , , speed.rst
+   S59, "clean checkout of commit 2ac42bf (release 1.3), R27", tile, "whole, PASS (1582 s)", +5.4, 0, +4.9, 0, 0, "9,820", signoff.rst
+   S60, same (R43), top, "whole, PASS (5157 s)", +7.4, 0, +7.9, 0, 0, "5,683 cells, 124,739 macros", signoff.rst
+   S61, same (R43), top, "release bars with seed 4, FAIL (mutants 25 of 30)", , , , , , , signoff.rst
+   S65 to S68, "R27 (working build)", tile, "drc only, seeds 1 to 4, all pass; 108 of 160 windows with S59", , , , , 0, , signoff.rst
+   S69, "R43 (working build)", top, "drc only, seed 5, pass (11,008 s); 675 of 1,740 windows with S60 and S61", , , , , 0, , signoff.rst
+   S63, "R27 (the same files, in the working build)", tile, "slack and clocks at 680 ps, PASS", +60.4, , +4.9, , , , signoff.rst
+   S64, same (R43), top, "slack and clocks at 680 and 1,360 ps, PASS", +62.4, , +7.9, , , , signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).

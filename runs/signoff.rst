@@ -619,3 +619,172 @@ The four windows that no draw reached were not checked on the 1.2 tile.
 The draw favours windows with more signal wire, and later seeds added
 fewer and fewer. Windows are placed on the grid by the centre of their
 markers, since the command names them only by number.
+
+Release 1.3
+===========
+
+Release 1.3 is the 1.6 GHz grade: ``clk`` at 625 ps, ``axi_clk`` at
+1,250 ps (speed.rst). Release 1.2 is rebuilt beside it in
+``build/release_1_2`` for the frozen checks and ``make check-base``.
+
+Clean checkout (S59, S60)
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a fresh clone of
+commit 2ac42bf with an empty build folder, 7,868 s in all. It laid out the
+tile of R27 (DEF 2095ecd0, GDS 9d22c34d) and the top of R43 (DEF b6cfc06b,
+GDS 76ee409b), the same files as the working build, rebuilt release 1.2, and
+``make check-base`` found release 1.2's MD5 sums on its tile and top.
+
+The tile's whole run (S59):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 336 s
+   PASS  slack        30 of 30 items passed, 322 s
+   PASS  drc          3 of 3 items passed, 1089 s
+   PASS  rtl          6 of 6 items passed, 1207 s
+           note: not a full proof: 4 of 34600 compare points rest on 20000 random cycles (g_tester[0].u_tester.bound_8[0][18], ...)
+   PASS  mutants      2 of 2 items passed, 1217 s
+           note: survivor 8 (all): rtl/rtt_exact_divide.sv:27: bit 0 of a constant inverted in 'count = 7'(96 - i);' ...
+           note: survivor 99 (control): rtl/rtt_tile_stream.sv:229: g_tester[0].u_tester.rst_n stuck at 1 in 'if (!rst_n) begin' ...
+           note: survivor 105 (control): rtl/rtt_exact.sv:642: 'mul_valid && !(phase[0] || ... || phase[4])' stuck at 1 ...
+   PASS  power        3 of 3 items passed, 1483 s
+   PASS  clocks       10 of 10 items passed, 1567 s
+   PASS  ir           2 of 2 items passed, 1582 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... power_mw=33.03 period_ns=0.625 setup_slack_ns=0.005354 hold_slack_ns=0.004901 ...
+   SIGNOFF PASS rtt_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The top's whole run (S60):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 301 s
+   PASS  slack        36 of 36 items passed, 389 s
+   PASS  power        4 of 4 items passed, 1199 s
+           note: each rtt_tile counts with the 33.03 mW of its own run
+   PASS  ir           2 of 2 items passed, 1739 s
+           drop/VDD 1.7097 % (at most 2), 12 mV at u_tile_7 (823.224, 99.63)
+           drop/VSS 1.8456 % (at most 2), 12.9 mV at u_tile_2 (238.656, 99.63)
+   PASS  mutants      2 of 2 items passed, 1832 s
+           note: survivors 1, 18, 20, 22 (all) and 91, 92, 102 (control)
+   PASS  clocks       16 of 16 items passed, 3036 s
+           port_skew/func/SS/clk: 0.018378 ns (at most 0.03125), u_results.u_hit_output.head[17]$_DFFE_PP_/CLK at 0.541, mean 0.5226
+   PASS  drc          3 of 3 items passed, 5157 s
+           note: the deck ran on 348 of the die's 1740 windows; --seed draws others
+   PASS  goals        6 of 6 items passed, 0 s
+           period_ns 0.625 (at most 0.625); period_axi_clk_ns 1.25 (at most 1.25); power_mw 368.2 (at most 377.7)
+   figures: ... power_mw=368.2 period_ns=0.625 setup_slack_ns=0.00737 hold_slack_ns=0.007872 ...
+   SIGNOFF PASS alloa_rtt: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The tile draws 33.03 mW on the workload at 625 ps (goal 33.9; 1.2: 29.63)
+and the top 368.2 mW (goal 377.7; 1.2: 333.3). Setup slack at SS is +5.4 ps
+at the tile and +7.4 ps at the top, hold slack at FF +4.9 ps and +7.9 ps.
+Mutants: tile 29 of 30 and 18 of 20 in control, top 26 of 30 and 17 of 20
+(bars 85% and 70%); each survivor is a row of the specification's
+"Surviving mutants", "Release 1.3". The command's lumped tile node reads
+1.85% on VSS and 1.71% on VDD (1.2: 1.66% and 1.53%), under the 2%, with the
+tile at 33.03 mW. ``signoff/pending`` is empty.
+
+The own checks of ``make signoff`` in the same build, all passed:
+
+.. code-block:: text
+
+   rtt_tile/final.def: OK ... alloa_rtt/final.gds: OK   (the rebuilt 1.2)
+   check_floorplan rtt_tile: 19 passed, 0 failed
+   check_floorplan alloa_rtt: 56 passed, 0 failed
+   rtt_tile: routed worst setup slack 1.0 ps, hold 5.5 ps, 0 router DRC violations
+   alloa_rtt: routed worst setup slack 6.3 ps, hold 7.9 ps, 0 router DRC violations
+   build/gate/rtt_tile/scan_shift: scan shift passed: 4 chains, 3134 cycles
+   build/gate/alloa_rtt/scan_shift: scan shift passed: 37 chains, 3134 cycles
+   build/gate/rtt_tile/reset_x: reset check passed: 200 cycles after 16 of reset
+   build/gate/alloa_rtt/reset_x: reset check passed: 200 cycles after 32 of reset
+   SS pass     worst setup slack 5.2 at SS        (flat timing)
+   FF pass     worst hold slack 6.5 at FF
+   SS pass     axi_clk mean 526.9 against clk mean 518.3 at the bridge, +8.6, within 30
+   FF pass     axi_clk mean 311.1 against clk mean 310.2 at the bridge, +0.9, within 30
+   pass VDD: 1.07% (7.5 mV) at hold37905 (449.1450, 184.9500), at most 2.0%, tiles' nodes left out
+   pass VSS: 1.46% (10.2 mV) at u_stream.u_leaf_buffer.g_bank\[0\].data_register\[65\]$_DFF_P_, at most 2.0%, tiles' nodes left out
+   rtt_tile: 12 hand-off files, VDD and VSS pins on M5, MANIFEST written
+   vt-mix: tile 8.8% SLVT, 59.7% RVT; top 8.7% SLVT, 59.7% RVT after recovery (runs/vt-mix.rst)
+
+``make power-report`` on S59 and S60 gives the tile clock 4.72, registers
+13.80, logic 14.41 and leakage 0.09 mW (1.2: 4.34, 12.12, 13.11, 0.06), and
+the top's own cells and memories 104.0 mW: clock 5.55, registers 9.94,
+logic 12.71, memories 74.39, leakage 1.38 (1.2: 4.94, 8.89, 10.83, 70.3,
+1.35); the eight tiles 264.2 mW (1.2: 237.1).
+
+Release bars (S61)
+------------------
+
+``signoff run signoff/alloa_rtt.toml --release --seed 4`` in the same
+checkout (the rule ``make release-alloa_rtt SEED=4`` of commit e080130),
+so that its DRC would draw other windows. The seed also draws other mutants,
+and that draw failed the bar:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2102 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivor 4 (all): rtl/rtt_exact_divide.sv:181: u_tile_5.u_exact.u_divide.residual_sum[7] stuck at 1
+           note: survivor 9 (all): rtl/alloa_retire.sv:106: bit 3 of 'done_group[(i + 1) % GROUPS]' inverted
+           note: survivor 12 (all): rtl/rtt_ray_registers.sv:49: u_tile_3.u_rays.load_tester inverted
+           note: survivor 24 (all): rtl/alloa_hit_table.sv:34: u_results.u_hit_table.u_bank_1.read_enable stuck at 1
+           note: survivor 25 (all): rtl/alloa_leaf_buffer.sv:134: ...g_part[4].record_null stuck at 0
+           note: survivor 93 (control): rtl/rtt_exact_divide.sv:175: the divide gate's term stuck at 1
+           note: survivor 104 (control): rtl/rtt_exact.sv:80: 'phase[3] && rnd_valid' stuck at 1 in the stall
+           note: survivor 109 (control): rtl/alloa_leaf_reader.sv:277: u_stream.u_leaf_reader.window[353] stuck at 0
+   PASS  drc          3 of 3 items passed, 4642 s
+   SIGNOFF FAIL alloa_rtt (not signed off): 30 passed; failed: mutants
+
+The failure stays as run. Unit-bench mutants now catch 9
+(``done_group_bit3``, result side), 12 (``load_tester_inverted``, tile), 93
+(``divide_on_run``) and 104 (``stall_on_out_valid``, both exact unit); 24
+is of the kind of the specification's surviving mutant 22; 4, 25 and 109
+have no test and were not analysed. The tile's release bars were not run.
+
+Release 1.2's clocks (S63, S64)
+-------------------------------
+
+``make at-680-LEVEL`` (``CLOCK_PERIOD=680 signoff run ... --only
+slack,clocks``): the tile's in the working build, whose layout files have
+the same MD5 sums as the clean checkout's, and the top's in the clean
+checkout. The written figures show the period that the SDC read:
+
+.. code-block:: text
+
+   tile: PASS slack 30 of 30, clocks 10 of 10; period_ns=0.68 setup_slack_ns=0.060354 hold_slack_ns=0.004901
+   top:  PASS slack 36 of 36, clocks 16 of 16; period_ns=0.68 setup_slack_ns=0.06237 hold_slack_ns=0.007872
+
+The 1.3 views therefore serve the 1.47 GHz part too.
+
+DRC windows of release 1.3
+--------------------------
+
+Every draw passed. The top, from ``flow/drc_windows.py --coverage`` over
+S60, S61 (seed 4) and a draw of seed 5 in the working build (11,008 s):
+
+.. code-block:: text
+
+   S60: 348 new, 348 distinct so far
+   S61: 187 new, 535 distinct so far
+   seed5: 140 new, 675 distinct so far
+   all runs: 675 distinct windows of 1740
+   unchecked: 1065 windows: 37 in the AXI column, 477 in the tiles 0 to 3, 80 in the hub, 471 in the tiles 4 to 7
+
+Draws of seeds 2, 3, 6 and 7 beside the whole run were stopped when memory
+ran short, so two further seeds were drawn, not six. The tile, over S59 and
+seeds 1 to 4 (1,937 to 2,301 s each, two at a time):
+
+.. code-block:: text
+
+   S59: 36 new, 36 distinct so far
+   seed1: 27 new, 63 distinct so far
+   seed2: 21 new, 84 distinct so far
+   seed3: 11 new, 95 distinct so far
+   seed4: 13 new, 108 distinct so far
+   all runs: 108 distinct windows of 160
+
+The 52 tile windows and 1,065 top windows that no draw reached were not
+checked on release 1.3.

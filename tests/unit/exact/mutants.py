@@ -40,6 +40,9 @@ MUTANTS = {
     "sum_every_phase": (SUM_START, "1'b1"),
     # the tile's control survivor 105 of the sign-off's draw: the sums open on every run cycle
     "sum_on_run": ("mul_valid && " + SUM_START, "1'b1"),
+    # survivors 93 and 104 of the top's release-bars draw (seed 4)
+    "divide_on_run": ("rtt_exact_divide.sv", "(div_valid && !phase[0] && !phase[1] && !phase[2] && !phase[3])", "1'b1"),
+    "stall_on_out_valid": ("assign stall = phase[3] && rnd_valid && out_valid;", "assign stall = out_valid;"),
     "product_no_div": (PRODUCT, "(run && mul_valid && !phase[0])"),
     "product_tail_phase1": (PRODUCT, "(run && ((mul_valid && !phase[0]) || (div_valid && phase[1])))"),
     "product_in_phase0": (PRODUCT, "(run && (mul_valid || (div_valid && phase[0])))"),

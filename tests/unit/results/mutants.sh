@@ -43,6 +43,7 @@ mutant id_ignored results alloa_commit.sv 's/return {a\[31:0\], a\[47:32\]} < {b
 mutant queue_room_ignored results alloa_retire.sv 's/assign retire_request = active \&\& loaded \&\& remaining != .0 \&\& room;/assign retire_request = active \&\& loaded \&\& remaining != '"'"'0;/'
 mutant last_winner_held results alloa_result_arbiter.sv 's/      if (|pop) begin/      if (!(|pop)) begin/'
 mutant winner_bit_stuck results alloa_result_arbiter.sv 's/      winner_data = winner_data | ({RESULT_BITS{winner\[i\]}} \& head_data\[i\]);/      winner_data = winner_data | ({RESULT_BITS{winner[i]}} \& head_data[i]) | {{(RESULT_BITS - 29){1'"'"'b0}}, head_data[i][28] \&\& i == 3, 28'"'"'b0};/'
+mutant done_group_bit3 results alloa_retire.sv 's/        done_group\[i\] <= done_group\[(i + 1) % GROUPS\];/        done_group[i] <= done_group[(i + 1) % GROUPS] ^ 4'"'"'b1000;/'
 mutant round_robin_1_0 strict alloa_result_arbiter.sv 's/winner_code\[i\] = |(winner \& TILES'"'"'((2 << i) - 1));/winner_code[i] = winner[i];/'
 mutant load_at_start results alloa_retire.sv 's/if (active \&\& !loaded) begin/if (start) begin/; s/lane_live\[group \* 16 +: 16\]/lane_live[done_group[0] * 16 +: 16]/; s/written\[group \* 16 +: 16\]/written[done_group[0] * 16 +: 16]/'
 mutant ready_in_axi_reset top alloa_axi.sv 's/      s_axi_arready <= 1.b0;/      s_axi_arready <= 1'"'"'b1;/'

@@ -66,6 +66,8 @@ MUTANTS = {
     "result_drops_hold": ("rtt_tile_results.sv",
                           "assign output_free = !res_valid || res_ready;",
                           "assign output_free = 1'b1;"),
+    # survivor 12 of the top's release-bars draw (seed 4), inside tile 3
+    "load_tester_inverted": ("rtt_ray_registers.sv", "    load_tester <= rl_tester;", "    load_tester <= !rl_tester;"),
     "refusal_without_reset": ("rtt_tile_stream.sv",
                               "      refuse_valid <= 1'b0;\n", "      refuse_valid <= refuse;\n"),
     "store_read_one_late": ("rtt_tile_stream.sv",

@@ -11,112 +11,145 @@ the distance once to FP32. The block is hardened on ASAP7 at 1.47 GHz as two
 levels: the tile `rtt_tile`, placed eight times, and the top `alloa_rtt` with
 ten SRAMs.
 
-![Routed top level of release 1.2, run R19](runs/alloa_rtt_routed.png)
+![Routed top level of release 1.3, run R43](runs/alloa_rtt_routed.png)
 
-The routed top of release 1.2 (R19, as rebuilt in S29), drawn by cell kind
+The routed top of release 1.3 (R43, as rebuilt in S60), drawn by cell kind
 with wires and fill left out: the eight tiles in yellow, the ten SRAMs in
-cyan, the hub's standard cells in green, and in gray the two placement
-regions of the AXI slave (the column at the left edge and its read-out
-block in the hub).
+cyan, the hub's standard cells in green, and in gray the placement regions
+of the AXI slave (the column at the left edge with its bridge band at
+mid-height, and its read-out block in the hub).
 
-The design is released as 1.2. The tile and the top both sign off
-(SIGNOFF PASS, runs S31 and S32, from a clean checkout of commit 2f5f5ba),
-and both pass under the release bars (S33, S34); `signoff/pending` is empty. Release 1.2 is release 1.1 (commit
-6f2e101) with its power recovered: three RTL changes in the tile gate
-registers that loaded with nothing to read them, and both levels were laid
-out again on the frozen floorplan (`runs/power.rst`, `doc/release.rst`).
-The tile draws 29.63 mW on the workload instead of 47.26, and the top
-333.3 mW instead of 474.0. The RTL was frozen as of commit 4d6cc5d and
-changed since for release 1.1 and release 1.2 (specification, "RTL
-freeze"), with the strip outline 861.03 x 198.18 um.
+The design is released as 1.3, the 1.6 GHz speed grade: `clk` at 625 ps
+and `axi_clk` at 1,250 ps at SS, 0.63 V, 100 C, with the function of
+release 1.2 cycle for cycle at every port. SIGNOFF PASS in the tile's and the top's whole runs (S59, S60) from a clean checkout of commit 2ac42bf, and `signoff/pending` is empty. The top's release bars, run with DRC seed 4 (S61), failed one check: that seed also drew other mutants, and 25 of 30 were caught (83.3%, bar 85%). The tile's release bars were not run. Release 1.2 (commit
+9207efd) ran at 680 ps; the 1.3 layouts were also timed at its clocks
+(S63, S64). What limited the clock and how each cause was fixed is in
+`runs/speed.rst`, and the release note in `doc/release.rst`. The RTL was
+frozen as of commit 4d6cc5d and changed since for releases 1.1, 1.2 and 1.3
+(specification, "RTL freeze"), with the strip outline 861.03 x 198.18 um.
 
 ## Targets and results
 
 S-runs are whole or partial runs of the sign-off command, R-runs the flow's
-own reports (`runs/runs.rst`, with records in `runs/`). S31 and S32 are the
-tile's and the top's whole runs of `make signoff` from a clean checkout of
-commit 2f5f5ba, release 1.2 (`runs/signoff.rst`, "Release 1.2"). That
-build laid out the tile (R20) and the top (R22) and rebuilt release 1.1 with
-its MD5 sums; the own checks named beside them ran in the same build.
-Release 1.1's figures are those of S17 and S18 (and S21, S22 on its
-rebuild).
+own reports (`runs/runs.rst`, with records in `runs/`). S59 and S60 are the
+tile's and the top's whole runs of `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 2ac42bf, release 1.3 (`runs/signoff.rst`,
+"Release 1.3"). That build laid out the tile (R27) and the top (R43) and
+rebuilt release 1.2 with its MD5 sums; the own checks named beside them ran
+in the same build. Release 1.2's figures are those of S31 and S32.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| power on the workload, tile | at most 42.5 mW (goal) | 29.63 mW (1.1: 47.26) | S31 (1.1: S17) |
-| power on the workload, top | at most 426.6 mW (goal) | 333.3 mW (1.1: 474.0) | S32 (1.1: S18) |
-| tile power by group | | clock 4.34, registers 12.12, logic 13.11, leakage 0.06 mW (1.1: 7.18, 20.67, 19.35, 0.06) | S31, `make power-report` |
-| top's own power by group | | its own cells and memories 96.2 mW: clock 4.94, registers 8.89, logic 10.83, memories 70.3, leakage 1.35 (1.1: 4.86, 8.66, 10.79, 70.3, 1.35); the eight tiles 237.1 (1.1: 378.1) | S32, `make power-report` |
-| throughput, sustained workload | 15.8 tests per cycle | 15.964 (1.1: 15.964) | S31, S32 goals check |
-| results against the reference model | bit for bit | every bench run passes on the RTL and on the synthesized and routed netlists of both levels | S31, S32 gatesim |
-| verdict latency and hit-table update | 16 cycles, one cycle | unchanged: no stage was added or taken out (the stream's 10 stages, the testers' cycles 4 to 13), the stream's assertions `verdict_follows_input` and `testers_in_step` hold in every bench run, and the top's RTL is release 1.1's | S31, S32 bench |
-| result arbiter, strict round robin | no tile served twice while another head waits | holds: unit bench `strict`, the arbiter's assertion in every top bench run | `make units`, S32 bench |
-| line and branch coverage | 90% | tile 100% and 100%, top 99.8% and 99.6% | S31, S32 |
-| mutants caught | 85%, and 70% in control | tile 29 of 30 and 19 of 20, top 27 of 30 and 17 of 20 (1.1: 27 and 18) | S31, S32 |
-| mutants of the new gates and the tile's control | every one caught | tester 6 of 6, exact unit 11 of 11, tile 27 of 27 | `make unit-mutants` |
-| setup slack, every mode and corner | not negative | tile +17.2 ps, top +14.5 ps (func, SS; 1.1: +14.1 and +18.8) | S31, S32 |
-| hold slack, every mode and corner | not negative | tile +6.0 ps, top +3.5 ps (func, FF; 1.1: +7.8 and +7.6) | S31, S32 |
-| flat timing across the hierarchy | not negative | +9.3 ps setup at SS, +4.3 ps hold at FF (1.1: +3.1 and +8.0) | R22, `make flat-timing` |
-| clock skew at the registers | 10% of the period | tile 26 ps, top 36.4 ps | S31, S32 clocks check |
-| port registers against the mean clock arrival | 5% or 30 ps | tile 11.8 ps, top 18.6 ps (func) | S31, S32 clocks check |
-| axi_clk against clk at the bridge | within 30 ps | +12.4 ps at SS, -7.9 ps at FF (1.1: +14.9 and -6.4) | R22, `make clock-report` |
-| static IR drop, tile | 1% | 0.40% | S31 |
-| static IR drop, top, at the command's tile node | 2% | 1.66% on VSS, 1.53% on VDD (1.1: 2.64% and 2.45%, open) | S32 |
-| static IR drop, top's own grid | 2% | 1.20% on VSS and 0.99% on VDD at its cells; 0.63% and 0.93% where it lands on the tiles' pins | S32, `make check-ir` |
-| DRC | no class beyond a stock block's | both levels clean; the tile on 16 draws, 156 of its 160 windows | S31, S32, `make drc-seeds-rtt_tile` |
-| LVS, router DRC, routing | clean | both levels clean | S31, S32 |
-| kept from 1.1 | ports, pins, pin order, outline | unchanged at both levels; the tile's LEF is the same file | S31, S32 frozen check |
-| tile utilization | 68% routed | 69.1% | S31 |
-| strip aspect, outline | at least 4:1, frozen | 4.34 to 1, 170,639 um2 | S32 goals check |
-| SLVT and RVT shares, tile | at most 25%, at least 35% | 5.2%, 68.4% (no recovery) | `make vt-mix`, R20 |
-| SLVT and RVT shares, top | at most 25%, at least 35% | 6.5%, 62.8% after recovery | `make vt-mix`, R22 |
-| routed netlists equal to the RTL | proved | both levels equivalent | `make equivalence`, S31, S32 equiv |
-| scan chains shift, four-state reset | every chain, no unknown control output | 4 tile and 37 top chains shift; both levels come out of reset known | `make scan-shift reset-x` |
-| tile cells | about 38,000 (estimate); at most 76,000 | 52,829 synthesized | S31 |
-| top cells, own logic | about 28,000 (estimate); at most 56,000 | 19,206 synthesized, 37,892 placed | S32 |
-| release 1.0 and 1.1 rebuilt | their MD5 sums | 1.0 base and 1.1 tile and top: all match | `make check-base` |
+| target | limit | release 1.3 (625 ps) | release 1.2 (680 ps) | run |
+|---|---|---|---|---|
+| clock period, both levels | at most 0.625 ns (goal); `axi_clk` at most 1.25 ns at the top (goal) | 0.625 ns; `axi_clk` 1.25 ns | 0.680 ns; 1.36 ns | S59, S60 goals |
+| setup slack, every mode and corner | not negative | tile +5.4 ps, top +7.4 ps | +17.2 ps, +14.5 ps | S59, S60 |
+| hold slack, every mode and corner | not negative | tile +4.9 ps, top +7.9 ps | +6.0 ps, +3.5 ps | S59, S60 |
+| flat timing across the hierarchy | not negative | +5.2 ps at SS (inside a tile; +5.4 ps from the top's inputs, +11.7 ps to its outputs), +6.5 ps at FF | +9.3 ps at SS, +4.3 ps at FF | `make flat-timing` in the S60 build |
+| 1.3 layouts at release 1.2's clocks | not negative | tile +60.4 ps setup, +4.9 ps hold; top +62.4 ps, +7.9 ps; both pass slack and clocks | | S63, S64 |
+| power on the workload, tile | at most 33.9 mW (goal) | 33.03 mW | 29.63 mW | S59 (1.2: S31) |
+| power on the workload, top | at most 377.7 mW (goal) | 368.2 mW | 333.3 mW | S60 (1.2: S32) |
+| energy per test | | top 14.42 pJ; one tile 10.35 pJ | top 14.19 pJ; one tile 10.09 pJ | power over tests per second |
+| tile power by group | | clock 4.72, registers 13.80, logic 14.41, leakage 0.09 mW | clock 4.34, registers 12.12, logic 13.11, leakage 0.06 mW | `make power-report` |
+| top's own power by group | | its own cells and memories 104.0 mW: clock 5.55, registers 9.94, logic 12.71, memories 74.39, leakage 1.38; the eight tiles 264.2 | its own cells and memories 96.2 mW; the eight tiles 237.1 | `make power-report` |
+| throughput, sustained workload | 15.8 tests per cycle | 15.964 a cycle, 25.54 G tests per second | 15.964, 23.48 G | S59, S60 goals check |
+| SLVT and RVT shares, tile | at most 25%, at least 35% | 8.8%, 59.7% (no recovery) | 5.2%, 68.4% | `make vt-mix` (`runs/vt-mix.rst`) |
+| SLVT and RVT shares, top | at most 25%, at least 35% | 8.7%, 59.7% after recovery (29.2% SLVT before) | 6.5%, 62.8% | `make vt-mix` (`runs/vt-mix.rst`) |
+| results against the reference model | bit for bit | every bench run passes on the RTL and on the synthesized and routed netlists of both levels | same | S59, S60 gatesim |
+| verdict latency and hit-table update | 16 cycles, one cycle | unchanged: no stage was added or moved; the stream's assertions `verdict_follows_input` and `testers_in_step` hold in every bench run | same | S59, S60 bench |
+| result arbiter, strict round robin | no tile served twice while another head waits | holds: unit bench `strict`, the arbiter's assertion in every top bench run | same | `make units`, S60 bench |
+| line and branch coverage | 90% | tile 100% and 100%, top 99.8% and 99.6% | tile 100%, top 99.8% and 99.6% | S59, S60 |
+| mutants caught | 85%, and 70% in control | tile 96.7% and 90% (29 of 30, 18 of 20), top 86.7% and 85% (26 of 30, 17 of 20) | tile 29 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | S59, S60 |
+| clock gates' closed states and their mutants | every mutant caught | unit-bench gate checks; tester 18 of 18, exact unit 28 of 28, tile 35 of 35, stream 6 of 6, result side 18 of 18 in `make unit-mutants`; four added after that run (exact unit 2, tile 1, result side 1) were each run alone and caught | tester 6, exact unit 11, tile 27 | `make units`, `make unit-mutants` |
+| clock skew at the registers | 10% of the period | tile 21.4 ps, top 49.9 ps | tile 26 ps, top 36.4 ps | S59, S60 clocks check |
+| port registers against the mean clock arrival | 5% or 30 ps | tile 9.5 ps, top 18.4 ps (func; the hit output's head, on its RVT leaf) | tile 11.8 ps, top 18.6 ps | S59, S60 clocks check |
+| axi_clk against clk at the bridge | within 30 ps | +8.6 ps at SS, +0.9 ps at FF | +12.4 ps at SS, -7.9 ps at FF | `make clock-report` |
+| static IR drop, tile | 1% | 0.45% | 0.40% | S59 |
+| static IR drop, top, at the command's tile node | 2% | 1.85% on VSS, 1.71% on VDD | 1.66% on VSS, 1.53% on VDD | S60 |
+| static IR drop, top's own grid | 2% | 1.46% on VSS and 1.07% on VDD at its cells; 0.70% and 1.04% where it lands on the tiles' pins | 1.20% and 0.99% | `make check-ir` |
+| DRC | no class beyond a stock block's | clean in every draw; top 675 of 1,740 windows in three draws (S60, S61 and seed 5), tile 108 of 160 in five (S59 and seeds 1 to 4) | both clean; tile 156 of 160 windows in 16 draws, top 348 of 1,740 | S59, S60, `make drc-seeds-LEVEL` |
+| LVS, router DRC, routing | clean | both levels clean | same | S59, S60 |
+| kept from 1.2 | ports, pins, pin order, outline | unchanged at both levels | | S59, S60 frozen check |
+| tile utilization | 68% routed | 69.2% | 69.1% | S59 |
+| strip aspect, outline | at least 4:1, frozen | 4.34 to 1, 170,639 um2 | same | S60 goals check |
+| routed netlists equal to the RTL | proved | both levels equivalent | same | `make equivalence`, S59, S60 equiv |
+| scan chains shift, four-state reset | every chain, no unknown control output | 4 tile and 37 top chains shift; both levels come out of reset known | same | `make scan-shift reset-x` |
+| tile cells | about 38,000 (estimate); at most 76,000 | 52,616 synthesized | 52,829 | S59 |
+| top cells, own logic | about 28,000 (estimate); at most 56,000 | 19,228 synthesized, 39,166 placed | 19,206 synthesized | S60 |
+| release 1.2 rebuilt | its MD5 sums | tile and top match | | `make check-base` |
 
+Energy per test is the level's power on the workload over its tests per
+second: 15.964 tests per cycle for the top, an eighth of it for one tile.
 The SRAMs have typical views only, so every timing and power figure whose
 paths pass through them is an estimate.
 
 ## Closed and open
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- The power goals of both levels (`[[goal]]` on `power_mw`), met with the
-  tile's three RTL changes (`runs/power.rst`).
-- `alloa_rtt:ir`. The command still joins each tile's whole current to one
-  row of nodes across the tile, but with the tile at 29.6 mW that row reads
-  1.66% on VSS and 1.53% on VDD (S32), under the 2%, so the row left `signoff/pending`. `make check-ir`
-  still runs as an own check.
-- The ECO stage's timing against the sign-off's (`runs/eco.rst`, "The stage
-  against the checks"): the 10 ps were two different sets of paths, and the
-  6 ps left against the sign-off are the router's extraction, which the
-  stage keeps.
-- DRC of the tile over 16 draws (`make drc-seeds-rtt_tile`): every draw is clean, and 156 of its 160 windows were drawn.
+- The 1.6 GHz grade: `clk` at 625 ps and `axi_clk` at 1,250 ps close at
+  both levels in every mode and corner, in flat timing, and in the clock,
+  skew and bridge checks (`[[goal]]` on `period_ns` and `period_axi_clk_ns`).
+  What limited the clock, by class, and each fix with its gain are in
+  `runs/speed.rst`.
+- The power goals of 1.3 (33.9 mW for the tile, 377.7 mW for the top), with
+  the tile below the 35.7 mW at which the command's lumped tile node would
+  reach the top's 2%.
+- The Vt mix has a record for the release's layouts (`runs/vt-mix.rst`,
+  written by `make vt-mix` with its inputs' sums), which the table above
+  quotes.
+- The clock gates are tested: each unit bench holds its gates' enables to
+  their specified closed states, the four edits of the exact unit that hold
+  a gate open are back in its mutant list and caught, and so are the top's
+  survivor 91 (the product gate stuck open) and the new survivors of the 1.3
+  draws (`make unit-mutants`). One edit stays out, the accumulator gate
+  without `run`, which gives the same enable on every cycle and so changes
+  neither an output nor a gate's activity (`tests/unit/exact/mutants.py`).
+- The five findings on the plan of release 1.3 are rows 18 to 22 of the
+  design review table, each with its test or run.
 
 `signoff/pending` is empty.
 
 Further limits of what was checked:
 
-- Four of the tile's 160 DRC windows were in none of the 16 draws and were
-  not checked on release 1.2 (`runs/signoff.rst`, "DRC windows of the tile").
-- The ECO stage still repairs on the router's extraction, which on the 1.1
-  layout reads the patch's setup 6 ps lower and its hold 2 ps higher than
-  the sign-off does. It is no longer in the top's build.
+- DRC covers part of each 1.3 layout: the top's three draws (the whole
+  run's, the release run's seed 4 and seed 5) reached 675 of its 1,740
+  windows, which leaves 1,065 unchecked: 37 in the AXI column, 80 in the hub
+  and 948 over the tiles (477 over tiles 0 to 3, 471 over tiles 4 to 7). The
+  six further seeds that were planned were not reached: draws of seeds 2, 3, 6 and 7
+  were stopped when memory ran short beside the whole run, and seed 5 took
+  11,008 s. The tile's five draws reached 108 of its 160 windows; 52 are
+  unchecked (`runs/signoff.rst`, "DRC windows of release 1.3").
+- The top's release bars with DRC seed 4 (S61) failed `mutants`: the seed
+  also drew another set of mutants, of which 25 of 30 were caught (83.3%,
+  bar 85%) and 17 of 20 in control. Of its eight survivors, four are now
+  caught by unit-bench mutants (93 `divide_on_run` and 104
+  `stall_on_out_valid` in the exact unit, 12 `load_tester_inverted` in the
+  tile, 9 `done_group_bit3` in the result side), and 24 is of the kind of
+  row 22, a read whose data nothing takes; 4 (`residual_sum[7]` of the
+  divider stuck at 1), 25 (a leaf-buffer part's `record_null` stuck at 0)
+  and 109 (the leaf reader's `window[353]` stuck at 0) are not analysed and
+  have no test. The tile's release bars were not run.
+- Flat timing reads the top's port paths worse than the layout's own
+  timing and the sign-off command's, which time each tile by its views: in
+  flat timing the port budgets count from a tile's register. The flow does
+  not time flat inside its loop; it repairs the port paths to 35 ps and
+  gives the registers behind late inputs later leaves instead
+  (`runs/speed.rst`), and `make flat-timing` checks the result.
+- The flow's repair sessions load the slow and fast corner together, which
+  read `hit_ready` 5 ps worse than a session of the slow corner alone on
+  R40; the sign-off command times one corner a session.
 - The drop is fed at each level's pins as ideal supplies (the tile's M5
-  straps, the top's M9 straps), since no bump map is given.
-- The top's DRC draw covers a fifth of its windows (S32 drew 348 of 1,740). ASAP7 has
-  no antenna rules and no LVS deck: LVS traces metal and vias to the cells'
+  straps, the top's M9 straps), since no bump map is given. ASAP7 has no
+  antenna rules and no LVS deck: LVS traces metal and vias to the cells'
   pins.
-- Surviving mutants: two at the tile (the divider's shift count, shown equivalent, and the refusal's reset, caught by the tile bench's `refusal_without_reset`) and six at the top (S32). Top survivor 91 holds the exact unit's product gate open, which changes power and no output. The others are those of release 1.1 (specification, "Surviving mutants"); the top has one control mutant fewer caught than in 1.1 because that draw now holds the product gate. Control survivor 91 of the top (`|pop`
-  inverted ahead of `last_winner`) breaks the strict order and survives the
-  command's mutant runs, which do not carry the arbiter's assertion; the
-  unit bench's `last_winner_held` catches it, and the top bench has no check
-  of its own that does.
-- Four edits of the exact unit's new enables change no output (listed in
-  `tests/unit/exact/mutants.py`), so no bench can catch them; they are left
-  out of the mutant list with the reason.
+- Survivors of the sign-off's mutant draws that stay (specification,
+  "Surviving mutants", "Release 1.3"): at the tile the divider's shift count
+  (t8), shown equivalent; at the top `edge_v[8]` (1), shown equivalent, the
+  part gate on the inverted clock (20), a timing fault, the hit table's read
+  enable (22) and the rewound null entry's read (102), which change no
+  output. The others are caught by unit benches: t99, t105, 18, 91 and 92.
+- One edit of the exact unit's gates stays out of its mutant list, the
+  accumulator gate without `run`, which gives the same enable on every cycle
+  after reset (`tests/unit/exact/mutants.py`).
 - Every tester slot held a live ray throughout the workload, so the testers'
   gate on an empty slot is not exercised by the power run.
 - The tile's `refuse_seq` outputs feed only an assertion at the top, since the
@@ -124,8 +157,11 @@ Further limits of what was checked:
 - The four-state reset run of the top's RTL runs without the tiles'
   assertions, which an unknown reset does not disable.
 - The `rtl` check pairs the retire queue's first two rows by random runs, not
-  by proof (`[[retimed]]` in `signoff/alloa_rtt.toml`), since synthesis
-  joins them under one name; the flow's equivalence proof covers them.
+  by proof (`[[retimed]]` in `signoff/alloa_rtt.toml`), and at the tile 4 of
+  its 34,600 compare points rest on random cycles; the flow's equivalence
+  proof (`make equivalence`) covers both routed netlists.
+- The ECO stage is no longer in any level's build; `make eco-stage` and
+  `make arbiter-paths` run in the rebuilt release 1.2 tree.
 
 ## Tools
 
@@ -133,7 +169,7 @@ The project needs the sign-off command `signoff` (1.6d), which is its
 sign-off: only SIGNOFF PASS is signed off. It also needs the synthesis,
 layout, simulation and equivalence tools described in
 [tools/README.rst](tools/README.rst), Verilator, OpenROAD (for pictures and
-the floorplan check), ImageMagick, Python 3, and tar and GNU patch for the rebuild of release 1.1. `make model` also needs
+the floorplan check), ImageMagick, Python 3, and tar and GNU patch for the rebuild of release 1.2. `make model` also needs
 Debian's `rumur`.
 
 ## Building and hand-off
@@ -141,21 +177,24 @@ Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of continuous integration (`.ci/run`), 31 minutes on a loaded machine |
-| `make signoff` | every level to GDS, release 1.1 rebuilt, the whole sign-off of each level, the own checks, the hand-off views, the Vt mix and the power report |
-| `make release-LEVEL` | one level under the release bars, where an open item fails |
+| `make signoff` | every level to GDS, release 1.2 rebuilt, the whole sign-off of each level, the own checks, the hand-off views, the Vt mix and the power report (7,868 s from a clean checkout) |
+| `make release-LEVEL` | one level under the release bars, where an open item fails; `SEED=N` draws other DRC windows, and other mutants |
+| `make at-680-LEVEL` | slack and clocks of a level's layout at release 1.2's clocks (`CLOCK_PERIOD=680`) |
+| `make speed-report` | setup ends by class at the flow's stages (`runs/speed.rst`) |
 | `make views` | the hand-off views of both levels in `build/handoff/LEVEL/` |
 | `make vt-mix` | threshold flavours of both levels, before and after recovery |
 | `make model-check` | reference model self-check |
 | `make units` | unit benches of the tester, exact unit, tile, stream and result side |
 | `make function-LEVEL` | design, bench, coverage and mutants by the sign-off command |
 | `make route-LEVEL` | synthesis and layout to the final database, GDS and SPEF |
-| `make release-1-1` | release 1.1 rebuilt in `build/release_1_1` from a copy of the tree with `flow/release_1_2.patch` taken back |
-| `make check-base` | the rebuilt release 1.0 base and release 1.1 tile and top against their MD5 sums |
-| `make eco-stage` | this tree's ECO stage on the rebuilt 1.0 base; its DEF must be release 1.1's |
+| `make release-1-2` | release 1.2 rebuilt in `build/release_1_2` from a copy of the tree with `flow/release_1_3.patch` taken back |
+| `make release-history` | releases 1.0 and 1.1 rebuilt inside that copy by its own check-base, for the record (outside `make signoff`) |
+| `make check-base` | the rebuilt release 1.2 tile and top against their MD5 sums |
+| `make eco-stage` | the ECO stage in the rebuilt release 1.2 tree, on its 1.0 base |
 | `make arbiter-paths` | setup paths from the result arbiter's registers at SS, on the 1.0 base and the 1.1 top |
 | `make power-report` | power by group and unit from each level's last whole sign-off run |
 | `make drc-seeds-LEVEL` | the DRC check on several draws of windows (`SEEDS`), and the windows covered |
-| `make unit-mutants` | mutants of the tile's control and of the gates of release 1.2, each against its unit bench |
+| `make unit-mutants` | mutants of the clock gates, the tile's control and the result side, each against its unit bench |
 | `make check-floorplan`, `make check-routed` | floorplan, scan and threshold targets, and routed slack and router DRC |
 | `make check-ir` | the top's own drop, from the node voltages of its last whole sign-off run |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset run |
@@ -166,8 +205,7 @@ Debian's `rumur`.
 | `make cases` | regenerate the bench's case files from the reference model |
 
 `build/` holds every result and is not committed. Both levels are built
-from this checkout alone; release 1.1 is rebuilt beside them, and release
-1.1 itself still builds from its own commit (6f2e101). Chip integration receives
+from this checkout alone; release 1.2 (commit 9207efd) is rebuilt beside them. Chip integration receives
 the routed databases `build/rtt_tile/10_final.odb` and
 `build/alloa_rtt/10_final.odb`, and from `make views`, for each level in
 `build/handoff/LEVEL/`: `LEVEL.gds`, `LEVEL.lef`, `LEVEL_{SS,TT,FF}.lib`,
