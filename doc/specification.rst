@@ -800,6 +800,38 @@ t105   the accumulator gate open on every running cycle       the exact unit ben
 102    rewound null entry read from its bank                  stays, as row 101
 =====  =====================================================  ==========================================================
 
+The top's release bars with DRC seed 4 (S61) draw other mutants as well, and
+left eight survivors (25 of 30 caught, below the bar of 85%). The run stays
+failed as it was run. Each broken copy below was run alone after it, and its
+unit bench failed on it and passes on the real RTL:
+
+=====  =====================================================  ==========================================================
+no.    change                                                 test or reason
+=====  =====================================================  ==========================================================
+4      the divider's ``residual_sum[7]`` stuck at 1, tile 5   the exact unit bench: a distance rounded one unit in the
+                                                              last place high (``residual_bit7_stuck`` in
+                                                              ``tests/unit/exact/mutants.py``). Why the top bench
+                                                              passes was not checked.
+9      bit 3 of ``done_group`` inverted in the retire unit    the result unit bench: ``done_group_bit3`` in
+                                                              ``tests/unit/results/mutants.sh``
+12     tile 3's ``load_tester`` inverted                      the tile unit bench: ``load_tester_inverted`` in
+                                                              ``tests/unit/tile/mutants.py``
+24     bank 1's hit table read enable stuck at 1              stays, as row 22
+25     bank 0's part 4 record loses its null flag             the stream bench's tag check at the pins, runs ``basic``
+                                                              and ``rewind``: ``part4_null_lost`` in
+                                                              ``tests/unit/stream/mutants.py``
+93     the divide gate's term stuck at 1                      the exact unit bench's gate checks: ``divide_on_run``
+104    the stall taken from ``out_valid`` alone               the exact unit bench: ``stall_on_out_valid``
+109    the null flag of the reader window's entry 16          the stream bench's run ``null_rewind``:
+       stuck at 0 (bit 353 of ``window``)                     ``window16_null_lost``. Entry 16 is the refused entry
+                                                              of a rewind that reaches back the full 17 entries, and
+                                                              only then is its null flag read from there. That needs
+                                                              a refused null entry followed by 16 entries without a
+                                                              gap; the test holds each null transfer back and pauses
+                                                              the reader behind it, and needs at least one such
+                                                              rewind. Without the test, no stream run reached it.
+=====  =====================================================  ==========================================================
+
 Why the edge functions have no low bits
 ---------------------------------------
 

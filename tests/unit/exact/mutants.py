@@ -19,6 +19,16 @@ PRODUCT = "(run && ((mul_valid && !phase[0]) || (div_valid && phase[0])))"
 SHEAR_BASE = "(run && mul_valid && (phase[1] || phase[2] || phase[3]))"
 OPERAND = ".enable    (run && mul_valid),"
 INPUT = ".enable    (run && phase[15]),"
+# the divider's residual registers, as written
+RESIDUAL = (
+    "      residual_sum <= {4'b0, norm_out[97:32]};\n"
+    "      residual_carry <= first_digit ? {{3{divisor[66]}}, divisor} ^ {70{!divisor_negative}} : 70'b0;\n"
+    "      quotient_word <= {norm_out[31:6], first_digit};\n"
+    "      quotient_less <= {norm_out[31:6], !first_digit};\n"
+    "      low_sticky <= |norm_out[5:0];\n"
+    "    end else begin\n"
+    "      residual_sum <= sum_next;\n"
+)
 
 # Name: text as written in rtt_exact.sv, text of the broken rule, or the file
 # first for a change in another file. Many of them leave every output as it
@@ -43,6 +53,10 @@ MUTANTS = {
     # survivors 93 and 104 of the top's release-bars draw (seed 4)
     "divide_on_run": ("rtt_exact_divide.sv", "(div_valid && !phase[0] && !phase[1] && !phase[2] && !phase[3])", "1'b1"),
     "stall_on_out_valid": ("assign stall = phase[3] && rnd_valid && out_valid;", "assign stall = out_valid;"),
+    # survivor 4 of the top's release-bars draw (seed 4), in tile 5: the residual's
+    # bit 7 stuck at 1, from the first step on
+    "residual_bit7_stuck": ("rtt_exact_divide.sv", RESIDUAL, RESIDUAL.replace(";\n", " | 70'h80;\n", 1)
+                            .replace("residual_sum <= sum_next;", "residual_sum <= sum_next | 70'h80;")),
     "product_no_div": (PRODUCT, "(run && mul_valid && !phase[0])"),
     "product_tail_phase1": (PRODUCT, "(run && ((mul_valid && !phase[0]) || (div_valid && phase[1])))"),
     "product_in_phase0": (PRODUCT, "(run && (mul_valid || (div_valid && phase[0])))"),

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds one clock gate of the hub's broadcast or ray-load registers open on
-more cycles at a time, in a copy of rtl/, and runs the stream bench on it.
-Every broken gate must make the bench fail."""
+more cycles at a time, or loses a null flag of the leaf buffer or reader, in
+a copy of rtl/, and runs the stream bench on it. Every broken copy must make
+the bench fail."""
 
 import argparse
 import concurrent.futures
@@ -29,6 +30,13 @@ MUTANTS = {
     "ray_west_empty_lane": ("alloa_ray_loader.sv", RAY_WEST, "(drive & drive_west)"),
     "ray_east_either_half": ("alloa_ray_loader.sv", RAY_EAST, "(drive & flight_live)"),
     "ray_west_stuck_open": ("alloa_ray_loader.sv", RAY_WEST, "(1'b1)"),
+    # Survivors 25 and 109 of the top's release-bars draw (seed 4), not gates:
+    # the null flag of bank 0's part record 4 stuck at 0, and the null flag of
+    # the window's entry 16 (bit 353 of the window) stuck at 0
+    "part4_null_lost": ("alloa_leaf_buffer.sv", "record_null <= head_null;",
+                        "record_null <= head_null & !(bank == 0 && part == 4);"),
+    "window16_null_lost": ("alloa_leaf_reader.sv", "      window <= {window[DEPTH-2:0], new_entry};\n",
+                           "      begin window <= {window[DEPTH-2:0], new_entry}; window[16].is_null <= 1'b0; end\n"),
 }
 
 
@@ -63,7 +71,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="mutants to run (all by default)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "stream", "mutants"))
-    parser.add_argument("--runs", default="basic 1,rewind 1", help="bench runs as TEST SEED, comma-separated")
+    parser.add_argument("--runs", default="basic 1,rewind 1,null_rewind 1", help="bench runs as TEST SEED, comma-separated")
     parser.add_argument("--jobs", type=int, default=4, help=f"copies built at once, sharing {THREADS} threads")
     args = parser.parse_args()
 

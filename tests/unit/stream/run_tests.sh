@@ -63,6 +63,7 @@ runs=(
   "long_pause_same_bank 1"
   "ray_reuse 1" "ray_reuse 2"
   "ray_reuse_leaves 1" "ray_reuse_leaves 2"
+  "null_rewind 1" "null_rewind 2"
   "abort 1" "abort 2"
   "throughput 1" "throughput_tight 1"
 )

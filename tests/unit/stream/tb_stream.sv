@@ -131,6 +131,9 @@ module tb_stream;
   int     measure;
   int     measure_min_centi;
   int     refuse_ends;
+  int     refuse_nulls;
+  int     null_leaf_delay;
+  int     null_pause;
   int     again_pm;
   int     violate_lanes;
 
@@ -315,13 +318,19 @@ module tb_stream;
   end
 
   // Traversal unit: leaves
+  // With null_leaf_delay, a null transfer waits that many cycles after the
+  // leaf before it, so that the next group's rays are loaded by the time the
+  // reader takes the null entry, and the next group's entries follow it
+  // without a gap.
   int leaf_position = 0;
+  int leaf_taken_cycle = 0;
 
   always @(posedge clk) begin
     bit presenting;
     presenting = leaf_valid;
     if (rst_n && leaf_valid && leaf_ready) begin
       leaf_position++;
+      leaf_taken_cycle = cycle;
       presenting = 1'b0;
     end
     if (rst_n && !presenting && leaf_position < leaf_queue.size() && !chance(leaf_gap_pm)) begin
@@ -329,7 +338,8 @@ module tb_stream;
       bit first_of_instance;
       item = leaf_queue[leaf_position];
       first_of_instance = (leaf_position == 0) || (leaf_queue[leaf_position - 1].instance_index != item.instance_index);
-      if (!first_of_instance || rays_done.exists(int'(item.instance_index)))
+      if ((!first_of_instance || rays_done.exists(int'(item.instance_index)))
+          && !(item.null_flag && cycle < leaf_taken_cycle + null_leaf_delay))
         presenting = 1'b1;
     end
     leaf_valid <= presenting;
@@ -355,6 +365,10 @@ module tb_stream;
     end else begin
       if (cycle >= pause_until && chance(pause_pm))
         pause_until = cycle + pick(pause_low, pause_high);
+      // A null transfer on the leaf port holds the reader while the next
+      // group's leaves and rays come in behind it.
+      if (null_pause != 0 && leaf_valid && leaf_null && cycle >= pause_until)
+        pause_until = cycle + null_pause;
       pause <= (cycle < pause_until);
     end
   end
@@ -431,6 +445,11 @@ module tb_stream;
           end
           if (!plan_refuse.exists(key) && refuse_ends != 0 && tile == 0 && n < expect_end.size() && expect_end[n]
               && expect_instance[n] % 3 == 1) begin
+            refuse = 1'b1;
+            plan_refuse[key] = 0;
+          end
+          if (!plan_refuse.exists(key) && refuse_nulls != 0 && tile == TILES - 1 && n < expect_null.size()
+              && expect_null[n]) begin
             refuse = 1'b1;
             plan_refuse[key] = 0;
           end
@@ -536,6 +555,9 @@ module tb_stream;
   int      last_epoch = 0;
   int      broadcasts = 0;
   int      rewinds_seen = 0;
+  // Rewinds of 17 entries, the farthest, whose refused entry is null: the
+  // reader then takes the entry's null flag from the window's oldest place
+  int      cover_far_null_rewinds = 0;
   int      first_broadcast = -1;
   int      last_broadcast = -1;
   int      pause_history[int];
@@ -596,6 +618,8 @@ module tb_stream;
               fail($sformatf("rewind went to entry %0d, the refused entry is %0d", n, owed));
             if (highest - n + 1 > REACH)
               fail($sformatf("rewind distance %0d", highest - n + 1));
+            if (highest - n + 1 == REACH && expect_null[n])
+              cover_far_null_rewinds++;
             while (room_all_at.exists(room_cycle) && !room_all_at[room_cycle])
               room_cycle++;
             if (cycle < room_cycle + 5)
@@ -953,6 +977,9 @@ module tb_stream;
     measure = 0;
     measure_min_centi = 0;
     refuse_ends = 0;
+    refuse_nulls = 0;
+    null_leaf_delay = 0;
+    null_pause = 0;
     again_pm = 0;
     violate_lanes = 0;
 
@@ -1085,6 +1112,21 @@ module tb_stream;
         measure = 1;
         measure_min_centi = 1580;
       end
+      "null_rewind": begin
+        instances = 80;
+        triangles_low = 20;
+        triangles_high = 40;
+        leaf_low = 4;
+        leaf_high = 8;
+        null_pm = 300;
+        leaf_gap_pm = 0;
+        ray_gap_pm = 0;
+        free_low = 1;
+        free_high = 5;
+        refuse_nulls = 1;
+        null_leaf_delay = 80;
+        null_pause = 60;
+      end
       "abort": begin
         instances = 60;
         triangles_low = 32;
@@ -1183,6 +1225,7 @@ module tb_stream;
              cover_pending_blocks, cover_recent_blocks, cover_port_blocks);
     $display("coverage: rewinds %0d (into the other bank %0d, during re-reads %0d, of 17 entries %0d), joint refusals %0d, stale refusals %0d",
              cover_rewinds, cover_cross_rewinds, cover_nested_rewinds, cover_far_rewinds, cover_joint_refusals, cover_stale_refusals);
+    $display("coverage: rewinds of 17 entries to a null entry %0d", cover_far_null_rewinds);
     $display("coverage: ray loads cancelled %0d, cycles a ray waited for its group %0d, cycles leaves waited for a group in use %0d",
              cover_aborts, cover_ray_holds, cover_early_leaves);
     case (test_name)
@@ -1211,6 +1254,7 @@ module tb_stream;
         need("cycles leaves waited for a group in use", cover_early_leaves, 50);
       end
       "abort": need("ray loads cancelled", cover_aborts, 1);
+      "null_rewind": need("rewinds of 17 entries to a null entry", cover_far_null_rewinds, 1);
       default: begin
       end
     endcase
