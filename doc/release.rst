@@ -10,7 +10,8 @@ and ``axi_clk`` at 1,250 ps at SS, 0.63 V, 100 C, where release 1.2 ran at
 680 and 1,360 ps. The function is release 1.2's, cycle for cycle at every
 port. Its design and scripts are those of commit 2ac42bf, from which ``make
 signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout with an empty build
-folder (runs S59 and S60), followed by the top's release bars (S61) and
+folder (runs S59 and S60), followed by the release bars of the top (S61)
+and of the tile (S62, after the records of commit 130bac9) and
 the timing of both layouts at release 1.2's clocks (S63, S64), in the same
 checkout (Runs, "Sign-off of the levels", "Release 1.3").
 
@@ -51,7 +52,7 @@ What checked it
 
    "tile, whole run S59", "SIGNOFF PASS, 28 passed; period 0.625 ns, 33.03 mW (goal 33.9), setup +5.4 ps, hold +4.9 ps"
    "top, whole run S60", "SIGNOFF PASS, 30 passed; period 0.625 ns and ``axi_clk`` 1.25 ns, 368.2 mW (goal 377.7), setup +7.4 ps, hold +7.9 ps; ``frozen``, ``ir`` (1.85% and 1.71% at the tile node) and every other check pass"
-   "release bars S61 (top), S62 (tile)", "top with DRC seed 4 (S61): SIGNOFF FAIL, 30 passed; failed: mutants, since the seed drew other mutants and 25 of 30 were caught (83.3%, bar 85%). The tile's release bars were not run."
+   "release bars S61 (top), S62 (tile)", "top with DRC seed 4 (S61): SIGNOFF FAIL, 30 passed; failed: mutants, since the seed drew other mutants and 25 of 30 were caught (83.3%, bar 85%). Tile with DRC seed 5 (S62): SIGNOFF PASS, 29 passed; mutants 100%, 95% in control (survivor 102, since caught by the tile unit bench)."
    "release 1.2's clocks, S63 (tile), S64 (top)", "tile: setup +60.4 ps, hold +4.9 ps, slack and clocks pass (S63); top: +62.4 ps, +7.9 ps, pass (S64)"
    "``frozen`` against release 1.2's layouts", "tile and top: ports, pins, pin order and outline unchanged"
    "``make check-base``", "the rebuilt release 1.2 tile and top have their MD5 sums"
@@ -69,10 +70,10 @@ What is open
 ------------
 
 - The top's release bars with DRC seed 4 (S61) fail ``mutants`` (25 of 30,
-  bar 85%). Four of its eight survivors now have unit-bench mutants that
-  catch them, one is of the kind of the specification's row 22, and three
-  (4, 25, 109) have neither a test nor an analysis (README, "Closed and
-  open"). The tile's release bars were not run.
+  bar 85%), as run; the top bench is locked, so that draw fails the same way
+  again. Seven of its eight survivors now have unit-bench mutants that catch
+  them, and one is of the kind of the specification's row 22 (README,
+  "Closed and open"). The tile's release bars (S62) pass.
 - DRC covers 675 of the top's 1,740 windows in three draws (1,065 unchecked:
   37 in the AXI column, 80 in the hub, 948 over the tiles) and 108 of the
   tile's 160 in five draws; the six further top seeds that were planned were

@@ -832,6 +832,12 @@ no.    change                                                 test or reason
                                                               rewind. Without the test, no stream run reached it.
 =====  =====================================================  ==========================================================
 
+The tile's release bars with DRC seed 5 (S62) passed, with one control
+survivor, t102: the replay queue's ``space_next`` taken as 1 whenever the
+verdict does not push (``space_kept[2]`` stuck at 1). The tile unit bench's
+check that ``room`` is exactly the free space for two replays and an end
+catches it: ``space_next_kept_stuck`` in ``tests/unit/tile/mutants.py``.
+
 Why the edge functions have no low bits
 ---------------------------------------
 

@@ -109,6 +109,7 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S59, "clean checkout of commit 2ac42bf (release 1.3), R27", tile, "whole, PASS (1582 s)", +5.4, 0, +4.9, 0, 0, "9,820", signoff.rst
    S60, same (R43), top, "whole, PASS (5157 s)", +7.4, 0, +7.9, 0, 0, "5,683 cells, 124,739 macros", signoff.rst
    S61, same (R43), top, "release bars with seed 4, FAIL (mutants 25 of 30)", , , , , , , signoff.rst
+   S62, "same checkout at 130bac9 (R27)", tile, "release bars with seed 5, PASS (4651 s)", +5.4, 0, +4.9, 0, 0, "9,820", signoff.rst
    S65 to S68, "R27 (working build)", tile, "drc only, seeds 1 to 4, all pass; 108 of 160 windows with S59", , , , , 0, , signoff.rst
    S69, "R43 (working build)", top, "drc only, seed 5, pass (11,008 s); 675 of 1,740 windows with S60 and S61", , , , , 0, , signoff.rst
    S63, "R27 (the same files, in the working build)", tile, "slack and clocks at 680 ps, PASS", +60.4, , +4.9, , , , signoff.rst

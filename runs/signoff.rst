@@ -744,6 +744,32 @@ The failure stays as run. Unit-bench mutants now catch 9
 is of the kind of the specification's surviving mutant 22; 4, 25 and 109
 have no test and were not analysed. The tile's release bars were not run.
 
+Release bars of the tile (S62)
+------------------------------
+
+``signoff run signoff/rtt_tile.toml --release --seed 5 -j 3 --out
+build/signoff/rtt_tile.release`` (the rule ``make release-rtt_tile SEED=5``
+with three threads) in the same checkout, brought to commit 130bac9, whose
+changes since 2ac42bf are records and unit tests only, so the build's
+layout stood (DEF 2095ecd0, GDS 9d22c34d). 4,651 s:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1678 s
+   PASS  drc          3 of 3 items passed, 4376 s
+   PASS  mutants      2 of 2 items passed, 4651 s
+           note: survivor 102 (control): rtl/rtt_replay_queue.sv:69: u_queue.space_kept[2] stuck at 1 in
+                 'push ? space_pushed[T] : space_kept[T]', in the logic of u_queue.space_next
+   SIGNOFF PASS rtt_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Its figures are S59's: power 33.03 mW, setup +5.4 ps, hold +4.9 ps, skew
+21.4 ps, port registers 9.5 ps, the drop 0.45%. Seed 5's draw caught all
+mutants and 19 of 20 in control (95%). The survivor holds the replay queue's
+next-cycle space flag high whenever the verdict does not push, so ``room``
+rises while the queue is too full for two replays; the tile unit bench's
+check that ``room`` is exactly the free space catches it
+(``space_next_kept_stuck`` in ``tests/unit/tile/mutants.py``, run alone).
+
 Release 1.2's clocks (S63, S64)
 -------------------------------
 

@@ -68,6 +68,10 @@ MUTANTS = {
                           "assign output_free = 1'b1;"),
     # survivor 12 of the top's release-bars draw (seed 4), inside tile 3
     "load_tester_inverted": ("rtt_ray_registers.sv", "    load_tester <= rl_tester;", "    load_tester <= !rl_tester;"),
+    # control survivor 102 of the tile's release-bars draw (seed 5): the queue's
+    # space flag for the next cycle high whenever the verdict does not push
+    "space_next_kept_stuck": ("rtt_replay_queue.sv", "assign space_next = push ? space_pushed[T] : space_kept[T];",
+                              "assign space_next = push ? space_pushed[T] : 1'b1;"),
     "refusal_without_reset": ("rtt_tile_stream.sv",
                               "      refuse_valid <= 1'b0;\n", "      refuse_valid <= refuse;\n"),
     "store_read_one_late": ("rtt_tile_stream.sv",

@@ -21,7 +21,7 @@ mid-height, and its read-out block in the hub).
 
 The design is released as 1.3, the 1.6 GHz speed grade: `clk` at 625 ps
 and `axi_clk` at 1,250 ps at SS, 0.63 V, 100 C, with the function of
-release 1.2 cycle for cycle at every port. SIGNOFF PASS in the tile's and the top's whole runs (S59, S60) from a clean checkout of commit 2ac42bf, and `signoff/pending` is empty. The top's release bars, run with DRC seed 4 (S61), failed one check: that seed also drew other mutants, and 25 of 30 were caught (83.3%, bar 85%). The tile's release bars were not run. Release 1.2 (commit
+release 1.2 cycle for cycle at every port. SIGNOFF PASS in the tile's and the top's whole runs (S59, S60) from a clean checkout of commit 2ac42bf, and `signoff/pending` is empty. The top's release bars, run with DRC seed 4 (S61), failed one check: that seed also drew other mutants, and 25 of 30 were caught (83.3%, bar 85%). The tile's release bars, run with DRC seed 5 (S62), passed. Release 1.2 (commit
 9207efd) ran at 680 ps; the 1.3 layouts were also timed at its clocks
 (S63, S64). What limited the clock and how each cause was fixed is in
 `runs/speed.rst`, and the release note in `doc/release.rst`. The RTL was
@@ -120,14 +120,20 @@ Further limits of what was checked:
   unchecked (`runs/signoff.rst`, "DRC windows of release 1.3").
 - The top's release bars with DRC seed 4 (S61) failed `mutants`: the seed
   also drew another set of mutants, of which 25 of 30 were caught (83.3%,
-  bar 85%) and 17 of 20 in control. Of its eight survivors, four are now
-  caught by unit-bench mutants (93 `divide_on_run` and 104
-  `stall_on_out_valid` in the exact unit, 12 `load_tester_inverted` in the
-  tile, 9 `done_group_bit3` in the result side), and 24 is of the kind of
-  row 22, a read whose data nothing takes; 4 (`residual_sum[7]` of the
-  divider stuck at 1), 25 (a leaf-buffer part's `record_null` stuck at 0)
-  and 109 (the leaf reader's `window[353]` stuck at 0) are not analysed and
-  have no test. The tile's release bars were not run.
+  bar 85%) and 17 of 20 in control. The failure stands as run; the top bench
+  is locked, so a rerun of that draw would fail the same way. Of its eight
+  survivors, seven are now caught by unit-bench mutants, each run alone: 4
+  `residual_bit7_stuck`, 93 `divide_on_run` and 104 `stall_on_out_valid` in
+  the exact unit, 12 `load_tester_inverted` in the tile, 9 `done_group_bit3`
+  in the result side, 25 `part4_null_lost` and 109 `window16_null_lost` in
+  the stream, the last by the stream bench's new run `null_rewind`. 24 is of
+  the kind of row 22, a read whose data nothing takes (specification,
+  "Surviving mutants"). The flag of 109 is read only by a rewind of the
+  full 17 entries to a null entry, which no stream run reached before
+  `null_rewind`; why the top bench misses 4 and 25 was not analysed.
+- The tile's release bars with DRC seed 5 (S62) passed (29 checks), with
+  one control survivor in that draw (19 of 20), which the tile unit bench
+  now catches (`space_next_kept_stuck`).
 - Flat timing reads the top's port paths worse than the layout's own
   timing and the sign-off command's, which time each tile by its views: in
   flat timing the port budgets count from a tile's register. The flow does
