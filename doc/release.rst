@@ -57,7 +57,7 @@ What checked it
    "``frozen`` against release 1.2's layouts", "tile and top: ports, pins, pin order and outline unchanged"
    "``make check-base``", "the rebuilt release 1.2 tile and top have their MD5 sums"
    "unit benches (``make units``, CI)", "tester, stream, tile, exact unit and results, with the gate checks: all pass"
-   "``make unit-mutants``", "tester 18, exact unit 28, tile 35, stream 6 and result side 18 mutants, all caught; four added after that run for the survivors of S61 were each run alone and caught"
+   "``make unit-mutants``", "on commit 939745d: tester 18, exact unit 31, tile 37, stream 8 and result side 19 mutants, all caught, among them one for each survivor of S61 and S62 that has a test"
    "``make equivalence``", "both routed netlists equivalent to the RTL"
    "own checks of the S60 build", "check-base, floorplan (19 and 56 passed), routed slack and router DRC, the top's own drop (1.46% and 1.07%), flat timing (+5.2 ps at SS, +6.5 ps at FF), clock report (bridge +8.6 and +0.9 ps), scan shift, four-state reset, hand-off views and Vt mix: all pass"
 
@@ -74,11 +74,13 @@ What is open
   again. Seven of its eight survivors now have unit-bench mutants that catch
   them, and one is of the kind of the specification's row 22 (README,
   "Closed and open"). The tile's release bars (S62) pass.
-- DRC covers 675 of the top's 1,740 windows in three draws (1,065 unchecked:
-  37 in the AXI column, 80 in the hub, 948 over the tiles) and 108 of the
-  tile's 160 in five draws; the six further top seeds that were planned were
-  not reached.
-- No continuous-integration dry run was made of the last commits.
+- DRC covers 1,055 of the top's 1,740 windows in seven draws, six of them
+  further seeds (685 unchecked: 27 in the AXI column, 37 in the hub, 621
+  over the tiles), and 152 of the tile's 160 in 14 draws (8 unchecked,
+  listed in runs/signoff.rst).
+
+A continuous-integration dry run of commit 939745d passed its 20 steps in
+1,465 s (runs/ci.rst, C4).
 
 Views
 -----

@@ -95,3 +95,15 @@ run as ``sh .ci/run`` from a fresh clone with an empty HOME, while the
 top's whole sign-off run S13 and two DRC draws shared the machine (load
 average about 38). All 19 steps passed in 1,414 s. The early step took
 476 s at four cores, and the unit benches 761 s.
+
+C4, release 1.3
+===============
+
+Commit 939745d (release 1.3 with the unit tests for the release bars'
+survivors), run as ``env -i HOME=EMPTY PATH=$PATH sh .ci/run`` from a
+fresh clone, while DRC draws of the tile (three threads, in the last
+minutes six) and, in its last minutes, ``make unit-mutants`` shared the
+machine. All 20 steps passed in 1,465 s (from the clone's start to the
+log's last line). Step walls from its summary: function-alloa_rtt 1,000 s,
+units 613 s, route-alloa_rtt 427 s, early 402 s, function-rtt_tile 400 s,
+check-base 369 s, route-rtt_tile 160 s; the rest under 70 s each.

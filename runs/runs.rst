@@ -112,6 +112,8 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S62, "same checkout at 130bac9 (R27)", tile, "release bars with seed 5, PASS (4651 s)", +5.4, 0, +4.9, 0, 0, "9,820", signoff.rst
    S65 to S68, "R27 (working build)", tile, "drc only, seeds 1 to 4, all pass; 108 of 160 windows with S59", , , , , 0, , signoff.rst
    S69, "R43 (working build)", top, "drc only, seed 5, pass (11,008 s); 675 of 1,740 windows with S60 and S61", , , , , 0, , signoff.rst
+   S70 to S73, "R43 (working build)", top, "drc only, seeds 2, 3, 6 and 7, all pass; 1,055 of 1,740 windows with S60, S61 and S69", , , , , 0, , signoff.rst
+   S74 to S81, "R27 (working build)", tile, "drc only, seeds 6 to 13, all pass; 152 of 160 windows with S59, S62 and S65 to S68", , , , , 0, , signoff.rst
    S63, "R27 (the same files, in the working build)", tile, "slack and clocks at 680 ps, PASS", +60.4, , +4.9, , , , signoff.rst
    S64, same (R43), top, "slack and clocks at 680 and 1,360 ps, PASS", +62.4, , +7.9, , , , signoff.rst
 

@@ -788,29 +788,58 @@ The 1.3 views therefore serve the 1.47 GHz part too.
 DRC windows of release 1.3
 --------------------------
 
-Every draw passed. The top, from ``flow/drc_windows.py --coverage`` over
-S60, S61 (seed 4) and a draw of seed 5 in the working build (11,008 s):
+Every draw passed. The top, from ``flow/drc_windows.py --level alloa_rtt
+--coverage`` over S60, S61 (seed 4), a draw of seed 5 in the working build
+(S69, 11,008 s) and ``make drc-seeds-alloa_rtt SEEDS="2 3 6 7" DRC_RUNS=4
+DRC_JOBS=3`` (S70 to S73, four at a time with three threads each, 11,382 to
+11,435 s, nothing else heavy beside them), all on the same layout (DEF
+b6cfc06b, GDS 76ee409b):
 
 .. code-block:: text
 
    S60: 348 new, 348 distinct so far
    S61: 187 new, 535 distinct so far
    seed5: 140 new, 675 distinct so far
-   all runs: 675 distinct windows of 1740
-   unchecked: 1065 windows: 37 in the AXI column, 477 in the tiles 0 to 3, 80 in the hub, 471 in the tiles 4 to 7
+   seed2: 129 new, 804 distinct so far
+   seed3: 96 new, 900 distinct so far
+   seed6: 88 new, 988 distinct so far
+   seed7: 67 new, 1055 distinct so far
+   all runs: 1055 distinct windows of 1740
+   unchecked: 685 windows: 27 in the AXI column, 323 in the tiles 0 to 3, 37 in the hub, 298 in the tiles 4 to 7
 
-Draws of seeds 2, 3, 6 and 7 beside the whole run were stopped when memory
-ran short, so two further seeds were drawn, not six. The tile, over S59 and
-seeds 1 to 4 (1,937 to 2,301 s each, two at a time):
+Six further seeds were drawn beside the whole run's draw (4, 5, 2, 3, 6, 7).
+Each draw takes about three hours of the machine's cores, and the last
+still added 67 windows; further draws were not run, for the time left in
+the session. Of the 685 windows that no draw reached, 37 lie in the hub, 27
+in the AXI column and 621 over the tiles, where the tile's own draws below
+check the tile's layout.
+
+The tile, over S59, seeds 1 to 4 (S65 to S68), S62 (seed 5) and ``make
+drc-seeds-rtt_tile`` with seeds 6 and 7 (S74, S75: 1,820 and 1,860 s, two
+threads each), 8 to 11 (S76 to S79: 1,117, 1,030, 861 and 1,004 s, three
+threads, one at a time) and 12 and 13 (S80, S81: 899 and 869 s, three
+threads each), on DEF 2095ecd0, GDS 9d22c34d:
 
 .. code-block:: text
 
-   S59: 36 new, 36 distinct so far
-   seed1: 27 new, 63 distinct so far
-   seed2: 21 new, 84 distinct so far
-   seed3: 11 new, 95 distinct so far
-   seed4: 13 new, 108 distinct so far
-   all runs: 108 distinct windows of 160
+   S59: 36 new, 36 distinct so far         seed7: 4 new, 130 distinct so far
+   seed1: 27 new, 63 distinct so far       seed8: 8 new, 138 distinct so far
+   seed2: 21 new, 84 distinct so far       seed9: 4 new, 142 distinct so far
+   seed3: 11 new, 95 distinct so far       seed10: 6 new, 148 distinct so far
+   seed4: 13 new, 108 distinct so far      seed11: 3 new, 151 distinct so far
+   S62: 8 new, 116 distinct so far         seed12: 1 new, 152 distinct so far
+   seed6: 10 new, 126 distinct so far      seed13: 0 new, 152 distinct so far
+   all runs: 152 distinct windows of 160
+   unchecked: 8 windows: 3 in the south third, 2 in the middle third, 3 in the north third
+     0,3  x 0.000 to 9.531 um, y 29.241 to 38.988 um
+     0,5  x 0.000 to 9.531 um, y 48.735 to 58.482 um
+     2,5  x 19.062 to 28.593 um, y 48.735 to 58.482 um
+     2,9  x 19.062 to 28.593 um, y 87.723 to 97.470 um
+     0,12  x 0.000 to 9.531 um, y 116.964 to 126.711 um
+     7,13  x 66.717 to 76.248 um, y 126.711 to 136.458 um
+     3,16  x 28.593 to 38.124 um, y 155.952 to 165.699 um
+     4,16  x 38.124 to 47.655 um, y 155.952 to 165.699 um
 
-The 52 tile windows and 1,065 top windows that no draw reached were not
+The last three draws added one window between them, so the tile's draws
+stopped there. The 8 tile windows and 685 top windows listed above were not
 checked on release 1.3.

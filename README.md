@@ -58,14 +58,14 @@ in the same build. Release 1.2's figures are those of S31 and S32.
 | result arbiter, strict round robin | no tile served twice while another head waits | holds: unit bench `strict`, the arbiter's assertion in every top bench run | same | `make units`, S60 bench |
 | line and branch coverage | 90% | tile 100% and 100%, top 99.8% and 99.6% | tile 100%, top 99.8% and 99.6% | S59, S60 |
 | mutants caught | 85%, and 70% in control | tile 96.7% and 90% (29 of 30, 18 of 20), top 86.7% and 85% (26 of 30, 17 of 20) | tile 29 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | S59, S60 |
-| clock gates' closed states and their mutants | every mutant caught | unit-bench gate checks; tester 18 of 18, exact unit 28 of 28, tile 35 of 35, stream 6 of 6, result side 18 of 18 in `make unit-mutants`; four added after that run (exact unit 2, tile 1, result side 1) were each run alone and caught | tester 6, exact unit 11, tile 27 | `make units`, `make unit-mutants` |
+| clock gates' closed states and their mutants | every mutant caught | unit-bench gate checks, with mutants for the survivors of the release bars' draws; tester 18 of 18, exact unit 31 of 31, tile 37 of 37, stream 8 of 8, result side 19 of 19 in `make unit-mutants` on commit 939745d | tester 6, exact unit 11, tile 27 | `make units`, `make unit-mutants` |
 | clock skew at the registers | 10% of the period | tile 21.4 ps, top 49.9 ps | tile 26 ps, top 36.4 ps | S59, S60 clocks check |
 | port registers against the mean clock arrival | 5% or 30 ps | tile 9.5 ps, top 18.4 ps (func; the hit output's head, on its RVT leaf) | tile 11.8 ps, top 18.6 ps | S59, S60 clocks check |
 | axi_clk against clk at the bridge | within 30 ps | +8.6 ps at SS, +0.9 ps at FF | +12.4 ps at SS, -7.9 ps at FF | `make clock-report` |
 | static IR drop, tile | 1% | 0.45% | 0.40% | S59 |
 | static IR drop, top, at the command's tile node | 2% | 1.85% on VSS, 1.71% on VDD | 1.66% on VSS, 1.53% on VDD | S60 |
 | static IR drop, top's own grid | 2% | 1.46% on VSS and 1.07% on VDD at its cells; 0.70% and 1.04% where it lands on the tiles' pins | 1.20% and 0.99% | `make check-ir` |
-| DRC | no class beyond a stock block's | clean in every draw; top 675 of 1,740 windows in three draws (S60, S61 and seed 5), tile 108 of 160 in five (S59 and seeds 1 to 4) | both clean; tile 156 of 160 windows in 16 draws, top 348 of 1,740 | S59, S60, `make drc-seeds-LEVEL` |
+| DRC | no class beyond a stock block's | clean in every draw; top 1,055 of 1,740 windows in seven draws (S60, S61, S69 to S73), tile 152 of 160 in 14 (S59, S62, S65 to S68, S74 to S81) | both clean; tile 156 of 160 windows in 16 draws, top 348 of 1,740 | S59, S60, `make drc-seeds-LEVEL` |
 | LVS, router DRC, routing | clean | both levels clean | same | S59, S60 |
 | kept from 1.2 | ports, pins, pin order, outline | unchanged at both levels | | S59, S60 frozen check |
 | tile utilization | 68% routed | 69.2% | 69.1% | S59 |
@@ -110,14 +110,15 @@ Closed in release 1.3:
 
 Further limits of what was checked:
 
-- DRC covers part of each 1.3 layout: the top's three draws (the whole
-  run's, the release run's seed 4 and seed 5) reached 675 of its 1,740
-  windows, which leaves 1,065 unchecked: 37 in the AXI column, 80 in the hub
-  and 948 over the tiles (477 over tiles 0 to 3, 471 over tiles 4 to 7). The
-  six further seeds that were planned were not reached: draws of seeds 2, 3, 6 and 7
-  were stopped when memory ran short beside the whole run, and seed 5 took
-  11,008 s. The tile's five draws reached 108 of its 160 windows; 52 are
-  unchecked (`runs/signoff.rst`, "DRC windows of release 1.3").
+- DRC covers part of each 1.3 layout: the top's seven draws (the whole
+  run's and six further seeds: 4 in the release run, 5, 2, 3, 6 and 7)
+  reached 1,055 of its 1,740 windows, which leaves 685 unchecked: 27 in the
+  AXI column, 37 in the hub and 621 over the tiles (323 over tiles 0 to 3,
+  298 over tiles 4 to 7). A draw takes about three hours of the machine, and
+  the last still added 67 windows; no more were run in the time left. The
+  tile's 14 draws reached 152 of its 160 windows, the last three adding one
+  between them; the 8 unchecked windows are listed in `runs/signoff.rst`,
+  "DRC windows of release 1.3".
 - The top's release bars with DRC seed 4 (S61) failed `mutants`: the seed
   also drew another set of mutants, of which 25 of 30 were caught (83.3%,
   bar 85%) and 17 of 20 in control. The failure stands as run; the top bench
@@ -200,7 +201,7 @@ Debian's `rumur`.
 | `make arbiter-paths` | setup paths from the result arbiter's registers at SS, on the 1.0 base and the 1.1 top |
 | `make power-report` | power by group and unit from each level's last whole sign-off run |
 | `make drc-seeds-LEVEL` | the DRC check on several draws of windows (`SEEDS`), and the windows covered |
-| `make unit-mutants` | mutants of the clock gates, the tile's control and the result side, each against its unit bench |
+| `make unit-mutants` | mutants of the clock gates and of the survivors of the sign-off's draws (tester, exact unit, tile, stream, result side), each against its unit bench |
 | `make check-floorplan`, `make check-routed` | floorplan, scan and threshold targets, and routed slack and router DRC |
 | `make check-ir` | the top's own drop, from the node voltages of its last whole sign-off run |
 | `make scan-shift`, `make reset-x` | scan shift through every chain and the four-state reset run |
