@@ -11,7 +11,7 @@ has a narrow column at the west end. The function and the protocols are in
 the Alloa-RTT design specification and the Alloa-RTT interfaces.
 
 The block is released as 1.3, the 1.6 GHz grade. The tile and the top sign
-off at 625 ps (SIGNOFF PASS, runs S59 and S60, with ``signoff/pending`` empty; the top's release bars with DRC seed 4 failed on its mutant draw, S61). Run names are those of the run table (Runs) and of
+off at 625 ps (SIGNOFF PASS, runs S59 and S60, with ``signoff/pending`` empty; the top's release bars with DRC seed 4 failed on its mutant draw, S61, and the tile's with seed 5 passed, S62). Run names are those of the run table (Runs) and of
 the sign-off record (Sign-off of the levels). Figures marked R9 were read
 from the routed 1.0 top at 680 ps. Release 1.1 changed none of its pins,
 grid, outline or clock tree, release 1.2 laid the top out anew on the same
