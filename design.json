@@ -88,7 +88,8 @@
       "+test=axi",
       "+test=review",
       "+test=models",
-      "+test=bounds"
+      "+test=bounds",
+      "+test=directed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -317,6 +317,19 @@ age of its read, which is always 16 cycles when the refusal is registered,
 because nothing stalls between a read and the tiles' verdicts; an assertion
 checks the entry's ``seq`` against the tile's ``refuse_seq``.
 
+Replay rate
+-----------
+
+Each tile's replay queue holds eight replays and its end FIFO four group
+ends. The exact unit takes 16 cycles for a replay and starts the next one in
+the cycle after, when one waits, so a busy tile settles a replay every 16
+cycles. A tile refuses an entry only with at least seven replays queued, and
+the hub resumes once every tile has room for two, so a tile that keeps
+refusing stays busy across its rewinds. In a burst that fills every tile's
+queue, the broadcasts therefore span at most 16 cycles for each replay of the
+busiest tile, and a tile that spends longer on its replays holds the whole
+stream back. The bench's ``directed`` run checks this bound on ``CYCLES``.
+
 Leaf buffer
 -----------
 
@@ -675,8 +688,8 @@ no test at the ports can tell it from the design. A broken copy of ``rtl/`` is
 made by the scripts named below, and every test in the tables was seen to fail
 on its copy and to pass on the real RTL.
 
-The tile's mutants are drawn inside ``u_tile_0`` of the top bench, so the top
-bench kills a tile mutant only through tile 0. The top bench cannot see a
+The tile's mutants are drawn in the tile's own RTL, so in the top bench all
+eight tiles carry the drawn change. The top bench cannot see a
 tile's pins, and two of the changes below are visible only there or inside
 one unit, so their tests are unit-bench cases that ``make units`` runs.
 

@@ -48,6 +48,7 @@ module alloa_tb;
   localparam int READ_AT_MOST_ELAPSED = 6;
   localparam int READ_EQUAL_IF_VAR_ZERO = 7;
   localparam int READ_OLD_OR_NEW = 8;
+  localparam int READ_AT_MOST = 9;
 
   // Ports
   logic clk = 1'b0;
@@ -888,6 +889,7 @@ module alloa_tb;
       READ_AT_LEAST_VAR: good = data >= vars[rd_var];
       READ_AT_MOST_ELAPSED: good = longint'(data) <= cycle - marks[rd_var];
       READ_EQUAL_IF_VAR_ZERO: good = (vars[rd_var] != 0) || data == rd_expect;
+      READ_AT_MOST: good = data <= rd_expect;
       READ_OLD_OR_NEW: begin
         if (aw_done && w_done && ar_at == aw_at && ar_at == w_at) begin
           same_cycle_seen = 1'b1;

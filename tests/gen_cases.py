@@ -51,6 +51,7 @@ READ_AT_LEAST = 4
 READ_AT_LEAST_VAR = 5
 READ_AT_MOST_ELAPSED = 6
 READ_EQUAL_IF_VAR_ZERO = 7
+READ_AT_MOST = 9
 
 # Variables of the bench
 VAR_REWINDS = 0
@@ -1252,6 +1253,568 @@ def case_models(model):
     case.end()
     return case
 
+# Directed parts, each aimed at what the other cases leave out
+
+TIE_KINDS = ("tie_down", "tie_up", "tie_down", "exact", "tie_down", "carry")
+SHEAR_Z_LIMIT = 32767
+DEPTH_LIMIT = 30000
+CARRY_FACTORS = ((18631, 1801), (1801, 18631))
+
+
+def odd_in(rng, low, high, residue=None):
+    """An odd number in [low, high], congruent to residue mod 4 if given, or None"""
+    choices = [n for n in range(low | 1, high + 1, 2) if residue is None or n % 4 == residue]
+    return rng.choice(choices) if choices else None
+
+
+def depth_and_shear(rng, kind):
+    """(|a|, |Sz|) whose product |Sz * a| rounds as the kind says.
+
+    On a triangle of constant depth along kz, T = Sz * a * det, so the quotient
+    |T| / |det| is the integer Sz * a and nothing lies below it. A tie needs 25
+    significant bits ending in 1, and the bit above sets the direction of
+    nearest-even."""
+    if kind == "carry":
+        shear_z, depth = rng.choice(CARRY_FACTORS)
+        return depth, shear_z
+    while True:
+        if rng.random() < 0.5:
+            shear_z = rng.randrange(1101, 8192, 2)
+        else:
+            shear_z = rng.randrange(8193, SHEAR_Z_LIMIT + 1, 2)
+        bits = 24 if kind == "exact" else 25
+        low = -(-(1 << (bits - 1)) // shear_z)
+        high = min(((1 << bits) - 1) // shear_z, DEPTH_LIMIT)
+        if low > high:
+            continue
+        if kind == "exact":
+            depth = rng.randint(low, high)
+        else:
+            # Odd times odd is 1 mod 4 when both agree mod 4
+            residue = shear_z % 4 if kind == "tie_down" else (-shear_z) % 4
+            window = max(low, rng.randint(low, high) - 64)
+            depth = odd_in(rng, window, min(high, window + 128), residue)
+            if depth is None:
+                continue
+
+        # Trailing zeros move the tie to another exponent
+        for _ in range(rng.randrange(4)):
+            if 2 * shear_z <= SHEAR_Z_LIMIT and rng.random() < 0.5:
+                shear_z *= 2
+            elif 2 * depth <= DEPTH_LIMIT:
+                depth *= 2
+        return depth, shear_z
+
+
+def tie_group(case, rng, number):
+    """One triangle at constant depth across all sixteen rays, each lane at its own rounding"""
+    kz = rng.randrange(3)
+    kx, ky = (kz + 1) % 3, (kz + 2) % 3
+    axis = 3 if kz == 2 and rng.random() < 0.5 else kz
+    plane = rng.randint(-1500, 1500)
+    rays = {}
+    for lane in range(LANES):
+        depth, shear_z = depth_and_shear(rng, TIE_KINDS[(number + lane) % len(TIE_KINDS)])
+        if rng.random() < 0.5:
+            depth, shear_z = -depth, -shear_z
+        origin = [0, 0, 0]
+        origin[kz] = plane - depth
+        origin[kx] = (lane % 4 - 1.5) * 2500 + rng.randint(-300, 300)
+        origin[ky] = (lane // 4 - 1.5) * 2500 + rng.randint(-300, 300)
+        shear = [rng.randint(-1500, 1500), rng.randint(-1500, 1500), shear_z]
+        rays[lane] = Ray(origin, axis, shear, FP32_INF)
+
+    # A wide triangle in the plane, in either winding
+    corners = [(-30000, -24000), (30000, -24000), (0, 30000)]
+    if rng.random() < 0.5:
+        corners.reverse()
+    vertices = []
+    for x, y in corners:
+        vertex = [0, 0, 0]
+        vertex[kx] = x + rng.randint(-500, 500)
+        vertex[ky] = y + rng.randint(-500, 500)
+        vertex[kz] = plane
+        vertices.append(vertex)
+    tri = Tri(vertices, case.tri_id())
+
+    # In odd groups tmax sits exactly on the distance
+    model_tri = case.model_tri(tri)
+    for lane, ray in rays.items():
+        hit, dist = case.model.exact(case.model_ray(ray, lane), model_tri)
+        assert hit and dist == float_bits(ray.shear[2] * (plane - ray.origin[kz]) / 16384.0)
+        if number % 2:
+            ray.tmax = dist
+    case.group(case.next_group(), rays, [[tri]])
+
+
+def part_rounding_ties(case):
+    """Exact quotients in every lane: ties to even both ways, a carry and plain exact values"""
+    for number in range(8):
+        tie_group(case, case.rng, number)
+    case.wait_done()
+
+
+def lane_hit_tri(case, rays, lane, rng):
+    """A triangle that the lane hits in the exact test"""
+    ray = case.model_ray(rays[lane], lane)
+    for _ in range(40):
+        tri = hit_tri(case, rays, lane, rng)
+        if case.model.exact(ray, case.model_tri(tri))[0]:
+            return tri
+    raise RuntimeError("no triangle hit by lane %d" % lane)
+
+
+def null_groups(case, rays, first):
+    """Sixteen groups under PAUSE whose null transfers take every part of one bank.
+
+    The first group's triangle goes to the other bank, which swaps in during the
+    gap before the nulls, so the nulls take parts 0 to 15 at addresses 0 to 15."""
+    case.clear(pause=True)
+    case.read(REG_CONTROL, PAUSE)
+    case.group(case.next_group(), rays, [[first], NULL])
+    instance, _, phase, group, flags, word = case.leaves[-1]
+    case.leaves[-1] = (instance, 8, phase, group, flags, word)
+    for _ in range(15):
+        case.group(case.next_group(), rays, [NULL])
+    case.wait_leaves(len(case.leaves), timeout=2000)
+    case.wait(40)
+    case.read(REG_BROADCASTS, 0)
+    case.write(REG_CONTROL, 0)
+    case.check_counters()
+
+
+def part_null_records(case):
+    """A null transfer in every part of both banks, each over an entry that last held a hit.
+
+    A null's data is not written, so a part record that loses its null flag makes
+    the tiles test the entry's old triangle, and the null group gets a hit."""
+    rng = case.rng
+    case.core_reset(8)
+    rays = bundle(rng, range(LANES), spacing=6000)
+
+    # Old triangles at addresses 0 to 15 of both banks; the gap lets bank 1 swap in
+    case.clear(pause=True)
+    banks = [[lane_hit_tri(case, rays, lane, rng) for lane in range(16)] for _ in range(2)]
+    case.group(case.next_group(), rays, banks)
+    start = len(case.leaves) - 16
+    instance, _, phase, group, flags, word = case.leaves[start]
+    case.leaves[start] = (instance, 8, phase, group, flags, word)
+    case.wait_leaves(len(case.leaves), timeout=1000)
+    case.wait(40)
+    case.write(REG_CONTROL, 0)
+    case.wait_done()
+
+    # Bank 0, then one leaf through bank 1 alone so that bank 1 fills next
+    null_groups(case, rays, clear_tri(case, rays, rng))
+    case.group(case.next_group(), rays, [[lane_hit_tri(case, rays, 0, rng)]])
+    case.wait_done()
+    null_groups(case, rays, clear_tri(case, rays, rng))
+
+
+def part_room_after_refusal(case):
+    """Replay bursts of one tile at a time, with REWINDS bounded by the burst.
+
+    After a rewind the hub waits until every tile reports room for two replays
+    and a group end, so the refusing tile takes the refused entry when it comes
+    again, and each rewind stands for a distinct entry of the burst."""
+    rng = case.rng
+    for tile in (0, 3, 6):
+        case.wait_done()
+        case.clear()
+        rays = paired_bundle(rng)
+        tris = [clear_tri(case, rays, rng) for _ in range(3)]
+        tris += [tile_pair_tri(case, rays, tile, rng, (2000, 9000)) for _ in range(24)]
+        tris += [clear_tri(case, rays, rng) for _ in range(4)]
+        case.group(case.next_group(), rays, [tris])
+        case.check_counters()
+        case.read(REG_REWINDS, 24, mode=READ_AT_MOST)
+
+
+def part_replay_rate(case):
+    """A long burst that both lanes of every tile replay in turn, against the exact unit's rate.
+
+    Each exact unit finishes a replay every 16 cycles, and the pause after a
+    rewind ends before any queue runs dry, so the broadcasts span at most 16
+    cycles for each replay of the busiest tile."""
+    rng = case.rng
+    case.wait_done()
+    case.clear()
+    rays = paired_bundle(rng)
+    tris = [tile_pair_tri(case, rays, tile, rng, (2000, 9000)) for _ in range(120) for tile in range(8)]
+    per_tile = [0] * 8
+    for tri in tris:
+        for lane, replayed in case.replays(rays, tri).items():
+            per_tile[lane // 2] += replayed
+    case.group(case.next_group(), rays, [tris])
+    case.check_counters()
+    case.read(REG_CYCLES, 16 * max(per_tile), mode=READ_AT_MOST)
+
+
+def pair_rays(rng, tile, spacing=600):
+    """The two rays of one tile, parallel and close together"""
+    direction = random_direction(rng)
+    across, _ = basis(direction)
+    centre = [rng.uniform(-3000, 3000) for _ in range(3)]
+    return {2 * tile + tester: aimed(add(centre, across, (tester - 0.5) * spacing), direction)
+            for tester in range(2)}
+
+
+def far_rays(rng, lane):
+    """One ray well away from a tile pair and its triangles"""
+    return {lane: aimed([rng.uniform(20000, 24000), rng.uniform(-24000, -20000), rng.uniform(-2000, 2000)],
+                        random_direction(rng))}
+
+
+def pair_hit_tri(case, pair, clear_of, rng, depth=(2000, 9000)):
+    """A triangle that both rays of the pair hit and no ray of clear_of replays"""
+    lanes = sorted(pair)
+    middle = Ray([(a + b) / 2 for a, b in zip(pair[lanes[0]].origin, pair[lanes[1]].origin)],
+                 pair[lanes[0]].axis, pair[lanes[0]].shear, pair[lanes[0]].tmax)
+    for _ in range(200):
+        tri = tri_on_ray(rng, middle, rng.uniform(*depth), 1500, case.tri_id())
+        if tri is None:
+            continue
+        hits = [case.model.exact(case.model_ray(pair[lane], lane), case.model_tri(tri))[0] for lane in lanes]
+        if all(hits) and not any(case.replays(clear_of, tri).values()):
+            return tri
+    raise RuntimeError("no triangle across the pair")
+
+
+def part_null_rewind_far(case):
+    """A tile refuses a null entry at its full end FIFO with 16 reads behind it, so that the
+    rewind reaches back the full 17 entries.
+
+    Without PAUSE the reader takes the null entry as soon as its group is loaded, 16 cycles
+    before the next group can be, so PAUSE holds the reader until both are loaded. Every
+    word of both banks first gets a triangle that the null group's rays hit, since a null
+    transfer leaves its word as it was."""
+    rng = case.rng
+    pair = pair_rays(rng, 2)
+    other = far_rays(rng, 12)
+    case.core_reset(8)
+    case.mark(VAR_START)
+
+    # Both banks written with triangles across the pair
+    carpet = [pair_hit_tri(case, pair, other, rng) for _ in range(2 * 256 + 8)]
+    case.group(case.next_group(), other, [carpet])
+    case.wait_done()
+
+    # Eight replays in tile 2, then three null ends behind its own end
+    case.group(case.next_group(), pair, [[pair_hit_tri(case, pair, other, rng) for _ in range(4)]])
+    for _ in range(3):
+        case.group(case.next_group(), pair, [NULL])
+
+    # The end FIFO stays full for about 135 cycles from the last null transfer.
+    # PAUSE must follow that null's read, 43 cycles after its transfer, and
+    # hold the reader for at least 34 cycles while the next two groups load.
+    case.wait_leaves(len(case.leaves))
+    case.wait(60)
+    case.write(REG_CONTROL, PAUSE)
+    case.group(case.next_group(), pair, [NULL])
+    case.group(case.next_group(), other, [[clear_tri(case, other, rng) for _ in range(20)]])
+    case.wait(48)
+    case.write(REG_CONTROL, 0)
+
+    # One rewind, back over the null entry and the 16 reads behind it
+    case.check_counters(rewinds_at_least=1)
+    case.read(REG_REWINDS, 1)
+    case.read(REG_BROADCASTS, case.counts["entries"] + 17)
+
+
+def axis_rays(rng, axis, spacing=6000):
+    """Sixteen rays along +axis on a 4 x 4 grid, so that a triangle can sit at an exact distance"""
+    direction = [0.0, 0.0, 0.0]
+    direction[axis] = 1.0
+    centre = [rng.randint(-4000, 4000) for _ in range(3)]
+    across = [(axis + 1) % 3, (axis + 2) % 3]
+    rays = {}
+    for lane in range(LANES):
+        origin = list(centre)
+        origin[across[0]] += int((lane % 4 - 1.5) * spacing)
+        origin[across[1]] += int((lane // 4 - 1.5) * spacing)
+        rays[lane] = aimed(origin, direction)
+    return rays
+
+
+def near_tri(case, ray, axis, rng, depth=1):
+    """A triangle square to the ray, depth units ahead of its origin"""
+    across = [(axis + 1) % 3, (axis + 2) % 3]
+    corners = [(-900, -700), (900, -700), (rng.randint(-300, 300), 900)]
+    vertices = []
+    for first, second in corners:
+        point = list(ray.origin)
+        point[axis] += depth
+        point[across[0]] += first
+        point[across[1]] += second
+        vertices.append(point)
+    return Tri(vertices, case.tri_id())
+
+
+def lane_only_tri(case, rays, lane, rng, barred):
+    """A hit on one lane that no lane of the barred set replays"""
+    for _ in range(200):
+        tri = hit_tri(case, rays, lane, rng)
+        flags = case.replays(rays, tri)
+        if flags[lane] and not any(flags[other] for other in barred):
+            return tri
+    raise RuntimeError("no single-lane hit")
+
+
+def part_retire_queue_full(case):
+    """Every group ends while hit_ready is low, so the retire queue holds 15 groups.
+
+    The first group starts its retire and stalls on the full output queue; the
+    other 15 wait in the done-group queue until hit_ready rises, and each
+    retire start then shifts the whole queue by one entry."""
+    rng = case.rng
+    case.wait_done()
+    case.hit_ready(READY_LOW)
+    for number in range(GROUPS):
+        group = case.next_group()
+        lanes = list(range(LANES)) if number % 3 == 0 else sorted(rng.sample(range(LANES), rng.randint(5, 15)))
+        rays = bundle(rng, lanes, spacing=6000)
+        tris = [hit_tri(case, rays, lane, rng) for lane in rng.sample(lanes, min(4, len(lanes)))]
+        tris += [clear_tri(case, rays, rng) for _ in range(rng.randint(2, 8))]
+        rng.shuffle(tris)
+        case.group(group, rays, split_leaves(tris, lambda: rng.randint(2, 6)))
+
+    # Hold the port until the last group's ends are in
+    case.wait_leaves(len(case.leaves))
+    case.wait(400)
+    case.hit_ready(READY_HIGH)
+    case.wait_done()
+
+    # Again with hit_ready pulsed, so that retire starts meet group ends
+    case.hit_ready(READY_LOW)
+    for number in range(GROUPS):
+        group = case.next_group()
+        rays = random_rays(rng, random_lanes(rng))
+        tris = [mixed_tri(case, rays, rng) for _ in range(rng.randint(1, 10))]
+        case.group(group, rays, split_leaves(tris, lambda: rng.randint(1, 5)))
+    case.wait_leaves(len(case.leaves) - 2)
+    case.hit_ready(READY_RANDOM, 20)
+    case.wait(300)
+    case.hit_ready(READY_HIGH)
+    case.wait_done()
+
+
+def part_near_distance(case):
+    """A hit at distance 1.0 in one tile, then single hits in every other tile.
+
+    Below 2.0 the exponent field has bit 5 set (bit 28 of the result), which
+    no hit farther out has. The near tile replays nothing more, so its exact
+    unit keeps that distance on its result pins while the other tiles commit.
+    Twelve clear triangles after the near one let the near tile's replay
+    finish before the other tiles' hits reach the hub."""
+    rng = case.rng
+    for near in range(8):
+        axis = near % 3
+        group = case.next_group()
+        rays = axis_rays(rng, axis)
+        near_lanes = [2 * near, 2 * near + 1]
+        lane = near_lanes[near % 2]
+        tris = [near_tri(case, rays[lane], axis, rng)]
+        flags = case.replays(rays, tris[0])
+        assert [other for other in flags if flags[other]] == [lane], "near triangle replays elsewhere"
+        tris += [clear_tri(case, rays, rng) for _ in range(12)]
+        others = [other for other in range(LANES) if other not in near_lanes]
+        rng.shuffle(others)
+        tris += [lane_only_tri(case, rays, other, rng, near_lanes) for other in others]
+        instance = case.group(group, rays, split_leaves(tris, lambda: rng.randint(4, 9)))
+        expected = [word for number, word in case.expects if number == instance]
+        near_word = [word for word in expected if (word >> 48) & 0xF == lane][0]
+        assert near_word >> 56 & 1 and near_word >> 28 & 1, "near hit without exponent bit 5"
+        assert all(word >> 28 & 1 == 0 for word in expected if (word >> 48) & 0xF != lane)
+    case.wait_done()
+
+
+def part_result_backlog(case):
+    """Single-triangle groups back to back, the triangle across all 16 rays.
+
+    Each tile sends two hits and an end for every group while the hub retires
+    the groups before it, and the retire reads share the hit table's port with
+    the commits, so results wait at the hub until the exact units stall in
+    phase 3 with a replay in their multiply turn. Which tiles stall depends on
+    the traffic, so the part starts from a reset with a fixed seed of its own."""
+    case.core_reset(8)
+    case.group_cycle = 0
+    rng = random.Random(7403)
+    for _ in range(64):
+        group = case.next_group()
+        rays, tris = replay_burst_group(case, rng, "w")
+        case.group(group, rays, [tris])
+    case.check_counters()
+
+
+TMAX_BIT = 6
+TMAX_STEP = 1 << TMAX_BIT
+
+
+def tmax_below(dist):
+    """A tmax just below dist with bit 6 clear and dist within tmax + 64, or None"""
+    for below in range(1, TMAX_STEP + 1):
+        tmax = dist - below
+        if tmax >= 0 and not tmax & TMAX_STEP and dist <= tmax | TMAX_STEP:
+            return tmax
+    return None
+
+
+def near_miss(case, rays, lane, rng):
+    """A triangle on the lane's ray, with the lane's tmax set just short of its distance"""
+    ray = rays[lane]
+    for _ in range(200):
+        tri = tri_on_ray(rng, ray, rng.uniform(2000, 9000), rng.uniform(1000, 2500), case.tri_id())
+        if tri is None:
+            continue
+        ray.tmax = FP32_INF
+        hit, dist = case.model.exact(case.model_ray(ray, lane), case.model_tri(tri))
+        tmax = tmax_below(dist) if hit else None
+        if tmax is None:
+            continue
+        ray.tmax = tmax
+        model_ray = case.model_ray(ray, lane)
+        assert not case.model.exact(model_ray, case.model_tri(tri))[0]
+        ray.tmax = tmax | TMAX_STEP
+        assert case.model.exact(case.model_ray(ray, lane), case.model_tri(tri))[0]
+        ray.tmax = tmax
+        return tri
+    raise RuntimeError("no triangle just beyond tmax for lane %d" % lane)
+
+
+def part_tmax_margin(case):
+    """Rays whose tmax ends just short of their triangle, each taken into an empty ray port.
+
+    Each lane's tmax has bit 6 clear and lies at most 64 units in the last place
+    below the distance, so the lane misses, and a tmax bit that changes on its
+    way in turns the miss into a hit. Single-lane groups after an idle port put
+    every ray into the port buffer's head straight from the port."""
+    rng = case.rng
+    case.wait_done()
+
+    # Single lanes from an idle port
+    for lane in (0, 5, 10, 15):
+        rays = bundle(rng, [lane], spacing=6000)
+        tris = [near_miss(case, rays, lane, rng)]
+        case.group(case.next_group(), rays, [tris])
+        case.wait_done()
+
+    # Full groups at the port's own rate
+    for _ in range(2):
+        rays = bundle(rng, range(LANES), spacing=6000)
+        tris = [near_miss(case, rays, lane, rng) for lane in range(LANES)]
+        case.group(case.next_group(), rays, [tris])
+    case.wait_done()
+
+
+def part_status_receiving(case):
+    """STATUS read while a group holds some of its rays and waits for its last one.
+
+    A group stops being free with its first ray, so every-group-free must read
+    0 until the group's last result leaves, and 1 again at rest."""
+    rng = case.rng
+    case.wait_done()
+    case.wait(24)
+    case.read(REG_STATUS, 0b0100, mask=0b0100)
+
+    for lanes in ([3, 9], [0, 1, 2, 7, 12], list(range(LANES))):
+        rays = bundle(rng, lanes, spacing=6000)
+        tris = [hit_tri(case, rays, lane, rng) for lane in lanes]
+        case.group(case.next_group(), rays, [tris])
+
+        # The last ray waits out a long gap while STATUS is read
+        instance, _, phase, flags, word = case.rays[-1]
+        case.rays[-1] = (instance, 400, phase, flags, word)
+        case.wait_rays(len(case.rays) - 1)
+        case.wait(8)
+        case.read(REG_STATUS, 0, mask=0b0100)
+        case.wait_done()
+        case.wait(24)
+        case.read(REG_STATUS, 0b0100, mask=0b0100)
+
+
+def part_spanning_part(case, span_part=12):
+    """A group's last entry waits at a full bank while the bank's part 12 is open.
+
+    Under PAUSE an 18-entry leaf goes to one bank, which then swaps in, and the
+    other bank fills with twelve short leaves and the group's last leaf, which
+    takes part 12 and runs past the bank end. Done twice, so that both banks fill."""
+    rng = case.rng
+    for _ in range(2):
+        case.wait_done()
+        case.clear(pause=True)
+        group = case.next_group()
+        rays = bundle(rng, range(LANES), spacing=6000)
+        leaves = [[clear_tri(case, rays, rng) for _ in range(18)]]
+        room = 256
+        for _ in range(span_part):
+            size = rng.randint(1, 8)
+            leaves.append([clear_tri(case, rays, rng) for _ in range(size)])
+            room -= size
+        spanning = [clear_tri(case, rays, rng) for _ in range(room)]
+        spanning.append(hit_tri(case, rays, rng.randrange(LANES), rng))
+        leaves.append(spanning)
+        start = len(case.leaves)
+        case.group(group, rays, leaves)
+
+        # A gap after the first leaf lets its bank swap in before the next one
+        instance, _, phase, leaf_group, flags, word = case.leaves[start + 18]
+        case.leaves[start + 18] = (instance, 8, phase, leaf_group, flags, word)
+        case.wait_leaves(len(case.leaves) - 1, timeout=1000)
+        case.wait(40)
+        case.write(REG_CONTROL, 0)
+    case.check_counters()
+
+
+def part_space_after_gap(case):
+    """Two pair triangles of one tile in one leaf, then a third in a leaf of its own.
+
+    The second leaf waits at the port for the given number of cycles, so the
+    stream has a gap before the third triangle and the queue's space flags
+    come from its count without a push. The gap is swept from 12 to 35 cycles,
+    so the third triangle meets the queue as the exact unit drains it. Each
+    tile gets at most six replays per group and the queue drains between
+    groups, so no tile ever holds the seven that a refusal needs, and REWINDS
+    must stay zero."""
+    rng = case.rng
+    case.wait_done()
+    case.clear()
+    for gap in range(12, 36):
+        tile = gap % 8
+        rays = paired_bundle(rng)
+        first = [tile_pair_tri(case, rays, tile, rng, (2000, 9000)) for _ in range(2)]
+        last = [tile_pair_tri(case, rays, tile, rng, (2000, 9000))]
+        case.group(case.next_group(), rays, [first, last])
+
+        # Hold the second leaf back
+        instance, _, phase, group, flags, word = case.leaves[-1]
+        case.leaves[-1] = (instance, gap, phase, group, flags, word)
+
+        case.wait_done()
+        case.read(REG_REWINDS, 0)
+    case.check_counters(no_rewinds=True)
+
+
+def case_directed(model):
+    case = Case(model, "directed", 1111, "rounding ties in every lane, rewinds and the replay rate of busy tiles, a full "
+                "retire queue, distances below 2, tmax just short of a hit, STATUS while rays arrive, a bank "
+                "end in part 12, replays after a gap, nulls in every part record, a rewind onto a null 17 back")
+    case.watchdog(60000)
+    case.hit_ready(READY_HIGH)
+    part_rounding_ties(case)
+    part_room_after_refusal(case)
+    part_replay_rate(case)
+    part_retire_queue_full(case)
+    part_near_distance(case)
+    part_tmax_margin(case)
+    part_status_receiving(case)
+    part_spanning_part(case)
+    part_space_after_gap(case)
+    part_result_backlog(case)
+    part_null_records(case)
+    part_null_rewind_far(case)
+    case.end()
+    return case
+
 
 CASES = {
     "smoke": case_smoke,
@@ -1264,6 +1827,7 @@ CASES = {
     "axi": case_axi,
     "review": case_review,
     "models": case_models,
+    "directed": case_directed,
 }
 
 
