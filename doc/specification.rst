@@ -469,7 +469,8 @@ rises). Reads of the counters during a core reset return zero.
 ``axi_rst_n`` resets the AXI4-Lite slave and ``CONTROL``. The core keeps
 running. The AXI ready outputs are low during the reset and come from
 registers, so an access offered in the first ``axi_clk`` cycle after the
-reset ends is accepted one cycle later.
+reset ends is accepted one cycle later. A reset of one ``axi_clk`` cycle is
+enough, and one that cuts a read in flight leaves no response behind.
 
 Registers
 =========
@@ -560,15 +561,15 @@ wire. The tile keeps what is left of the 625 ps less 20 ps of uncertainty:
 135 ps from a ``bc_*`` or ``rl_*`` pin to its register, and 125 ps from its
 output registers to the pins.
 
-====================================================  ===============  =========
-tile ports                                            input            output
-====================================================  ===============  =========
+====================================================  ================  =========
+tile ports                                            input             output
+====================================================  ================  =========
 ``bc_*``, ``rl_*``                                    470 ps, least 30
 ``res_ready``                                         400 ps
 ``rst_n``, ``scan_en``, ``scan_in``                   340 ps
-``refuse_*``, ``room``, ``res_*``, ``stat_*``                          480 ps
-``scan_out``                                                           340 ps
-====================================================  ===============  =========
+``refuse_*``, ``room``, ``res_*``, ``stat_*``                           480 ps
+``scan_out``                                                            340 ps
+====================================================  ================  =========
 
 Every budget counts from the mean clock arrival, as every block budget does,
 and the least delay of every other port is 0. The least delay of 30 ps on
@@ -586,19 +587,19 @@ and signed off at 1.6 GHz. The layouts are also timed with release 1.2's
 clocks by the sign-off command, with ``CLOCK_PERIOD=680`` in the environment,
 which the constraints of both levels read (runs/signoff.rst).
 
-======================  ======================  ======================
-item                    1.6 GHz (release 1.3)   1.47 GHz (release 1.2)
-======================  ======================  ======================
-``clk``                 625 ps                  680 ps
-``axi_clk``             1,250 ps                1,360 ps
-north ports             270 ps                  270 ps
-south ports             310 ps                  310 ps
-AXI4-Lite ports         680 ps on ``axi_clk``   680 ps on ``axi_clk``
-tile ``bc_*``, ``rl_*``  470 ps, least 30 ps    400 ps, least 0
-tile ``res_ready``      400 ps                  340 ps
-tile outputs            480 ps                  450 ps
-scan shift              5 ns                    5 ns
-======================  ======================  ======================
+=========================  ======================  ======================
+item                       1.6 GHz (release 1.3)   1.47 GHz (release 1.2)
+=========================  ======================  ======================
+``clk``                    625 ps                  680 ps
+``axi_clk``                1,250 ps                1,360 ps
+north ports                270 ps                  270 ps
+south ports                310 ps                  310 ps
+AXI4-Lite ports            680 ps on ``axi_clk``   680 ps on ``axi_clk``
+tile ``bc_*``, ``rl_*``    470 ps, least 30 ps     400 ps, least 0
+tile ``res_ready``         400 ps                  340 ps
+tile outputs               480 ps                  450 ps
+scan shift                 5 ns                    5 ns
+=========================  ======================  ======================
 
 The neighbours' budgets at the top keep their absolute values, since their
 own paths do not get shorter with this block's clock. Every cycle count
@@ -850,6 +851,41 @@ survivor, t102: the replay queue's ``space_next`` taken as 1 whenever the
 verdict does not push (``space_kept[2]`` stuck at 1). The tile unit bench's
 check that ``room`` is exactly the free space for two replays and an end
 catches it: ``space_next_kept_stuck`` in ``tests/unit/tile/mutants.py``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 answers the release draws in the top bench itself, which is
+all that counts at a release. The bench's twelfth run, ``directed``, holds a
+part for each kind of traffic that the draws showed missing, and catches the
+top's 4, 9, 18, 25, 91, 104 and 109 and the tile's t102 of the 1.3 draws, and
+21, 26 and 108 (seed 1), 4 and 18 (seed 8) and t10 (tile, seed 14) of three
+further draws (runs/bench.rst). These stay, and are not counted as caught:
+
+=========================  =====================================================  ==========================================================
+no.                        change                                                 reason
+=========================  =====================================================  ==========================================================
+t8, 1                      the leading-sign count constant, ``edge_v[8]``          no input reaches them: the operands are multiples of 2^14
+                                                                                  (below)
+t19 (seed 14)              a half adder's input in a tester's limit product       the bit it reads, bit 26 of ``det_high_9``, is never set:
+                                                                                  ``|det|`` is at most 6,145 squared and the bound's term is
+                                                                                  below 2^19 for any 16-bit coordinates
+18 (seed 1)                the hit output's ``read_next`` constant                the term is selected only with entries behind the head and
+                                                                                  no head, which never happens
+t99                        ``refuse_valid`` without its reset                      the hub is in reset whenever it could sample the value (row
+                                                                                  100)
+t105, 93                   the accumulator and divide gates open while running    every extra load is overwritten before it is read
+20, 28 (seed 8)            a clock gate on the inverted clock                     a timing fault, which no simulation without delays shows
+22, 24, 11 (seed 8)        a hit table read enable stuck at 1                      the extra reads show only on ``hit_data`` while
+                                                                                  ``hit_valid`` is low, which the interface leaves undefined
+12, 92, 90 (seed 1)        tile 3's testers swapped, the arbiter's order, the     only the cycles of results change, which the interface
+                           read port's turn                                       leaves free
+102, 20 (seed 1)           a rewound null entry read from its bank                only the cycle of ``leaf_ready`` changes
+97 (seed 1)                ``pending_in_bank`` for one window entry               not settled: no run showed a difference and no traffic that
+                                                                                  reaches it was found
+t101 (seed 14)             the epoch follows only processed entries               needs three rewinds held by ``PAUSE`` at points the ports do
+                                                                                  not show; the tile unit bench's ``epoch_wrap`` catches it
+=========================  =====================================================  ==========================================================
 
 Why the edge functions have no low bits
 ---------------------------------------

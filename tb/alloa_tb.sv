@@ -727,7 +727,7 @@ module alloa_tb;
       reset_edges <= 0;
       if (release_edges < 8)
         release_edges <= release_edges + 1;
-      if (release_edges < 3 && (leaf_ready || ray_ready || hit_valid))
+      if (release_edges < 4 && (leaf_ready || ray_ready || hit_valid))
         fail($sformatf("core reset: leaf_ready %b ray_ready %b hit_valid %b in cycle %0d after reset",
                        leaf_ready, ray_ready, hit_valid, release_edges + 1));
 
@@ -910,7 +910,7 @@ module alloa_tb;
     axi_cycle <= axi_cycle + 1;
     if (axi_reset_id != axi_reset_taken) begin
       axi_reset_taken <= axi_reset_id;
-      axi_hold <= (axi_reset_length < 3) ? 3 : axi_reset_length;
+      axi_hold <= (axi_reset_length < 1) ? 1 : axi_reset_length;
       axi_rst_n <= 1'b0;
     end else if (axi_hold > 1) begin
       axi_hold <= axi_hold - 1;

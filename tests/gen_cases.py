@@ -1794,10 +1794,92 @@ def part_space_after_gap(case):
     case.check_counters(no_rewinds=True)
 
 
+# Sum of |U| and |V| with bit 23 set
+PAIR_SUM_BIT = 1 << 23
+
+
+def filter_bounds(case, ray, tri, lane):
+    """The tester's |U| + |V| in ones' complement form, its signed T and its bound ET"""
+    points, edges, bounds = case.model.filter_terms(case.model_ray(ray, lane), case.model_tri(tri))
+    magnitudes = [e ^ (-1 if e < 0 else 0) for e in edges]
+    det = sum(edges)
+    depths = [point[2] for point in points]
+    numerator = sum(e * z for e, z in zip(edges, depths)) * (1 if det > 0 else -1)
+    shift = max(0, (max(abs(z) for z in depths) + 4).bit_length())
+    bound = 5 * sum(abs(e) for e in edges) + (sum(bounds) << shift)
+    return magnitudes[0] + magnitudes[1], numerator, bound, depths
+
+
+# Wide shallow pairs: origin, shear and vertices. Shears near 2 in both axes spread the
+# sheared triangle over the whole 12-bit range, so that |U| + |V| reaches 2^23, and Sz below
+# 2^5 leaves every truncated depth at -1 or 0, which keeps ED << k small. These four came
+# from a random search of that shape; about one draw in 10^5 qualifies.
+WIDE_SHALLOW_PAIRS = (
+    ((-32768, -32768, 249), (30919, 30449, 24),
+     ((31124, -17057, -1228), (-22387, 4199, 29098), (-25088, 24901, -18039))),
+    ((32665, 32767, -2154), (-31480, -30173, 23),
+     ((-7722, 32640, -5633), (28579, -10393, 29260), (-11140, -27537, -25280))),
+    ((32301, -32726, 1017), (-32184, 32586, 16),
+     ((-6628, -29103, 28640), (31703, 3547, -1950), (-24445, 4093, -31831))),
+    ((-32768, 32767, -356), (30862, -31604, 21),
+     ((25331, 32348, -28841), (-30163, 9638, 21915), (18348, -28673, -21480))),
+)
+
+
+def part_filter_magnitude_sum(case):
+    """Hits whose tester bound ET rests on 5 * (|U| + |V|) with bit 23 of that sum set.
+
+    The tester's truncated T lies below -(ET - 5 * 2^23), so a filter whose sum loses
+    bit 23 culls the pair behind the origin and the ray misses its only triangle. Every
+    lane gets the same ray, once with tmax at the distance and once without a far cull."""
+    for origin, shear, vertices in WIDE_SHALLOW_PAIRS:
+        tri = Tri([list(vertex) for vertex in vertices], case.tri_id())
+        probe = Ray(list(origin), 2, list(shear), FP32_INF)
+        hit, distance = case.model.exact(case.model_ray(probe, 0), case.model_tri(tri))
+        pair_sum, numerator, bound, depths = filter_bounds(case, probe, tri, 0)
+        assert hit and case.replays({0: probe}, tri)[0]
+        assert pair_sum & PAIR_SUM_BIT and numerator < -(bound - 5 * PAIR_SUM_BIT)
+        for tmax in (distance, FP32_INF):
+            rays = {lane: Ray(list(origin), 2, list(shear), tmax) for lane in range(LANES)}
+            case.group(case.next_group(), rays, [[tri]])
+    case.wait_done()
+
+
+def part_reset_release(case, lengths=(1, 4, 5, 9)):
+    """Core resets with rays and leaves waiting at the ports, so that the readies are judged
+    in each of the four cycles after rst_n rises"""
+    rng = case.rng
+    for length in lengths:
+        case.core_reset(length)
+        rays = bundle(rng, random_lanes(rng), spacing=300)
+        tris = [clear_tri(case, rays, rng) for _ in range(rng.randint(2, 6))]
+        tris.append(hit_tri(case, rays, min(rays), rng))
+        case.group(case.next_group(), rays, [tris])
+        case.wait_done()
+
+
+def part_axi_reset_in_read(case, offsets=range(12)):
+    """One-cycle AXI resets at a run of offsets from a STATUS read, so that one of them
+    meets the edge that takes the read's select and another the wait cycle behind it.
+
+    The read is cut by the reset and must leave no response behind; a blocking read of
+    ID after each reset shows that the slave answers again."""
+    case.wait_done()
+    idle_status = 0b0110
+    for offset in offsets:
+        case.read(REG_STATUS, idle_status, mask=0xF, nonblocking=True)
+        case.wait(offset)
+        case.axi_reset(1)
+        case.read(REG_ID, ID_VALUE)
+        case.read(REG_STATUS, idle_status, mask=0xF)
+
+
 def case_directed(model):
     case = Case(model, "directed", 1111, "rounding ties in every lane, rewinds and the replay rate of busy tiles, a full "
                 "retire queue, distances below 2, tmax just short of a hit, STATUS while rays arrive, a bank "
-                "end in part 12, replays after a gap, nulls in every part record, a rewind onto a null 17 back")
+                "end in part 12, replays after a gap, filter bounds at bit 23 of |U| + |V|, one-cycle AXI "
+                "resets in a read, the readies after core resets, a result backlog, nulls in every part "
+                "record, a rewind onto a null 17 back")
     case.watchdog(60000)
     case.hit_ready(READY_HIGH)
     part_rounding_ties(case)
@@ -1809,6 +1891,9 @@ def case_directed(model):
     part_status_receiving(case)
     part_spanning_part(case)
     part_space_after_gap(case)
+    part_filter_magnitude_sum(case)
+    part_axi_reset_in_read(case)
+    part_reset_release(case)
     part_result_backlog(case)
     part_null_records(case)
     part_null_rewind_far(case)
