@@ -852,11 +852,11 @@ verdict does not push (``space_kept[2]`` stuck at 1). The tile unit bench's
 check that ``room`` is exactly the free space for two replays and an end
 catches it: ``space_next_kept_stuck`` in ``tests/unit/tile/mutants.py``.
 
-Release 1.3.1
--------------
+The bench's directed run
+------------------------
 
-Release 1.3.1 answers the release draws in the top bench itself, which is
-all that counts at a release. The bench's twelfth run, ``directed``, holds a
+The top bench answers the release draws itself, since it is all that
+counts at a release. The bench's twelfth run, ``directed``, holds a
 part for each kind of traffic that the draws showed missing, and catches the
 top's 4, 9, 18, 25, 91, 104 and 109 and the tile's t102 of the 1.3 draws, and
 21, 26 and 108 (seed 1), 4 and 18 (seed 8) and t10 (tile, seed 14) of three

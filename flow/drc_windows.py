@@ -6,11 +6,14 @@ them only by number. Each window's report (drc/windowN.lyrdb) holds its
 markers, those of the rules that stock blocks break too among them, so the
 centre of a window's markers places it on the die's grid of windows. Usage:
 
-  drc_windows.py [--level LEVEL] [--coverage] [--eco REPORT DEF BASE] NAME FOLDER [NAME FOLDER ...]
+  drc_windows.py [--level LEVEL] [--coverage] [--wire DEF] [--eco REPORT DEF BASE] NAME FOLDER [NAME FOLDER ...]
 
 with each run's drc folder. LEVEL is alloa_rtt (the default) or rtt_tile.
 With --coverage, each run is told how many distinct windows the runs up to
-it have drawn, and the windows that no run drew are listed. With --eco, the
+it have drawn, and the windows that no run drew are listed. With --wire, the
+signal wire of the routed DEF is measured in each window, and the windows,
+ranked by it into fifths, are told how often the runs drew them, so that the
+draw's preference shows. With --eco, the
 ECO stage's report (eco.txt) names the cells that it added (fill left out)
 and the nets that it routed again; the routed DEF places them. Nets whose
 wiring differs between the base's DEF (BASE) and DEF count too, since the
@@ -28,9 +31,15 @@ from collections import Counter
 # Die and regions of each level. The sign-off command splits the die evenly
 # into ceil(size / 10 um) windows in each direction.
 LEVELS = {
-    # Columns of the strip, from its floorplan: AXI column, tiles 0 to 3, hub, tiles 4 to 7
+    # Columns of the strip, from its floorplan: the AXI column, nine channels
+    # of 10.8 um, the tiles (76.248 um, at a pitch of 87.048 um) and the hub
     "alloa_rtt": ((861.03, 198.18), 0,
-                  ((28.08, "AXI column"), (365.47, "tiles 0 to 3"), (522.5, "hub"), (861.03, "tiles 4 to 7"))),
+                  ((17.28, "AXI column"), (28.08, "channels"),
+                   *((28.08 + 87.048 * tile + edge, name) for tile in range(4)
+                     for edge, name in ((76.248, "tiles 0 to 3"), (87.048, "channels"))),
+                   (511.704, "hub"), (522.504, "channels"),
+                   *((522.504 + 87.048 * tile + edge, name) for tile in range(4)
+                     for edge, name in ((76.248, "tiles 4 to 7"), (87.048, "channels"))))),
     # Rows of the tile. Its modules spread over its whole height, so the
     # regions are plain thirds.
     "rtt_tile": ((76.248, 194.94), 1,
@@ -39,10 +48,11 @@ LEVELS = {
 
 
 def use_level(name):
-    global DIE, GRID, PITCH, AXIS, REGIONS
+    global DIE, GRID, PITCH, AXIS, REGIONS, LABELS
     if name not in LEVELS:
         raise SystemExit(f"no level {name}; known: {', '.join(LEVELS)}")
     DIE, AXIS, REGIONS = LEVELS[name]
+    LABELS = list(dict.fromkeys(name for _, name in REGIONS))
     GRID = tuple(math.ceil(size / 10) for size in DIE)
     PITCH = (DIE[0] / GRID[0], DIE[1] / GRID[1])
 
@@ -110,6 +120,29 @@ def wire_windows(statement, scale):
     return touched
 
 
+def wire_lengths(def_path):
+    """Signal wire in each window, in um, from the routed segments of a DEF"""
+    _, scale, statements = net_statements(def_path)
+    lengths = Counter()
+    for name, statement in statements.items():
+        if "+ USE POWER" in statement or "+ USE GROUND" in statement:
+            continue
+        for path in re.split(r"\bNEW\b", wiring(statement)):
+            points = []
+            x = y = None
+            for point in re.finditer(r"\( (\S+) (\S+)(?: \S+)? \)", path):
+                x = x if point.group(1) == "*" else int(point.group(1)) / scale
+                y = y if point.group(2) == "*" else int(point.group(2)) / scale
+                points.append((x, y))
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                length = abs(x1 - x0) + abs(y1 - y0)
+                steps = max(1, math.ceil(length))
+                for step in range(steps):
+                    share = (step + 0.5) / steps
+                    lengths[window_of(x0 + (x1 - x0) * share, y0 + (y1 - y0) * share)] += length / steps
+    return lengths
+
+
 def eco_windows(report, def_path, base_path):
     """Windows that hold a cell added by the ECO, or a wire that it changed"""
     cells = {name for name in section(report, "added") if not name.startswith("FILLER")}
@@ -157,6 +190,10 @@ def main(arguments):
     coverage = arguments[:1] == ["--coverage"]
     if coverage:
         arguments = arguments[1:]
+    wire = None
+    if arguments[:1] == ["--wire"]:
+        wire = wire_lengths(arguments[1])
+        arguments = arguments[2:]
     eco = None
     if arguments[:1] == ["--eco"]:
         cells, listed, others, touched = eco_windows(*arguments[1:4])
@@ -173,7 +210,7 @@ def main(arguments):
         runs[name] = placed
         shares = Counter(region(window) for window in placed)
         print(f"{name}: {count} windows, {len(placed)} placed: "
-              + ", ".join(f"{shares[label]} in the {label}" for _, label in REGIONS))
+              + ", ".join(f"{shares[label]} in the {label}" for label in LABELS))
         if coverage:
             print(f"{name}: {len(placed - drawn)} new, {len(drawn | placed)} distinct so far")
             drawn |= placed
@@ -191,9 +228,20 @@ def main(arguments):
                       key=lambda window: (window[1], window[0]))
         shares = Counter(region(window) for window in left)
         print(f"unchecked: {len(left)} windows: "
-              + ", ".join(f"{shares[label]} in the {label}" for _, label in REGIONS))
+              + ", ".join(f"{shares[label]} in the {label}" for label in LABELS))
         for window in left:
-            print(f"  {window[0]},{window[1]}  x {span(window, 0)} um, y {span(window, 1)} um")
+            print(f"  {window[0]},{window[1]}  x {span(window, 0)} um, y {span(window, 1)} um"
+                  + (f", {wire[window]:.0f} um of signal wire" if wire is not None else ""))
+    if wire is not None:
+        every_window = sorted(itertools.product(range(GRID[0]), range(GRID[1])), key=lambda window: wire[window])
+        fifth = len(every_window) / 5
+        print(f"signal wire by fifths of the {len(every_window)} windows, and how often the {len(runs)} runs drew them:")
+        for rank in range(5):
+            group = every_window[round(rank * fifth):round((rank + 1) * fifth)]
+            drawn_times = sum(sum(window in placed for placed in runs.values()) for window in group)
+            never = sum(not any(window in placed for placed in runs.values()) for window in group)
+            print(f"  fifth {rank + 1}: {wire[group[0]]:.0f} to {wire[group[-1]]:.0f} um, "
+                  f"drawn {drawn_times / (len(group) * len(runs)):.1%} of the time, {never} never drawn")
 
 
 if __name__ == "__main__":

@@ -116,6 +116,11 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S74 to S81, "R27 (working build)", tile, "drc only, seeds 6 to 13, all pass; 152 of 160 windows with S59, S62 and S65 to S68", , , , , 0, , signoff.rst
    S63, "R27 (the same files, in the working build)", tile, "slack and clocks at 680 ps, PASS", +60.4, , +4.9, , , , signoff.rst
    S64, same (R43), top, "slack and clocks at 680 and 1,360 ps, PASS", +62.4, , +7.9, , , , signoff.rst
+   S82 and S83, "R43 (working build)", top, "drc only, seeds 10 and 11, both pass; 1,203 of 1,740 windows with S60, S61 and S69 to S73", , , , , 0, , signoff.rst
+   S84 and S85, "R43 (working build), the 1.3 bench", top, "mutants only, seeds 1 (PASS, 26 of 30) and 8 (FAIL, 24 of 30)", , , , , , , "signoff.rst, bench.rst"
+   S86, "R27 (working build), the 1.3 bench", tile, "mutants only, seed 14, PASS (28 of 30)", , , , , , , "signoff.rst, bench.rst"
+   S87, "R43 (working build), the bench with six of its new parts", top, "lock, design, bench and coverage only, pass", , , , , , , signoff.rst
+   S90 to S97, "R27 (working build)", tile, "drc only, seeds 15 to 22, all pass", , , , , 0, , signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).

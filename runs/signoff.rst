@@ -843,3 +843,57 @@ threads each), on DEF 2095ecd0, GDS 9d22c34d:
 The last three draws added one window between them, so the tile's draws
 stopped there. The 8 tile windows and 685 top windows listed above were not
 checked on release 1.3.
+
+Release 1.3, further draws
+==========================
+
+These runs read the
+layouts of release 1.3 from the same build folders: tile DEF 2095ecd0, GDS
+9d22c34d; top DEF b6cfc06b, GDS 76ee409b.
+
+Mutant draws of seeds not drawn before (S84 to S86)
+---------------------------------------------------
+
+``signoff run signoff/LEVEL.toml --only mutants --seed N -j 3`` on the 1.3
+bench's eleven runs, to see what further draws leave: top seed 1 (S84, PASS,
+26 of 30 and 17 of 20, 1,755 s), top seed 8 (S85, FAIL, 24 of 30 and 18 of
+20, 1,944 s), tile seed 14 (S86, PASS, 28 of 30 and 19 of 20, 394 s). Their
+survivors are in runs/bench.rst, "Draws not made before", with what the run
+``directed`` now does to each. These are partial runs and sign off nothing.
+A check of the bench with its first six parts (S87, ``--only
+lock,design,bench,coverage``) passed, with coverage unchanged.
+
+DRC windows of the 1.3 layouts, further draws
+---------------------------------------------
+
+``make drc-seeds-alloa_rtt SEEDS="10 11" DRC_RUNS=2 DRC_JOBS=3`` (S82, S83:
+10,545 and 10,636 s) and ``make drc-seeds-rtt_tile`` with seeds 15 to 18
+(S90 to S93, two at a time, 897 to 1,072 s) and 19 to 22 (S94 to S97, one at
+a time), every draw clean. ``flow/drc_windows.py`` now also counts the nine
+channels between the columns, and with ``--wire`` ranks the windows by the
+signal wire of the routed DEF. The top, over the nine draws:
+
+.. code-block:: text
+
+   S60 ... seed7: 1055 distinct (as above)
+   seed10: 348 windows, 348 placed: 6 in the AXI column, 70 in the channels, 63 in the tiles 0 to 3, 157 in the hub, 52 in the tiles 4 to 7
+   seed10: 77 new, 1132 distinct so far
+   seed11: 348 windows, 348 placed: 7 in the AXI column, 76 in the channels, 62 in the tiles 0 to 3, 146 in the hub, 57 in the tiles 4 to 7
+   seed11: 71 new, 1203 distinct so far
+   all runs: 1203 distinct windows of 1740
+   unchecked: 537 windows: 13 in the AXI column, 20 in the channels, 245 in the tiles 0 to 3, 21 in the hub, 238 in the tiles 4 to 7
+   signal wire by fifths of the 1740 windows, and how often the 9 runs drew them:
+     fifth 1: 0 to 84 um, drawn 9.1% of the time, 140 never drawn
+     fifth 2: 85 to 220 um, drawn 9.4% of the time, 143 never drawn
+     fifth 3: 220 to 285 um, drawn 11.3% of the time, 127 never drawn
+     fifth 4: 285 to 450 um, drawn 15.1% of the time, 111 never drawn
+     fifth 5: 452 to 4095 um, drawn 55.1% of the time, 16 never drawn
+
+The draw favours windows with much signal wire: the fifth with the most
+(the hub and the channels) is drawn in more than half of the draws, the rest
+in 9 to 15%. Of the 537 windows left, 521 lie in the four lower fifths,
+nearly all over the tiles, where the top's own wiring is thin. At about 10%
+a draw, each further draw would add about 50 windows (the last two added 77
+and 71), and covering them all would take some 60 draws of about three hours
+each, so no further top draws were run. The windows over the tiles hold the
+tile's own layout, which the tile's draws check.
