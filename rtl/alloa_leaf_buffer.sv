@@ -1,9 +1,11 @@
 // Leaf buffer: two banks of 256 entries, their part lists and the writer
 //
 // The writer fills the bank that the reader is not reading and records every run
-// of entries of one leaf as a part. A leaf that reaches the end of a bank goes on
-// as a new part in the other bank. The reader tells us when a write would be unsafe
-// and when the banks swap.
+// of entries of one group as a part: the leaves of a group come one after another,
+// and a leaf that does not end its group goes on in the same part. A null entry is
+// a part of its own. A group that reaches the end of a bank goes on as a new part
+// in the other bank. The reader tells us when a write would be unsafe and when the
+// banks swap.
 module alloa_leaf_buffer
   import alloa_pkg::*;
 (
@@ -53,6 +55,7 @@ module alloa_leaf_buffer
   logic [4:0]        fill_parts;
   logic              fill_has_end;
   logic              part_open;
+  logic              part_join;
   logic              group_first;
   logic              fill_full;
   logic              can_write;
@@ -64,19 +67,23 @@ module alloa_leaf_buffer
   // Write target
   assign write_bank = ~read_bank;
   assign write_address = fill_count[7:0];
-  assign fill_full = fill_count[8] | ((fill_parts == 5'(PARTS)) & ~part_open);
+  // The head entry goes on in the open part unless it is null.
+  assign part_join = part_open & ~head_null;
+  assign fill_full = fill_count[8] | ((fill_parts == 5'(PARTS)) & ~part_join);
 
-  // We swap to a bank of fewer than 18 entries only while nothing waits at the leaf
-  // port. The entries of a small bank are still too recent to overwrite when the
-  // writer comes back to it, so the writer would stall and the next bank would be
-  // smaller still.
-  assign fill_ready = fill_full | (fill_has_end & ((fill_count >= 9'(SWAP_FILL)) | ~head_valid));
+  // A bank of 18 or more entries is ready to be read, whether or not it holds the
+  // end of a leaf, so the reader never waits for a long leaf to end. We swap to a
+  // bank of fewer than 18 entries only while it holds the end of a leaf and
+  // nothing waits at the leaf port. The entries of a small bank are still too
+  // recent to overwrite when the writer comes back to it, so the writer would
+  // stall and the next bank would be smaller still.
+  assign fill_ready = fill_full | (fill_count >= 9'(SWAP_FILL)) | (fill_has_end & ~head_valid);
 
-  assign can_write = ~fill_count[8] & (part_open | (fill_parts != 5'(PARTS)));
+  assign can_write = ~fill_count[8] & (part_join | (fill_parts != 5'(PARTS)));
   assign write_fire = head_valid & can_write & ~write_hazard;
   assign head_pop = write_fire;
   assign write_done = |write_macro;
-  assign part_index = part_open ? 4'(fill_parts - 5'd1) : fill_parts[3:0];
+  assign part_index = part_join ? 4'(fill_parts - 5'd1) : fill_parts[3:0];
 
   assign group_start_valid = write_fire & group_first;
   assign group_start = head_group;
@@ -93,13 +100,13 @@ module alloa_leaf_buffer
     end else begin
       if (write_fire) begin
         fill_count <= fill_count + 9'd1;
-        fill_parts <= part_open ? fill_parts : fill_parts + 5'd1;
-        part_open <= ~head_last;
+        fill_parts <= part_join ? fill_parts : fill_parts + 5'd1;
+        part_open <= ~(head_last & head_end) & ~head_null;
         group_first <= head_last & head_end;
         if (head_last)
           fill_has_end <= 1'b1;
       end
-      // The old read bank becomes the fill bank; a leaf still open goes on as a new part there.
+      // The old read bank becomes the fill bank; a group still open goes on as a new part there.
       if (swap) begin
         read_count <= write_fire ? fill_count + 9'd1 : fill_count;
         fill_count <= '0;
@@ -209,14 +216,27 @@ module alloa_leaf_buffer
   end
 
   // A bank is never read and written in one cycle, and an entry is written only once
-  // its last read is 18 cycles old.
+  // its last read is 18 cycles old. Only reads since the latest reset count: a reset
+  // clears the reader's window and the tiles, so no rewind reaches a read before it.
+  // edges_since_reset counts the edges since the last one in reset, up to 17; it
+  // feeds the checks alone.
+  logic [4:0] edges_since_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      edges_since_reset <= '0;
+    else if (edges_since_reset != 5'd17)
+      edges_since_reset <= edges_since_reset + 5'd1;
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_checks
     a_single_port: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable[bank] && write_macro[bank]));
 
     // Cycles before the first reset count as no read.
     for (genvar age = 1; age < 18; age++) begin : g_age
       a_write_age: assert property (@(posedge clk) disable iff (!rst_n)
-        write_macro[bank] |-> !(($past(read_enable[bank], age) === 1'b1) && ($past(read_address, age) == write_address)));
+        write_macro[bank] |-> !((edges_since_reset >= 5'(age)) && ($past(read_enable[bank], age) === 1'b1)
+                                && ($past(read_address, age) == write_address)));
     end
   end
 

@@ -1,9 +1,14 @@
 // Ray port buffer: two entries behind a registered ready
+//
+// The buffer enters a core reset through the hub's registered copy, one edge
+// after rst_n is first sampled low. The ready is also cleared by rst_n itself
+// (port_enable), so that no transfer is taken at the second edge of a reset.
 module alloa_ray_input
   import alloa_pkg::*;
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      port_enable,
   input  logic                      scan_en,
 
   input  logic                      ray_valid,
@@ -39,7 +44,7 @@ module alloa_ray_input
     end else begin
       head_valid <= (count_next != 2'd0);
       tail_valid <= (count_next == 2'd2);
-      ray_ready <= (count_next != 2'd2);
+      ray_ready <= (count_next != 2'd2) && port_enable;
     end
   end
 

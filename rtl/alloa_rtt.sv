@@ -124,6 +124,7 @@ module alloa_rtt
   alloa_stream u_stream (
     .clk                (clk),
     .rst_n              (stream_rst_n),
+    .port_enable        (rst_n),
     .scan_en            (scan_en),
     .leaf_valid         (leaf_valid),
     .leaf_ready         (leaf_ready),

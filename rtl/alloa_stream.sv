@@ -10,6 +10,7 @@ module alloa_stream
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              port_enable,
   input  logic                              scan_en,
 
   // leaf port
@@ -158,24 +159,25 @@ module alloa_stream
 
   // Leaf input, buffer and reader
   alloa_leaf_input u_leaf_input (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .leaf_valid (leaf_valid),
-    .leaf_ready (leaf_ready),
-    .leaf_data  (leaf_data),
-    .leaf_last  (leaf_last),
-    .leaf_end   (leaf_end),
-    .leaf_null  (leaf_null),
-    .leaf_group (leaf_group),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_last  (head_last),
-    .head_end   (head_end),
-    .head_null  (head_null),
-    .head_group (head_group),
-    .head_pop   (head_pop),
-    .empty      (input_empty)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_enable (port_enable),
+    .scan_en     (scan_en),
+    .leaf_valid  (leaf_valid),
+    .leaf_ready  (leaf_ready),
+    .leaf_data   (leaf_data),
+    .leaf_last   (leaf_last),
+    .leaf_end    (leaf_end),
+    .leaf_null   (leaf_null),
+    .leaf_group  (leaf_group),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .head_last   (head_last),
+    .head_end    (head_end),
+    .head_null   (head_null),
+    .head_group  (head_group),
+    .head_pop    (head_pop),
+    .empty       (input_empty)
   );
 
   alloa_leaf_buffer u_leaf_buffer (
@@ -282,16 +284,17 @@ module alloa_stream
 
   // Ray input, group states, buffer and loader
   alloa_ray_input u_ray_input (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .ray_valid  (ray_valid),
-    .ray_ready  (ray_ready),
-    .ray_data   (ray_data),
-    .head_valid (ray_head_valid),
-    .head_ray   (ray_head),
-    .head_last  (ray_head_last),
-    .head_pop   (ray_write)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .port_enable (port_enable),
+    .scan_en     (scan_en),
+    .ray_valid   (ray_valid),
+    .ray_ready   (ray_ready),
+    .ray_data    (ray_data),
+    .head_valid  (ray_head_valid),
+    .head_ray    (ray_head),
+    .head_last   (ray_head_last),
+    .head_pop    (ray_write)
   );
 
   alloa_groups u_groups (

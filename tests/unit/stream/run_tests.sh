@@ -66,6 +66,7 @@ runs=(
   "null_rewind 1" "null_rewind 2"
   "abort 1" "abort 2"
   "throughput 1" "throughput_tight 1"
+  "throughput_single 1" "throughput_single 2" "throughput_long 1" "throughput_long 4"
 )
 for seed in $(seq 1 ${RANDOM_SEEDS:-16}); do
   runs+=("random $seed")

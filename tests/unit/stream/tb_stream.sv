@@ -103,7 +103,7 @@ module tb_stream;
   logic                              status_groups_idle;
   logic                              status_paused;
 
-  alloa_stream dut (.*, .scan_en(1'b0));
+  alloa_stream dut (.*, .port_enable(rst_n), .scan_en(1'b0));
 
   // Test knobs
   string  test_name;
@@ -125,6 +125,7 @@ module tb_stream;
   int     start_paused;
   int     short_final;
   int     null_final;
+  int     null_end_pm;
   int     bank_trigger;
   int     same_bank_trigger;
   int     early_rewind;
@@ -247,8 +248,11 @@ module tb_stream;
         instance_entries.push_back(1);
       end else begin
         int remaining;
+        bit null_end;
         remaining = triangles;
-        instance_entries.push_back(triangles);
+        // A group whose leaves carry no leaf_end, ended by a null transfer
+        null_end = chance(null_end_pm);
+        instance_entries.push_back(triangles + int'(null_end));
         while (remaining > 0) begin
           int size;
           size = pick(leaf_low, leaf_high);
@@ -259,7 +263,7 @@ module tb_stream;
           for (int t = 0; t < size; t++) begin
             leaf_t item;
             bit group_last;
-            group_last = (remaining == size);
+            group_last = (remaining == size) && !null_end;
             item.data = {16'(expect_triangle.size()), 16'(i), draw(), draw(), draw(), draw()};
             item.last = (t == size - 1);
             item.end_flag = group_last;
@@ -274,6 +278,21 @@ module tb_stream;
             expect_instance.push_back(i);
           end
           remaining = remaining - size;
+        end
+        if (null_end) begin
+          leaf_t item;
+          item.data = '0;
+          item.last = 1'b1;
+          item.end_flag = 1'b1;
+          item.null_flag = 1'b1;
+          item.group = 4'(group);
+          item.instance_index = 16'(i);
+          leaf_queue.push_back(item);
+          expect_triangle.push_back('0);
+          expect_group.push_back(group);
+          expect_null.push_back(1'b1);
+          expect_end.push_back(1'b1);
+          expect_instance.push_back(i);
         end
       end
     end
@@ -358,7 +377,9 @@ module tb_stream;
 
   always @(posedge clk) begin
     if (start_paused != 0) begin
-      both_full_cycles = (leaf_valid && !leaf_ready) ? both_full_cycles + 1 : 0;
+      // Released after 40 cycles without a leaf transfer: the port is held, or
+      // its next leaves wait behind rays of a group that is still in use.
+      both_full_cycles = (leaf_valid && leaf_ready) ? 0 : both_full_cycles + 1;
       if (both_full_cycles > 40)
         start_paused = 0;
       pause <= (start_paused != 0);
@@ -971,6 +992,7 @@ module tb_stream;
     start_paused = 0;
     short_final = 0;
     null_final = 0;
+    null_end_pm = 0;
     bank_trigger = 0;
     same_bank_trigger = 0;
     early_rewind = 0;
@@ -1025,6 +1047,7 @@ module tb_stream;
         leaf_low = 1;
         leaf_high = 2;
         null_pm = 200;
+        null_end_pm = 500;
         start_paused = 1;
       end
       "short_final": begin
@@ -1103,6 +1126,36 @@ module tb_stream;
         triangles_high = 32;
         leaf_low = 4;
         leaf_high = 4;
+        null_pm = 0;
+        lanes_low = LANES;
+        leaf_gap_pm = 0;
+        ray_gap_pm = 0;
+        free_low = 10;
+        free_high = 40;
+        measure = 1;
+        measure_min_centi = 1580;
+      end
+      "throughput_single": begin
+        instances = 24;
+        triangles_low = 128;
+        triangles_high = 256;
+        leaf_low = 1;
+        leaf_high = 1;
+        null_pm = 0;
+        lanes_low = LANES;
+        leaf_gap_pm = 0;
+        ray_gap_pm = 0;
+        free_low = 10;
+        free_high = 40;
+        measure = 1;
+        measure_min_centi = 1580;
+      end
+      "throughput_long": begin
+        instances = 24;
+        triangles_low = 128;
+        triangles_high = 256;
+        leaf_low = 1;
+        leaf_high = 256;
         null_pm = 0;
         lanes_low = LANES;
         leaf_gap_pm = 0;
