@@ -18,8 +18,8 @@ rtt_tile_RESETS := rst_n
 alloa_rtt_RESETS := rst_n axi_rst_n
 
 # Release 1.2, rebuilt
-# Its tile and top are built in a copy of this tree with the changes of
-# release 1.3 taken back (flow/release_1_3.patch, written by make
+# Its tile and top are built in a copy of this tree with the changes since
+# release 1.2 taken back (flow/release_1_3.patch, written by make
 # release-patch). Its layouts are the start of the frozen checks, and
 # check-base compares them with the release's MD5 sums. Releases 1.0 and 1.1
 # are rebuilt inside that copy by its own check-base (make release-history).
@@ -41,7 +41,7 @@ release-1-2: $(OLD)/Makefile
 RELEASE_FILES := rtl sdc tools flow flow.mk Makefile tests/gate/gate.mk
 .PHONY: release-patch
 release-patch:
-	{ echo "Release 1.3 against release 1.2 (commit $(RELEASE_1_2)), written by make release-patch"; \
+	{ echo "This tree's build files against release 1.2 (commit $(RELEASE_1_2)), written by make release-patch"; \
 	  git diff $(RELEASE_1_2) -- $(RELEASE_FILES) ':!$(OLD_PATCH)'; } > $(OLD_PATCH)
 
 # Settings and top module of each build folder
