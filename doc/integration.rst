@@ -122,8 +122,9 @@ Clocks
 
 Every rising edge of ``axi_clk`` must fall on a rising edge of ``clk``. The
 block treats the paths between the two clocks as ordinary synchronous paths
-and has no synchronizer. The constraints carry 20 ps of setup and 8 ps of
-hold uncertainty on both clocks, and the parent's jitter has to fit in them.
+and has no synchronizer. The skew between the ``clk`` and ``axi_clk`` pins,
+together with the parent's jitter, must stay within the 20 ps of setup and
+8 ps of hold uncertainty that the constraints carry on both clocks.
 
 Port budgets count from the mean clock arrival at the block's registers,
 the tiles' registers among them, not from the clock pin. The insertion delay
@@ -164,8 +165,8 @@ counter word that ``clk`` registers hand to the read data, and one that
 comes early eats the hold margin into the bridge's ``clk`` copies of the
 select and control bits; the hold slack of the whole block at FF is 7.6 ps
 (S13). The sign-off timed the two pins with no offset, so any skew between
-them is outside what was checked. Keep it to a few picoseconds, for example
-by taking both clocks from the divider's output stage over matched branches.
+them is spent from the uncertainty above. Taking both clocks from the
+divider's output stage over matched branches keeps it small.
 
 Resets
 ======
@@ -449,7 +450,7 @@ the top's ports in absolute terms: 270 ps north, 310 ps south and 680 ps on
    "pins, pin order, outline of both levels", unchanged, "the sign-off command's ``frozen`` check against the rebuilt 1.2 layouts (S59, S60)"
    "LEF of the tile", "unchanged, the same file", "``cmp`` of the views of both builds"
    "LEF of the top", "unchanged, the same file", "``cmp`` of the views of both builds"
-   "SDC of both modes", "changed: ``clk`` at 625 ps and ``axi_clk`` at 1,250 ps; the tile's budgets follow the measured wire (``bc_*`` and ``rl_*`` 470 ps with a least delay of 30 ps, ``res_ready`` 400 ps, outputs 480 ps); the top's port budgets are unchanged", "``diff`` of the views; the specification's \"Speed grades\""
+   "SDC of both modes", "changed: ``clk`` at 625 ps and ``axi_clk`` at 1,250 ps; the tile's budgets follow the measured wire (``bc_*`` and ``rl_*`` 470 ps with a least delay of 30 ps, ``res_ready`` 400 ps, outputs 480 ps); the top's port budgets are unchanged", "``diff`` of the views; the specification's ""Speed grades"""
    "power grid and supply pins", unchanged, "the grid scripts are untouched, and the pins are checked by ``frozen``"
    "netlists", "changed: three RTL changes that move no register and change no port's cycle, and both levels laid out anew", "``make equivalence`` proves both against the RTL"
    "Liberty, timing and power", "changed", "written again from the new layouts, one corner a session"

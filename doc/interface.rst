@@ -133,8 +133,10 @@ offset   name              access  contents
                                    next read. Bit 1 ``CLEAR``: writing 1 clears
                                    every counter (reads as 0). Reset value 0.
 0x008    ``STATUS``        RO      bit 0 core in reset, bit 1 leaf buffer empty,
-                                   bit 2 every group free, bit 3 ``PAUSE`` seen
-                                   by the core
+                                   bit 2 every group free (a group is busy from
+                                   the write of its first ray until its last
+                                   result is delivered), bit 3 ``PAUSE`` seen by
+                                   the core
 0x010    ``CYCLES``        RO      cycles from the first broadcast after a clear to
                                    the latest broadcast, both included
 0x014    ``BROADCASTS``    RO      entries broadcast, re-reads included
@@ -148,24 +150,27 @@ offset   name              access  contents
 =======  ================  ======  =================================================
 
 Counters are 32 bits and wrap. They count in the ``clk`` domain and return to
-zero on a core reset or a ``CLEAR``. When a write and a read of one register
-are accepted in the same ``axi_clk`` cycle, the read returns the value from
-before the write.
+zero on a core reset or a ``CLEAR``. A ``CLEAR`` drops every event up to the
+third ``clk`` edge after the edge at which its write takes effect, and the
+counters count every event from the fourth edge on. When a write and a read
+of one register are accepted in the same ``axi_clk`` cycle, the read returns
+the value from before the write.
 
 The slave decodes address bits 11:2 and ignores bits 1:0. Unused bits of
 ``CONTROL`` and ``STATUS`` read as zero, and a write to ``CONTROL`` without
 byte 0 strobed is answered ``OKAY`` and changes nothing. ``rvalid`` rises at
 the ``axi_clk`` edge that accepts the address for ``ID``, ``CONTROL`` and
-``SCRATCH``, and two edges later for ``STATUS`` and the counters. A counter read returns the
-count of a ``clk`` cycle between the address and the answer. A write takes effect
-at the edge where the later of its address and its data is accepted, so a read
-accepted in any later cycle returns the new value. ``STATUS`` bit 0 is set
-from the first cycle in which ``rst_n`` is low until the hub leaves the core
-reset, and counter reads return zero over the same span. The ready and valid
-outputs of the slave come from registers. They are low from the first
-``axi_clk`` edge of the AXI reset on, and the readies rise in the second cycle
-after the reset, so an access offered in the first cycle after it is accepted
-one cycle later.
+``SCRATCH``, and two edges later for ``STATUS`` and the counters. A counter
+read returns the count of a ``clk`` cycle between the address and the answer.
+``RESULTS`` and ``HITS`` count a result from the second ``clk`` cycle after
+the edge that transfers it. A write takes effect at the edge where the later
+of its address and its data is accepted, and every read accepted after that
+edge returns the new value. ``STATUS`` bit 0 is set from the first cycle in
+which ``rst_n`` is low until the hub leaves the core reset, and counter reads
+return zero over the same span. The ready and valid outputs of the slave come
+from registers. They are low from the second ``axi_clk`` edge of the AXI reset
+on, and the readies rise in the second cycle after the reset, so an access
+offered in the first cycle after it is accepted one cycle later.
 
 Requests that meet
 ==================
@@ -191,12 +196,17 @@ a leaf-buffer read and a write on one   cannot happen: a bank is never read
 bank                                    and written in one cycle
 an AXI write and read of one register   the read returns the value from
 in one cycle                            before the write
-an AXI write and read of one register   free: the read may return the old or
-in nearby cycles                        the new value
-an access during a reset of its         not accepted: the readies are low
-domain
-an access in the first cycle after a    accepted once the readies rise, four
-core reset                              ``clk`` cycles after ``rst_n``
+an AXI write and a later read of one    the read returns the new value if it
+register                                is accepted after the edge at which the
+                                        write takes effect, else the old value
+an access during a reset of its         not accepted from the second edge of
+domain                                  the reset on: the readies are low
+a leaf or ray transfer at the first     taken, then cleared by the reset with
+edge that samples ``rst_n`` low         everything taken before it
+an access in the first cycle after a    with L the last ``clk`` edge that
+core reset                              samples ``rst_n`` low, the first leaf
+                                        or ray transfer can take place at
+                                        edge L+5
 an access in the first cycle after an   accepted one cycle later, in the
 AXI reset                               second ``axi_clk`` cycle
 a counter read during a core reset      returns zero

@@ -42,7 +42,8 @@ modes                     ``func``, and ``shift`` with both clocks at 5 ns and
 uncertainty               setup 20 ps, hold 8 ps, every clock and mode
 ``TESTERS_PER_TILE``      2 (accepted range 1 to 2), in ``alloa_pkg``
 lanes                     ``8 * TESTERS_PER_TILE``; lane ``T*k + t`` is tester
-                          ``t`` of tile ``k``
+                          ``t`` of tile ``k``. A ray whose lane is
+                          ``8 * TESTERS_PER_TILE`` or more is forbidden.
 ========================  =====================================================
 
 The two clocks are related, so paths between them are ordinary synchronous
@@ -335,27 +336,37 @@ Leaf buffer
 
 The leaf buffer has two banks of 256 entries, each two ``fakeram_256x64``
 and one ``fakeram7_256x32``. One bank fills from the leaf port while the
-other is read. A null transfer takes an entry like a triangle (its data is
-not written). Each bank keeps a list of up to 16 parts. A part is a run of
-entries of one leaf, with its group, its length, and flags for the leaf's
-end, the group's end and null. A leaf that crosses from one bank into the
-other becomes two parts, and only the second carries the end flags. The leaf
-port is held when the filling bank is full or its part list is.
+other is read. Like the ray port, the leaf port has a two-entry buffer ahead
+of the banks. A null transfer takes an entry like a triangle (its data is not
+written). Each bank keeps a list of up to 16 parts. A part is a run of
+entries of one group, with the group, its last entry, and flags for the
+group's end and null. The leaves of a group come one after another, so a leaf
+that does not end its group goes on in the same part, and a null entry is a
+part of its own. A group that crosses from one bank into the other becomes
+two parts, and only the second carries the group's end flag. The writer stops
+when the filling bank is full or its part list is (16 parts, and the entry at
+the head of the port buffer cannot join the last one), and the leaf port is
+held once its buffer is full.
 
 The banks swap when the read bank has been read to its end and the filling
-bank is full, or holds the end of a leaf and either holds 18 or more entries
-or has nothing waiting behind it at the leaf port. The reader then starts on
-the new bank with no bubble, and the writer turns to the old one. The
-18-entry condition keeps a busy port from swapping in a bank of a few entries
-at a time: without it a port running at full rate settled at banks of one
-leaf and about 8 tests per cycle in the stream's unit bench.
+bank
+
+* is full or its part list is,
+* holds 18 or more entries, whether or not it holds the end of a leaf, or
+* holds the end of a leaf and has nothing waiting behind it at the leaf port.
+
+The reader then starts on the new bank with no bubble, and the writer turns
+to the old one. The 18-entry condition keeps a busy port from swapping in
+small banks, because the entries of a small bank would still be too recent to
+overwrite when the writer came back to it, and the stalled writer would leave
+the next bank smaller still.
 
 An entry is written only when no rewind can reach it: its last read is at
 least 18 cycles old, and no entry of its bank waits for a re-read. A rewind
 into a bank therefore blocks its refill until the re-reads are done. The rule
 is kept per entry, so the writer follows the reader through the old bank
 18 cycles behind it. Kept per bank, it would stall the writer for 17 cycles
-at every swap (11 tests per cycle in the same bench).
+at every swap.
 
 Stalls stand ahead of every SRAM read, and read data is registered in the
 cycle it appears, so a pause never holds a macro's output.
@@ -461,16 +472,22 @@ Resets
 
 ``rst_n`` resets the core: the leaf and ray buffers empty, every group is
 free, every tile and its queue are cleared and the counters return to zero.
-The AXI4-Lite slave and its ``CONTROL`` register are untouched. ``leaf_ready``
-and ``ray_ready`` stay low and ``hit_valid`` low while the core is in reset
-and until the reset has reached every tile (four cycles after ``rst_n``
-rises). Reads of the counters during a core reset return zero.
+The AXI4-Lite slave and its ``CONTROL`` register are untouched. A core reset
+of one ``clk`` cycle is enough. ``leaf_ready``, ``ray_ready`` and
+``hit_valid`` are low from the second ``clk`` edge that samples ``rst_n`` low
+until the reset has reached every tile. With L the last ``clk`` edge that
+samples ``rst_n`` low, the first leaf or ray transfer can take place at edge
+L+5. The readies come from registers, so they can still be high at the first
+edge. A leaf or ray transfer at the first edge that samples ``rst_n`` low is
+taken, then cleared by the reset with everything taken before it. Reads of
+the counters during a core reset return zero.
 
 ``axi_rst_n`` resets the AXI4-Lite slave and ``CONTROL``. The core keeps
-running. The AXI ready outputs are low during the reset and come from
-registers, so an access offered in the first ``axi_clk`` cycle after the
-reset ends is accepted one cycle later. A reset of one ``axi_clk`` cycle is
-enough, and one that cuts a read in flight leaves no response behind.
+running. The AXI ready outputs come from registers and are low from the
+second ``axi_clk`` edge of the reset on, so an access offered in the first
+``axi_clk`` cycle after the reset ends is accepted one cycle later. A reset
+of one ``axi_clk`` cycle is enough, and one that cuts a read in flight leaves
+no response behind.
 
 Registers
 =========
