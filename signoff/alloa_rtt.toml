@@ -14,7 +14,7 @@ gds = "build/alloa_rtt/final.gds"
 [frozen]
 start = "build/release_1_2/build/alloa_rtt/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 lays the top out anew at 625 ps on release 1.2's floorplan, whose ports, pins, pin order and outline stay (check-base rebuilds that layout)"
+reason = "the top is laid out anew at 625 ps on release 1.2's floorplan, whose ports, pins, pin order and outline stay (check-base rebuilds that layout)"
 
 # Targets of release 1.3: clk at 625 ps and axi_clk at 1,250 ps, and the
 # power of eight tiles at their goal and the top's own logic of release 1.2
