@@ -4,7 +4,7 @@ module alloa_tb;
 
   localparam int RECORDS = 32768;
   localparam int INSTANCES = 1024;
-  localparam int PHASES = 8;
+  localparam int PHASES = 32;
   localparam int LANES = 16;
   localparam int GROUPS = 16;
   localparam int VARS = 16;
@@ -388,22 +388,29 @@ module alloa_tb;
     return y ^ (y << 5);
   endfunction
 
-  // Core reset. The drivers drop valid while it is held and may offer again in the cycle in which
-  // rst_n rises, so a transfer meets the first cycle after the reset.
+  // Core reset of one cycle or longer. E is the first edge that samples rst_n low and L the last.
+  // The drivers keep offering across the reset. A transfer at E is cleared with everything taken
+  // before it, the new phase's first ray is offered from E on, and a leaf or ray still offered from
+  // before the reset is withdrawn at L+4, because its group went with the reset.
   int core_reset_id = 0;
   int core_reset_length = 0;
   int core_reset_taken = 0;
   int core_hold = 16;
   int phase = 0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  logic core_closed;
   logic core_quiet;
 
-  always_comb
-    core_quiet = (core_reset_id != core_reset_taken) || core_hold > 1;
+  always_comb begin
+    core_closed = !rst_n || release_edges < 4;
+    core_quiet = (core_reset_id != core_reset_taken) || core_closed;
+  end
 
   always @(posedge clk) begin
     if (core_reset_id != core_reset_taken) begin
       core_reset_taken <= core_reset_id;
-      core_hold <= (core_reset_length < 4) ? 4 : core_reset_length;
+      core_hold <= (core_reset_length < 1) ? 1 : core_reset_length;
       rst_n <= 1'b0;
       phase <= phase + 1;
     end else if (core_hold > 1) begin
@@ -411,6 +418,18 @@ module alloa_tb;
     end else if (core_hold == 1) begin
       core_hold <= 0;
       rst_n <= 1'b1;
+    end
+  end
+
+  // Edges in the reset, and edges since it ended (up to 8)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      release_edges <= 0;
+    end else begin
+      reset_edges <= 0;
+      if (release_edges < 8)
+        release_edges <= release_edges + 1;
     end
   end
 
@@ -469,33 +488,40 @@ module alloa_tb;
     int gap;
     bit offer;
     bit sent;
+    bit fresh;
     int n;
     int g;
+    int current;
+    int waiting;
     int started;
 
-    sent = ray_valid && ray_ready && rst_n;
-    started = results_started;
-    if (!loaded || core_quiet) begin
+    // From edge E until the readies may rise, the phase starts afresh at every edge
+    fresh = core_closed;
+    sent = ray_valid && ray_ready && !fresh;
+    if (!loaded) begin
       ray_valid <= 1'b0;
-      if (core_hold > 1) begin
-        ray_pos <= phase_ray_first[phase];
-        ray_gap <= -1;
-        results_started <= 0;
+    end else begin
+      if (fresh) begin
         for (int i = 0; i < GROUPS; i++) begin
           group_inst[i] <= -1;
           group_next[i] <= -1;
         end
+        pos = phase_ray_first[phase];
+        gap = -1;
+        offer = 1'b0;
+        started = 0;
+      end else begin
+        for (int i = 0; i < GROUPS; i++)
+          if (group_next[i] >= 0 && inst_complete(group_inst[i])) begin
+            group_inst[i] <= group_next[i];
+            group_next[i] <= -1;
+          end
+        pos = ray_pos;
+        gap = ray_gap;
+        offer = ray_valid;
+        started = results_started;
       end
-    end else begin
-      for (int i = 0; i < GROUPS; i++)
-        if (group_next[i] >= 0 && inst_complete(group_inst[i])) begin
-          group_inst[i] <= group_next[i];
-          group_next[i] <= -1;
-        end
 
-      pos = ray_pos;
-      gap = ray_gap;
-      offer = ray_valid;
       if (sent) begin
         record = records[ray_at[pos]];
         n = field_key(record);
@@ -512,6 +538,8 @@ module alloa_tb;
         record = records[ray_at[pos]];
         n = field_key(record);
         g = inst_group[n];
+        current = fresh ? -1 : group_inst[g];
+        waiting = fresh ? -1 : group_next[g];
         if (gap < 0)
           gap = field_gap(record);
         if (field_phase(record) == phase) begin
@@ -519,12 +547,12 @@ module alloa_tb;
             gap--;
           end else if (pos != inst_first_ray[n]) begin
             offer = 1'b1;
-          end else if (group_next[g] < 0) begin
+          end else if (waiting < 0) begin
             if (record[160]) begin
               offer = 1'b1;
             end else if (record[161]) begin
-              offer = group_inst[g] < 0 || inst_got[group_inst[g]] != 0;
-            end else if (inst_complete(group_inst[g])) begin
+              offer = current < 0 || inst_got[current] != 0;
+            end else if (inst_complete(current)) begin
               offer = 1'b1;
               group_inst[g] <= n;
               started += inst_rays[n];
@@ -534,9 +562,14 @@ module alloa_tb;
         if (offer)
           ray_data <= record[143:0];
       end
-      if (!offer)
+
+      // A ray offered from before the reset stays until L+4
+      if (offer) begin
+        ray_valid <= 1'b1;
+      end else if (!(fresh && ray_valid && !(rst_n && release_edges == 3))) begin
+        ray_valid <= 1'b0;
         ray_data <= {noise, noise, noise, noise, noise[15:0]};
-      ray_valid <= offer;
+      end
       ray_pos <= pos;
       ray_gap <= gap;
       results_started <= started;
@@ -552,19 +585,23 @@ module alloa_tb;
     int pos;
     int gap;
     bit offer;
+    bit fresh;
     int n;
 
-    if (!loaded || core_quiet) begin
+    fresh = core_closed;
+    if (!loaded) begin
       leaf_valid <= 1'b0;
-      if (core_hold > 1) begin
-        leaf_pos <= phase_leaf_first[phase];
-        leaf_gap <= -1;
-      end
     end else begin
-      pos = leaf_pos;
-      gap = leaf_gap;
-      offer = leaf_valid;
-      if (leaf_valid && leaf_ready && rst_n) begin
+      if (fresh) begin
+        pos = phase_leaf_first[phase];
+        gap = -1;
+        offer = 1'b0;
+      end else begin
+        pos = leaf_pos;
+        gap = leaf_gap;
+        offer = leaf_valid;
+      end
+      if (leaf_valid && leaf_ready && !fresh) begin
         pos++;
         offer = 1'b0;
         gap = -1;
@@ -587,12 +624,16 @@ module alloa_tb;
           end
         end
       end
-      if (!offer) begin
+
+      // A leaf cut by the reset stays offered until L+4
+      if (offer) begin
+        leaf_valid <= 1'b1;
+      end else if (!(fresh && leaf_valid && !(rst_n && release_edges == 3))) begin
+        leaf_valid <= 1'b0;
         leaf_data <= {noise, noise, noise, noise, noise};
         {leaf_last, leaf_end, leaf_null} <= noise[2:0];
         leaf_group <= noise[7:4];
       end
-      leaf_valid <= offer;
       leaf_pos <= pos;
       leaf_gap <= gap;
     end
@@ -608,7 +649,7 @@ module alloa_tb;
     int lane;
     int n;
 
-    if (core_hold > 1) begin
+    if (!rst_n) begin
       results_delivered <= 0;
       retire_next <= phase_inst_first[phase];
       hit_pending <= 1'b0;
@@ -667,8 +708,9 @@ module alloa_tb;
         $display("cycle %0d: result %h", cycle, hit_data);
     end
 
-  // Traversal-unit rules on our own stimulus, and core outputs around a reset. Outputs are judged
-  // from the fourth edge of a reset on, so that a random start state has been cleared.
+  // Traversal-unit rules on our own stimulus, and core outputs around a reset. Only edge E may
+  // still show the outputs from before a reset, at power-up too, so they are judged at every
+  // edge from E+1 through L+4.
   localparam int RULE_FREE = 0;
   localparam int RULE_RAYS = 1;
   localparam int RULE_RAYS_DONE = 2;
@@ -679,8 +721,18 @@ module alloa_tb;
   logic [15:0] rule_lanes [0:GROUPS-1];
   logic [15:0] rule_results [0:GROUPS-1];
   int rule_open_group = -1;
-  int reset_edges = 0;
-  int release_edges = 0;
+  int cut_asked = 0;
+  int cut_seen = 0;
+
+  function automatic string taken_at_reset();
+    if (leaf_valid && leaf_ready && ray_valid && ray_ready)
+      return ", leaf and ray taken";
+    if (leaf_valid && leaf_ready)
+      return ", leaf taken";
+    if (ray_valid && ray_ready)
+      return ", ray taken";
+    return "";
+  endfunction
 
   // Rays taken for a group that is still open, and the leaves that follow them, belong to the
   // group's next instance and get their own state until the group is free. The hub holds such
@@ -708,11 +760,14 @@ module alloa_tb;
     bit next_instance;
 
     if (!rst_n) begin
-      reset_edges <= reset_edges + 1;
-      release_edges <= 0;
-      if (reset_edges >= 4 && (leaf_ready || ray_ready || hit_valid))
-        fail($sformatf("core reset: leaf_ready %b ray_ready %b hit_valid %b during reset",
-                       leaf_ready, ray_ready, hit_valid));
+      if (reset_edges == 0 && (leaf_valid && leaf_ready || ray_valid && ray_ready)) begin
+        // Cleared by the reset, and dropped by the drivers
+        cut_seen++;
+        $display("cycle %0d: core reset: transfer at its first edge%s", cycle, taken_at_reset());
+      end
+      if (reset_edges >= 1 && (leaf_ready || ray_ready || hit_valid))
+        fail($sformatf("core reset: leaf_ready %b ray_ready %b hit_valid %b at reset edge %0d%s",
+                       leaf_ready, ray_ready, hit_valid, reset_edges + 1, taken_at_reset()));
       for (int i = 0; i < GROUPS; i++) begin
         rule_state[i] <= RULE_FREE;
         rule_lanes[i] <= '0;
@@ -723,14 +778,11 @@ module alloa_tb;
       rule_open_group <= -1;
       port_held = 0;
       port_held_group = -1;
+    end else if (release_edges < 4) begin
+      if (leaf_ready || ray_ready || hit_valid)
+        fail($sformatf("core reset: leaf_ready %b ray_ready %b hit_valid %b in cycle %0d after reset%s",
+                       leaf_ready, ray_ready, hit_valid, release_edges + 1, taken_at_reset()));
     end else begin
-      reset_edges <= 0;
-      if (release_edges < 8)
-        release_edges <= release_edges + 1;
-      if (release_edges < 4 && (leaf_ready || ray_ready || hit_valid))
-        fail($sformatf("core reset: leaf_ready %b ray_ready %b hit_valid %b in cycle %0d after reset",
-                       leaf_ready, ray_ready, hit_valid, release_edges + 1));
-
       // Full port buffer
       if (port_held >= 2 && ray_ready && !ray_valid)
         fail($sformatf("ray port: ray_ready high while two rays wait for group %0d to be free", port_held_group));
@@ -1134,11 +1186,13 @@ module alloa_tb;
           @(posedge clk);
         end
         OP_CORE_RESET: begin
+          // Posted between edges, so that the traffic released behind it is offered from edge E on
+          @(negedge clk);
           $display("cycle %0d: core reset for %0d cycles", cycle, arg[0]);
           core_reset_length = int'(arg[0]);
           core_reset_id = core_reset_id + 1;
-          @(posedge clk);
-          @(posedge clk);
+          if (arg[1][0])
+            cut_asked++;
         end
         OP_AXI_RESET: begin
           $display("cycle %0d: AXI reset for %0d axi_clk cycles", cycle, arg[0]);
@@ -1201,6 +1255,8 @@ module alloa_tb;
                            results_delivered, results_started));
           if (same_cycle_asked && !same_cycle_seen)
             fail("end: no write and read of one register were accepted in one cycle, so that check did not run");
+          if (cut_asked != 0 && cut_seen == 0)
+            fail("end: no ray or leaf was taken at the first edge of a core reset, so no such transfer was dropped");
           for (int n = phase_inst_first[phase]; n < phase_inst_first[phase + 1]; n++)
             if (!inst_complete(n))
               fail($sformatf("end: instance %0d (group %0d) has lanes %b of %b", n, inst_group[n], inst_got[n],

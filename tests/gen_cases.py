@@ -373,8 +373,10 @@ class Case:
     def watchdog(self, cycles):
         self.ctrl_op(OP_WATCHDOG, cycles)
 
-    def core_reset(self, cycles):
-        self.ctrl_op(OP_CORE_RESET, cycles)
+    def core_reset(self, cycles, cut=False):
+        """With cut set, the reset is meant to meet a transfer at its first edge, and the run
+        fails if none of its resets does."""
+        self.ctrl_op(OP_CORE_RESET, cycles, int(cut))
         self.phase += 1
         self.zero_counts()
 
@@ -789,9 +791,10 @@ def case_backpressure(model):
 
 
 def case_reset_core(model):
-    case = Case(model, "reset_core", 606, "core reset in mid-traffic; the AXI side keeps its state")
+    case = Case(model, "reset_core", 606, "core reset in mid-traffic; the AXI side keeps its state; resets of "
+                "one to six cycles across full-rate traffic")
     rng = case.rng
-    case.watchdog(10000)
+    case.watchdog(20000)
     case.hit_ready(READY_RANDOM, 180)
     case.write(REG_SCRATCH, 0x5A5AC3C3)
 
@@ -821,8 +824,41 @@ def case_reset_core(model):
     traffic(10)
     case.check_counters()
     case.read(REG_SCRATCH, 0x5A5AC3C3)
+    part_resets_in_stream(case)
     case.end()
     return case
+
+
+def part_resets_in_stream(case, lengths=(1, 1, 2, 3, 4, 6)):
+    """Core resets of one cycle and longer while rays and leaves stream at full rate.
+
+    Each reset cuts either the rays or a 48-triangle leaf, so it meets a transfer at its
+    first edge, which it clears, and the transfers still offered run into the reset. The
+    next groups' rays are offered from the first reset edge on and their leaves as soon as
+    the rays are in, and they must come out right."""
+    rng = case.rng
+    for number, length in enumerate(lengths):
+        ray_start = len(case.rays)
+        for index in range(6):
+            rays = bundle(rng, range(LANES), spacing=6000)
+            tris = [clear_tri(case, rays, rng) for _ in range(rng.randint(6, 12))]
+            tris.append(hit_tri(case, rays, rng.randrange(LANES), rng))
+            leaves = split_leaves(tris, lambda: rng.randint(1, 4))
+            if index == 2:
+                long_start = len(case.leaves)
+                leaves.insert(0, [clear_tri(case, rays, rng) for _ in range(48)])
+            case.group(case.next_group(), rays, leaves)
+        if number % 2:
+            case.wait_rays(ray_start + rng.randint(20, 60))
+        else:
+            case.wait_leaves(long_start + rng.randint(10, 30))
+        case.core_reset(length, cut=True)
+        for _ in range(2):
+            rays = random_rays(rng, random_lanes(rng))
+            tris = [mixed_tri(case, rays, rng) for _ in range(rng.randint(2, 10))]
+            case.group(case.next_group(), rays, split_leaves(tris, lambda: rng.randint(1, 6)))
+        case.wait_done()
+    case.check_counters()
 
 
 def case_reset_axi(model):
