@@ -792,7 +792,7 @@ def case_backpressure(model):
 
 def case_reset_core(model):
     case = Case(model, "reset_core", 606, "core reset in mid-traffic; the AXI side keeps its state; resets of "
-                "one to six cycles across full-rate traffic")
+                "one to six cycles across full-rate traffic; resets that cut a 300-triangle leaf")
     rng = case.rng
     case.watchdog(20000)
     case.hit_ready(READY_RANDOM, 180)
@@ -825,6 +825,7 @@ def case_reset_core(model):
     case.check_counters()
     case.read(REG_SCRATCH, 0x5A5AC3C3)
     part_resets_in_stream(case)
+    part_reset_cuts_long_leaf(case)
     case.end()
     return case
 
@@ -858,6 +859,33 @@ def part_resets_in_stream(case, lengths=(1, 1, 2, 3, 4, 6)):
             tris = [mixed_tri(case, rays, rng) for _ in range(rng.randint(2, 10))]
             case.group(case.next_group(), rays, split_leaves(tris, lambda: rng.randint(1, 6)))
         case.wait_done()
+    case.check_counters()
+
+
+def part_reset_cuts_long_leaf(case, cuts=((511, 1), (512, 4), (513, 2), (514, 3))):
+    """Core resets while a one-ray group's 300-triangle leaf streams, each at the given number
+    of cycles after the leaf's first entry was taken, with a new two-triangle leaf at once
+    behind it.
+
+    The reset and the one-triangle group ahead of the loop make the leaf fill bank 0 first.
+    If bank 0 is read only once it holds 256 entries, the reader turns to bank 1 just before
+    the reset, and the new leaf is written to bank 1 at addresses read within the last 17
+    cycles. The write is safe because the reset empties the reader's window."""
+    rng = case.rng
+    case.wait_done()
+    case.core_reset(2)
+    rays = bundle(rng, [0], spacing=6000)
+    case.group(case.next_group(), rays, [[hit_tri(case, rays, 0, rng)]])
+    for offset, length in cuts:
+        case.wait_done()
+        rays = bundle(rng, [0], spacing=6000)
+        start = len(case.leaves)
+        case.group(case.next_group(), rays, [[clear_tri(case, rays, rng) for _ in range(300)]])
+        case.wait_leaves(start + 1)
+        case.wait(offset)
+        case.core_reset(length)
+        rays = bundle(rng, [0], spacing=6000)
+        case.group(case.next_group(), rays, [[hit_tri(case, rays, 0, rng) for _ in range(2)]])
     case.check_counters()
 
 
