@@ -1241,9 +1241,20 @@ module alloa_tb;
           end else if (arg[2] == 0) begin
             $display("FIGURE tests_per_cycle %0.3f", real'(vars[int'(arg[0])]) / real'(vars[int'(arg[1])]));
           end else begin
-            $display("tests per cycle with 16-triangle groups: %0.3f (%0d tests in %0d cycles)",
-                     real'(vars[int'(arg[0])]) / real'(vars[int'(arg[1])]), vars[int'(arg[0])],
-                     vars[int'(arg[1])]);
+            real rate;
+            string traffic;
+            rate = real'(vars[int'(arg[0])]) / real'(vars[int'(arg[1])]);
+            case (arg[2])
+              1: traffic = "16-triangle groups";
+              2: traffic = "one-triangle leaves";
+              3: traffic = "leaves of 1 to 256 triangles";
+              default: traffic = "unknown traffic";
+            endcase
+            $display("tests per cycle with %s: %0.3f (%0d tests in %0d cycles)", traffic, rate,
+                     vars[int'(arg[0])], vars[int'(arg[1])]);
+            if (arg[3] != 0 && rate < real'(arg[3]) / 1000.0)
+              fail($sformatf("rate: %0.3f tests per cycle with %s, below %0.3f", rate, traffic,
+                             real'(arg[3]) / 1000.0));
           end
         end
         OP_END: begin

@@ -53,6 +53,13 @@ READ_AT_MOST_ELAPSED = 6
 READ_EQUAL_IF_VAR_ZERO = 7
 READ_AT_MOST = 9
 
+# Rates of OP_RATE, and the least tests per cycle at full rate (the throughput goal)
+RATE_FIGURE = 0
+RATE_SHORT_GROUPS = 1
+RATE_SINGLE_LEAVES = 2
+RATE_LONG_LEAVES = 3
+FULL_RATE = 15.8
+
 # Variables of the bench
 VAR_REWINDS = 0
 VAR_BROADCASTS = 1
@@ -732,7 +739,7 @@ def case_workload(model):
     case.check_counters(no_rewinds=True)
     case.read(REG_TESTS, mode=READ_SAVE, var=VAR_TESTS)
     case.read(REG_CYCLES, mode=READ_SAVE, var=VAR_CYCLES)
-    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, 0)
+    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, RATE_FIGURE)
     case.end()
     return case
 
@@ -1165,7 +1172,7 @@ def case_review(model):
     case.check_counters(no_rewinds=True)
     case.read(REG_TESTS, mode=READ_SAVE, var=VAR_TESTS)
     case.read(REG_CYCLES, mode=READ_SAVE, var=VAR_CYCLES)
-    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, 1)
+    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, RATE_SHORT_GROUPS)
 
     # A leaf crossing a bank end ends its group, with no later traffic
     case.clear(pause=True)
@@ -1938,12 +1945,30 @@ def part_axi_reset_in_read(case, offsets=range(12)):
         case.read(REG_STATUS, idle_status, mask=0xF)
 
 
+def part_rate(case, seed, leaf_sizes, traffic):
+    """20 to 24 groups of 16 live rays and 128 to 256 clear triangles, every port at full
+    rate, against the rate that full rate must reach. A fixed seed of its own keeps the
+    leaf lengths where they are when other parts change."""
+    rng = random.Random(seed)
+    case.wait_done()
+    case.clear()
+    for _ in range(rng.randint(20, 24)):
+        rays = bundle(rng, range(LANES), spacing=6000)
+        tris = [clear_tri(case, rays, rng) for _ in range(rng.randint(128, 256))]
+        case.group(case.next_group(), rays, split_leaves(tris, lambda: leaf_sizes(rng)))
+    case.check_counters(no_rewinds=True)
+    case.read(REG_TESTS, mode=READ_SAVE, var=VAR_TESTS)
+    case.read(REG_CYCLES, mode=READ_SAVE, var=VAR_CYCLES)
+    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, traffic, round(FULL_RATE * 1000))
+
+
 def case_directed(model):
     case = Case(model, "directed", 1111, "rounding ties in every lane, rewinds and the replay rate of busy tiles, a full "
                 "retire queue, distances below 2, tmax just short of a hit, STATUS while rays arrive, a bank "
                 "end in part 12, replays after a gap, filter bounds at bit 23 of |U| + |V|, one-cycle AXI "
                 "resets in a read, the readies after core resets, a result backlog, nulls in every part "
-                "record, a rewind onto a null 17 back")
+                "record, a rewind onto a null 17 back, the rate on one-triangle leaves and on leaves of "
+                "1 to 256")
     case.watchdog(60000)
     case.hit_ready(READY_HIGH)
     part_rounding_ties(case)
@@ -1961,6 +1986,8 @@ def case_directed(model):
     part_result_backlog(case)
     part_null_records(case)
     part_null_rewind_far(case)
+    part_rate(case, 1, lambda rng: 1, RATE_SINGLE_LEAVES)
+    part_rate(case, 5, lambda rng: rng.randint(1, 256), RATE_LONG_LEAVES)
     case.end()
     return case
 
