@@ -193,8 +193,8 @@ of the routed netlists (``make reset-x``, R9) starts from an unknown state,
 holds both resets low for 32 ``clk`` cycles with ``scan_en`` low and releases
 them on the same edge, after which no ready or valid output of the top is
 unknown in 200 cycles. Shorter power-up resets were not tried. From a known
-state the bench drives core resets of four ``clk`` cycles and AXI resets of
-three ``axi_clk`` cycles, and none shorter.
+state the bench drives core resets of 1 to 40 ``clk`` cycles, with leaf and
+ray transfers offered across them, and AXI resets of 1 to 6 ``axi_clk`` cycles.
 
 Port budgets
 ============

@@ -680,6 +680,73 @@ random seeds alike. Both faulty copies are made by
 ``tests/unit/tile/mutants.py`` (``epoch_at_next_seq`` and
 ``replay_reads_register``).
 
+Verification
+============
+
+The top bench, ``tb/alloa_tb.sv``, drives the top's ports from case files
+that ``tests/gen_cases.py`` writes with the reference model, and reads
+nothing inside the design. It checks every result against the model, the
+three rules on its own traffic, the registers, and the ports around each
+reset. Each run plays one case:
+
+================  ==============================================================
+run               traffic
+================  ==============================================================
+``smoke``         a few groups with hits and misses, a null-ended group, a 12-ray
+                  group
+``random``        random rays, leaves of 1 to 40 triangles, random gaps and
+                  ``hit_ready``
+``workload``      sustained traffic for the throughput figure and the power
+                  activity
+``replay``        replay bursts that fill the tiles' queues, refusals and rewinds
+``backpressure``  long spells of ``hit_ready`` low with traffic behind
+``reset_core``    core resets in mid-traffic and across full-rate traffic, and
+                  resets that cut a 300-triangle leaf
+``reset_axi``     AXI resets in mid-traffic and mid-transaction
+``axi``           registers, strobes, errors, simultaneous access, ``CLEAR`` and
+                  ``PAUSE``
+``review``        the design-review sequences
+``models``        rewinds across group changes and bank swaps, refusal of a
+                  group's last entry
+``bounds``        filter bounds in every lane, small-determinant hits, rewinds
+                  over null and last entries
+``directed``      a part for each kind of traffic that the mutant draws showed
+                  missing, and the rate checks below
+================  ==============================================================
+
+Core resets
+-----------
+
+Let E be the first ``clk`` edge that samples ``rst_n`` low and L the last.
+Only edge E may still show ``leaf_ready``, ``ray_ready`` and ``hit_valid``
+from before the reset, at power-up as at every other reset, and the bench
+fails if any of them is high at an edge from E+1 through L+4. The drivers
+keep offering through every core reset. A ray or leaf taken at edge E is
+dropped with everything taken before it, the first ray after the reset is
+offered from edge E on, and a ray or leaf cut by the reset stays offered
+until L+4 and is then withdrawn, because its group went with the reset. The
+bench drives core resets of 1 to 40 cycles.
+
+``reset_core`` cuts the ray stream or a 48-triangle leaf with resets of 1, 1,
+2, 3, 4 and 6 cycles, and fails if none of these resets meets a transfer at
+edge E. It also resets the core for one to four cycles 511 to 514 cycles
+after the first entry of a one-ray group's 300-triangle leaf, each time with
+a two-triangle leaf behind the reset at once. The new leaf then goes to bank
+1, which the reader may have read just before the reset. Only the leaf
+buffer's write-age assertion judges that write, and every run of the bench
+keeps the RTL's assertions.
+
+Throughput
+----------
+
+``workload`` gives the throughput figure. ``directed`` also measures the rate
+on 20 to 24 groups of 16 live rays and 128 to 256 triangles that all miss,
+with every port at full rate and ``hit_ready`` high, once in leaves of one
+triangle and once in leaves of 1 to 256 triangles. It writes ``CLEAR`` before
+the groups, divides ``TESTS`` by ``CYCLES`` after them, and fails below 15.8
+tests per cycle. The bench has no configuration with one tester per tile, so
+the 7.9 tests per cycle of such a unit is not checked.
+
 Surviving mutants
 =================
 
