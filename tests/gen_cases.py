@@ -53,6 +53,13 @@ READ_AT_MOST_ELAPSED = 6
 READ_EQUAL_IF_VAR_ZERO = 7
 READ_AT_MOST = 9
 
+# Rates of OP_RATE, and the least tests per cycle at full rate (the throughput goal)
+RATE_FIGURE = 0
+RATE_SHORT_GROUPS = 1
+RATE_SINGLE_LEAVES = 2
+RATE_LONG_LEAVES = 3
+FULL_RATE = 15.8
+
 # Variables of the bench
 VAR_REWINDS = 0
 VAR_BROADCASTS = 1
@@ -373,8 +380,10 @@ class Case:
     def watchdog(self, cycles):
         self.ctrl_op(OP_WATCHDOG, cycles)
 
-    def core_reset(self, cycles):
-        self.ctrl_op(OP_CORE_RESET, cycles)
+    def core_reset(self, cycles, cut=False):
+        """With cut set, the reset is meant to meet a transfer at its first edge, and the run
+        fails if none of its resets does."""
+        self.ctrl_op(OP_CORE_RESET, cycles, int(cut))
         self.phase += 1
         self.zero_counts()
 
@@ -730,7 +739,7 @@ def case_workload(model):
     case.check_counters(no_rewinds=True)
     case.read(REG_TESTS, mode=READ_SAVE, var=VAR_TESTS)
     case.read(REG_CYCLES, mode=READ_SAVE, var=VAR_CYCLES)
-    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, 0)
+    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, RATE_FIGURE)
     case.end()
     return case
 
@@ -789,9 +798,10 @@ def case_backpressure(model):
 
 
 def case_reset_core(model):
-    case = Case(model, "reset_core", 606, "core reset in mid-traffic; the AXI side keeps its state")
+    case = Case(model, "reset_core", 606, "core reset in mid-traffic; the AXI side keeps its state; resets of "
+                "one to six cycles across full-rate traffic; resets that cut a 300-triangle leaf")
     rng = case.rng
-    case.watchdog(10000)
+    case.watchdog(20000)
     case.hit_ready(READY_RANDOM, 180)
     case.write(REG_SCRATCH, 0x5A5AC3C3)
 
@@ -821,8 +831,69 @@ def case_reset_core(model):
     traffic(10)
     case.check_counters()
     case.read(REG_SCRATCH, 0x5A5AC3C3)
+    part_resets_in_stream(case)
+    part_reset_cuts_long_leaf(case)
     case.end()
     return case
+
+
+def part_resets_in_stream(case, lengths=(1, 1, 2, 3, 4, 6)):
+    """Core resets of one cycle and longer while rays and leaves stream at full rate.
+
+    Each reset cuts either the rays or a 48-triangle leaf, so it meets a transfer at its
+    first edge, which it clears, and the transfers still offered run into the reset. The
+    next groups' rays are offered from the first reset edge on and their leaves as soon as
+    the rays are in, and they must come out right."""
+    rng = case.rng
+    for number, length in enumerate(lengths):
+        ray_start = len(case.rays)
+        for index in range(6):
+            rays = bundle(rng, range(LANES), spacing=6000)
+            tris = [clear_tri(case, rays, rng) for _ in range(rng.randint(6, 12))]
+            tris.append(hit_tri(case, rays, rng.randrange(LANES), rng))
+            leaves = split_leaves(tris, lambda: rng.randint(1, 4))
+            if index == 2:
+                long_start = len(case.leaves)
+                leaves.insert(0, [clear_tri(case, rays, rng) for _ in range(48)])
+            case.group(case.next_group(), rays, leaves)
+        if number % 2:
+            case.wait_rays(ray_start + rng.randint(20, 60))
+        else:
+            case.wait_leaves(long_start + rng.randint(10, 30))
+        case.core_reset(length, cut=True)
+        for _ in range(2):
+            rays = random_rays(rng, random_lanes(rng))
+            tris = [mixed_tri(case, rays, rng) for _ in range(rng.randint(2, 10))]
+            case.group(case.next_group(), rays, split_leaves(tris, lambda: rng.randint(1, 6)))
+        case.wait_done()
+    case.check_counters()
+
+
+def part_reset_cuts_long_leaf(case, cuts=((511, 1), (512, 4), (513, 2), (514, 3))):
+    """Core resets while a one-ray group's 300-triangle leaf streams, each at the given number
+    of cycles after the leaf's first entry was taken, with a new two-triangle leaf at once
+    behind it.
+
+    The reset and the one-triangle group ahead of the loop make the leaf fill bank 0 first.
+    If bank 0 is read only once it holds 256 entries, the reader turns to bank 1 just before
+    the reset, and the new leaf is written to bank 1 at addresses read within the last 17
+    cycles. The write is safe because the reset empties the reader's window."""
+    rng = case.rng
+    case.wait_done()
+    case.core_reset(2)
+    rays = bundle(rng, [0], spacing=6000)
+    case.group(case.next_group(), rays, [[hit_tri(case, rays, 0, rng)]])
+    for offset, length in cuts:
+        case.wait_done()
+        rays = bundle(rng, [0], spacing=6000)
+        start = len(case.leaves)
+        case.group(case.next_group(), rays, [[clear_tri(case, rays, rng) for _ in range(300)]])
+        case.wait_leaves(start + 1)
+        case.wait(offset)
+        case.core_reset(length)
+        rays = bundle(rng, [0], spacing=6000)
+        case.group(case.next_group(), rays, [[hit_tri(case, rays, 0, rng) for _ in range(2)]])
+    case.check_counters()
 
 
 def case_reset_axi(model):
@@ -1101,7 +1172,7 @@ def case_review(model):
     case.check_counters(no_rewinds=True)
     case.read(REG_TESTS, mode=READ_SAVE, var=VAR_TESTS)
     case.read(REG_CYCLES, mode=READ_SAVE, var=VAR_CYCLES)
-    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, 1)
+    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, RATE_SHORT_GROUPS)
 
     # A leaf crossing a bank end ends its group, with no later traffic
     case.clear(pause=True)
@@ -1874,12 +1945,30 @@ def part_axi_reset_in_read(case, offsets=range(12)):
         case.read(REG_STATUS, idle_status, mask=0xF)
 
 
+def part_rate(case, seed, leaf_sizes, traffic):
+    """20 to 24 groups of 16 live rays and 128 to 256 clear triangles, every port at full
+    rate, against the rate that full rate must reach. A fixed seed of its own keeps the
+    leaf lengths where they are when other parts change."""
+    rng = random.Random(seed)
+    case.wait_done()
+    case.clear()
+    for _ in range(rng.randint(20, 24)):
+        rays = bundle(rng, range(LANES), spacing=6000)
+        tris = [clear_tri(case, rays, rng) for _ in range(rng.randint(128, 256))]
+        case.group(case.next_group(), rays, split_leaves(tris, lambda: leaf_sizes(rng)))
+    case.check_counters(no_rewinds=True)
+    case.read(REG_TESTS, mode=READ_SAVE, var=VAR_TESTS)
+    case.read(REG_CYCLES, mode=READ_SAVE, var=VAR_CYCLES)
+    case.ctrl_op(OP_RATE, VAR_TESTS, VAR_CYCLES, traffic, round(FULL_RATE * 1000))
+
+
 def case_directed(model):
     case = Case(model, "directed", 1111, "rounding ties in every lane, rewinds and the replay rate of busy tiles, a full "
                 "retire queue, distances below 2, tmax just short of a hit, STATUS while rays arrive, a bank "
                 "end in part 12, replays after a gap, filter bounds at bit 23 of |U| + |V|, one-cycle AXI "
                 "resets in a read, the readies after core resets, a result backlog, nulls in every part "
-                "record, a rewind onto a null 17 back")
+                "record, a rewind onto a null 17 back, the rate on one-triangle leaves and on leaves of "
+                "1 to 256")
     case.watchdog(60000)
     case.hit_ready(READY_HIGH)
     part_rounding_ties(case)
@@ -1897,6 +1986,8 @@ def case_directed(model):
     part_result_backlog(case)
     part_null_records(case)
     part_null_rewind_far(case)
+    part_rate(case, 1, lambda rng: 1, RATE_SINGLE_LEAVES)
+    part_rate(case, 5, lambda rng: rng.randint(1, 256), RATE_LONG_LEAVES)
     case.end()
     return case
 
