@@ -8,12 +8,14 @@ Top ports
 Every port except ``axi_clk`` and the ``s_axi_*`` group is synchronous to
 ``clk``. A transfer happens on a rising edge where valid and ready are both
 high. Valid never waits for ready, and a raised valid stays raised with its
-data unchanged until the transfer.
+data unchanged until the transfer. A leaf or ray transfer that has not taken
+place may be withdrawn while ``rst_n`` is low or before the readies rise
+after it.
 
 ===================  =====  ======  ==========================================
 port                 dir    width   meaning
 ===================  =====  ======  ==========================================
-``clk``              in     1       core clock, 680 ps
+``clk``              in     1       core clock, 625 ps
 ``rst_n``            in     1       core reset, active low, synchronous
 ``axi_clk``          in     1       AXI4-Lite clock, ``clk`` divided by two
 ``axi_rst_n``        in     1       AXI4-Lite reset, active low, synchronous

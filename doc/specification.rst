@@ -949,18 +949,18 @@ further draws (runs/bench.rst). These stay, and are not counted as caught:
 =========================  =====================================================  ==========================================================
 no.                        change                                                 reason
 =========================  =====================================================  ==========================================================
-t8, 1                      the leading-sign count constant, ``edge_v[8]``          no input reaches them: the operands are multiples of 2^14
+t8, 1                      the leading-sign count constant, ``edge_v[8]``         no input reaches them: the operands are multiples of 2^14
                                                                                   (below)
 t19 (seed 14)              a half adder's input in a tester's limit product       the bit it reads, bit 26 of ``det_high_9``, is never set:
                                                                                   ``|det|`` is at most 6,145 squared and the bound's term is
                                                                                   below 2^19 for any 16-bit coordinates
 18 (seed 1)                the hit output's ``read_next`` constant                the term is selected only with entries behind the head and
                                                                                   no head, which never happens
-t99                        ``refuse_valid`` without its reset                      the hub is in reset whenever it could sample the value (row
+t99                        ``refuse_valid`` without its reset                     the hub is in reset whenever it could sample the value (row
                                                                                   100)
 t105, 93                   the accumulator and divide gates open while running    every extra load is overwritten before it is read
 20, 28 (seed 8)            a clock gate on the inverted clock                     a timing fault, which no simulation without delays shows
-22, 24, 11 (seed 8)        a hit table read enable stuck at 1                      the extra reads show only on ``hit_data`` while
+22, 24, 11 (seed 8)        a hit table read enable stuck at 1                     the extra reads show only on ``hit_data`` while
                                                                                   ``hit_valid`` is low, which the interface leaves undefined
 12, 92, 90 (seed 1)        tile 3's testers swapped, the arbiter's order, the     only the cycles of results change, which the interface
                            read port's turn                                       leaves free
