@@ -4,6 +4,7 @@ module alloa_stream
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_enable,
   input  logic                             scan_en,
   input  logic                             leaf_valid,
   output logic                             leaf_ready,
