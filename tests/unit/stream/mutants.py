@@ -71,7 +71,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="mutants to run (all by default)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "stream", "mutants"))
-    parser.add_argument("--runs", default="basic 1,rewind 1,null_rewind 1", help="bench runs as TEST SEED, comma-separated")
+    parser.add_argument("--runs", default="basic 1,rewind 1,null_rewind 1,null_parts 1", help="bench runs as TEST SEED, comma-separated")
     parser.add_argument("--jobs", type=int, default=4, help=f"copies built at once, sharing {THREADS} threads")
     args = parser.parse_args()
 

@@ -64,6 +64,7 @@ runs=(
   "ray_reuse 1" "ray_reuse 2"
   "ray_reuse_leaves 1" "ray_reuse_leaves 2"
   "null_rewind 1" "null_rewind 2"
+  "null_parts 1" "null_parts 4"
   "abort 1" "abort 2"
   "throughput 1" "throughput_tight 1"
   "throughput_single 1" "throughput_single 2" "throughput_long 1" "throughput_long 4"

@@ -251,7 +251,7 @@ module tb_stream;
         bit null_end;
         remaining = triangles;
         // A group whose leaves carry no leaf_end, ended by a null transfer
-        null_end = chance(null_end_pm);
+        null_end = (null_end_pm != 0) && chance(null_end_pm);
         instance_entries.push_back(triangles + int'(null_end));
         while (remaining > 0) begin
           int size;
@@ -845,6 +845,8 @@ module tb_stream;
   int  cover_ray_holds = 0;
   int  cover_early_leaves = 0;
   bit  write_open = 1'b0;
+  bit  null_parts[2][16];
+  int  cover_null_parts = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -860,6 +862,11 @@ module tb_stream;
       if (dut.u_leaf_buffer.write_fire) begin
         if (write_open && !dut.u_leaf_buffer.part_open)
           cover_crossings++;
+        if (dut.u_leaf_buffer.head_null
+            && !null_parts[dut.u_leaf_buffer.write_bank][dut.u_leaf_buffer.part_index]) begin
+          null_parts[dut.u_leaf_buffer.write_bank][dut.u_leaf_buffer.part_index] = 1'b1;
+          cover_null_parts++;
+        end
         write_open = !dut.u_leaf_buffer.head_last;
       end
       if (dut.u_leaf_buffer.head_valid && dut.u_leaf_buffer.can_write) begin
@@ -1049,6 +1056,18 @@ module tb_stream;
         null_pm = 200;
         null_end_pm = 500;
         start_paused = 1;
+      end
+      "null_parts": begin
+        instances = 240;
+        triangles_low = 1;
+        triangles_high = 3;
+        leaf_low = 1;
+        leaf_high = 2;
+        null_pm = 300;
+        null_end_pm = 700;
+        pause_pm = 20;
+        pause_low = 20;
+        pause_high = 60;
       end
       "short_final": begin
         instances = 6;
@@ -1279,6 +1298,7 @@ module tb_stream;
     $display("coverage: rewinds %0d (into the other bank %0d, during re-reads %0d, of 17 entries %0d), joint refusals %0d, stale refusals %0d",
              cover_rewinds, cover_cross_rewinds, cover_nested_rewinds, cover_far_rewinds, cover_joint_refusals, cover_stale_refusals);
     $display("coverage: rewinds of 17 entries to a null entry %0d", cover_far_null_rewinds);
+    $display("coverage: part records written null %0d of 32", cover_null_parts);
     $display("coverage: ray loads cancelled %0d, cycles a ray waited for its group %0d, cycles leaves waited for a group in use %0d",
              cover_aborts, cover_ray_holds, cover_early_leaves);
     case (test_name)
@@ -1308,6 +1328,7 @@ module tb_stream;
       end
       "abort": need("ray loads cancelled", cover_aborts, 1);
       "null_rewind": need("rewinds of 17 entries to a null entry", cover_far_null_rewinds, 1);
+      "null_parts": need("part records written null", cover_null_parts, 32);
       default: begin
       end
     endcase
