@@ -1482,6 +1482,65 @@ def part_null_records(case):
     null_groups(case, rays, clear_tri(case, rays, rng))
 
 
+def part_full_part_list(case):
+    """Bank 0's part list full while an entry waits at the head of the port buffer.
+
+    Under PAUSE, eight groups of a one-triangle leaf without leaf_end and a null
+    take two parts each, and the ninth group's triangle takes part 15. Its null
+    cannot join that part, so it waits at the head with the part index at 0
+    again, and no part record may take it until the banks swap. The first
+    group's triangle goes to bank 1 alone, which swaps in during the gap before
+    its null. Each triangle is hit by one lane."""
+    rng = case.rng
+    case.core_reset(8)
+    rays = bundle(rng, range(LANES), spacing=6000)
+    case.clear(pause=True)
+    case.read(REG_CONTROL, PAUSE)
+    for number in range(9):
+        case.group(case.next_group(), rays, [[lane_hit_tri(case, rays, number, rng)], NULL])
+        if number == 0:
+            instance, _, phase, group, flags, word = case.leaves[-1]
+            case.leaves[-1] = (instance, 8, phase, group, flags, word)
+    case.wait_leaves(len(case.leaves), timeout=2000)
+    case.wait(40)
+    case.read(REG_BROADCASTS, 0)
+    case.write(REG_CONTROL, 0)
+    case.check_counters()
+
+
+def part_full_bank_waiting_end(case):
+    """Bank 1 full with a group's last entry waiting at the head of the port buffer.
+
+    Under PAUSE, a two-triangle group goes to bank 1 alone, which swaps in during
+    the gap behind it, and a 300-triangle group fills bank 0 to its 256 entries.
+    The reader is let go until it is in bank 0, then held again, so that bank 1
+    fills with the rest of that group (part 0) and 212 triangles of the next
+    (part 1), whose last triangle waits until bank 1 is read. No part record may
+    take the waiting entry's end flag. That last triangle is lane 0's only hit,
+    so a part 1 that ends its group early loses the hit."""
+    rng = case.rng
+    case.core_reset(8)
+    rays = bundle(rng, range(LANES), spacing=6000)
+    case.clear(pause=True)
+    case.read(REG_CONTROL, PAUSE)
+    case.group(case.next_group(), rays, [[clear_tri(case, rays, rng) for _ in range(2)]])
+    first = len(case.leaves)
+    case.group(case.next_group(), rays, [[clear_tri(case, rays, rng) for _ in range(100)] for _ in range(3)])
+    instance, _, phase, group, flags, word = case.leaves[first]
+    case.leaves[first] = (instance, 8, phase, group, flags, word)
+    case.wait_leaves(first + 257, timeout=2000)
+    case.wait(20)
+    case.write(REG_CONTROL, 0)
+    case.wait(60)
+    case.write(REG_CONTROL, PAUSE)
+    tail = [clear_tri(case, rays, rng) for _ in range(212)] + [lane_hit_tri(case, rays, 0, rng)]
+    case.group(case.next_group(), rays, [tail[:106], tail[106:]])
+    case.wait_leaves(len(case.leaves), timeout=2000)
+    case.wait(40)
+    case.write(REG_CONTROL, 0)
+    case.check_counters()
+
+
 def part_room_after_refusal(case):
     """Replay bursts of one tile at a time, with REWINDS bounded by the burst.
 
@@ -1968,7 +2027,7 @@ def case_directed(model):
                 "end in part 12, replays after a gap, filter bounds at bit 23 of |U| + |V|, one-cycle AXI "
                 "resets in a read, the readies after core resets, a result backlog, nulls in every part "
                 "record, a rewind onto a null 17 back, the rate on one-triangle leaves and on leaves of "
-                "1 to 256")
+                "1 to 256, a full part list and a full bank with an entry waiting")
     case.watchdog(60000)
     case.hit_ready(READY_HIGH)
     part_rounding_ties(case)
@@ -1988,6 +2047,8 @@ def case_directed(model):
     part_null_rewind_far(case)
     part_rate(case, 1, lambda rng: 1, RATE_SINGLE_LEAVES)
     part_rate(case, 5, lambda rng: rng.randint(1, 256), RATE_LONG_LEAVES)
+    part_full_part_list(case)
+    part_full_bank_waiting_end(case)
     case.end()
     return case
 
