@@ -121,6 +121,14 @@ markers. Placed rows have no tree or routes, so those columns read "not run".
    S86, "R27 (working build), the 1.3 bench", tile, "mutants only, seed 14, PASS (28 of 30)", , , , , , , "signoff.rst, bench.rst"
    S87, "R43 (working build), the bench with six of its new parts", top, "lock, design, bench and coverage only, pass", , , , , , , signoff.rst
    S90 to S97, "R27 (working build)", tile, "drc only, seeds 15 to 22, all pass", , , , , 0, , signoff.rst
+   S88, "clean checkout of commit 0049180 (the 1.3 layouts)", top, "release bars with seed 4, stopped in drc by the end of the session; every other check had passed, mutants 28 of 30 and 19 of 20; its folder went with the machine", , , , , , , signoff.rst
+   R45, "commit d01a6d4 (the repaired top RTL) on release 1.2's floorplan", top, routed, +0.4, 0, +8.5, 0, 0, "130,657", resets-and-rate.rst
+   S98, same (R45), top, "placement, electrical, slack, routing and clocks only, all pass", +2.1, 0, +8.3, , , , resets-and-rate.rst
+   S99, same (R45), top, "the other layout checks: 20 pass, levels fails since the tile had no run of its own in that build yet", , , , , , , resets-and-rate.rst
+   S100, same (R45), top, "drc only, stopped after 196 of 348 windows to free the cores for S102, not judged", , , , , , , resets-and-rate.rst
+   S101, "commit 510b58f, the tile of R27 rebuilt (DEF 2095ecd0, GDS 9d22c34d)", tile, "whole, PASS (1,689 s)", +5.4, 0, +4.9, 0, 0, "9,820", signoff.rst
+   S102, same build (R45), top, "whole, PASS (3,510 s)", +2.1, 0, +8.3, 0, 0, "5,461 cells, 124,739 macros", signoff.rst
+   S103, "commit 3fc92ae, the same build (R45)", top, "whole, PASS (3,414 s)", +2.1, 0, +8.3, 0, 0, "5,461 cells, 124,739 macros", signoff.rst
 
 Areas are the design area that the layout tool reports (cells, taps and
 macros, without fill; the top's includes its ten SRAMs and the eight tiles).
