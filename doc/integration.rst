@@ -10,14 +10,22 @@ middle, four tester tiles stand on each side of it, and the AXI4-Lite slave
 has a narrow column at the west end. The function and the protocols are in
 the Alloa-RTT design specification and the Alloa-RTT interfaces.
 
-The block is released as 1.3, the 1.6 GHz grade. The tile and the top sign
-off at 625 ps (SIGNOFF PASS, runs S59 and S60, with ``signoff/pending`` empty; the top's release bars with DRC seed 4 failed on its mutant draw, S61, and the tile's with seed 5 passed, S62). Run names are those of the run table (Runs) and of
-the sign-off record (Sign-off of the levels). Figures marked R9 were read
-from the routed 1.0 top at 680 ps. Release 1.1 changed none of its pins,
-grid, outline or clock tree, release 1.2 laid the top out anew on the same
-floorplan, and release 1.3 laid both levels out anew at the faster clock;
-what each release changed for the parent is under "Release 1.1", "Release
-1.2" and "Release 1.3" below.
+The block was released as 1.3, the 1.6 GHz grade. Since that release the
+top's RTL was repaired at three faults (core-reset readies, a write-age
+assertion across resets, and the leaf buffer's rate on one-triangle and long
+leaves) and the top laid out again on the same floorplan (R45). The tile is
+release 1.3's, the same files. Both levels sign off at 625 ps (SIGNOFF PASS,
+runs S101 for the tile and S103 for the top, with ``signoff/pending``
+empty). For the parent only the top's views changed: its netlist, SPEF,
+Liberty and GDS are new, while its pins, pin order, outline and grid are
+release 1.2's, as the frozen check confirms. Run names are those of the run
+table (Runs) and of the sign-off record (Sign-off of the levels). Figures
+marked R9 were read from the routed 1.0 top at 680 ps, and those marked R45
+from the repaired top. Release 1.1 changed none of its pins, grid, outline or
+clock tree, release 1.2 laid the top out anew on the same floorplan, and
+release 1.3 laid both levels out anew at the faster clock; what each release
+changed for the parent is under "Release 1.1", "Release 1.2" and "Release
+1.3" below.
 
 Outline and pins
 ================
@@ -129,26 +137,26 @@ together with the parent's jitter, must stay within the 20 ps of setup and
 Port budgets count from the mean clock arrival at the block's registers,
 the tiles' registers among them, not from the clock pin. The insertion delay
 is therefore not taken out of any budget, but the parent has to treat the
-``clk`` pin as a sink that is itself about 527 ps deep at SS and 329 ps at
+``clk`` pin as a sink that is itself about 508 ps deep at SS and 318 ps at
 FF. The top handles its tiles the same way, taking their insertion delay
 from the clock tree path timing in their Liberty views. A parent that
-balanced the pin itself would clock the block's registers about 527 ps late
+balanced the pin itself would clock the block's registers about 508 ps late
 at SS, so the outputs would lose that much of their cycle and the inputs
 would need as much hold delay.
 
 .. csv-table::
-   :header: figure (R9), SS, FF
+   :header: figure (R45), SS, FF
 
-   "``clk`` at the top's 5,498 registers", "490.5 to 528.6 ps, mean 508.6", "299.2 to 323.0 ps, mean 307.9"
-   "``clk`` skew (limit 68 ps)", 38.0 ps, 23.8 ps
-   "``clk`` mean with the tiles' registers (97,588)", 527.3 ps, 328.7 ps
-   "``axi_clk`` at its 132 registers", "540.9 to 543.8 ps, mean 542.8", "314.0 to 317.0 ps, mean 315.8"
-   "``axi_clk`` against ``clk`` at the bridge (limit 30 ps)", +14.9 ps, -6.3 ps
+   "``clk`` at the top's 5,498 registers", "492.0 to 530.1 ps, mean 512.2", "302.9 to 325.5 ps, mean 314.4"
+   "``clk`` skew (limit 62.5 ps)", 38.1 ps, 22.7 ps
+   "``clk`` mean with the tiles' registers (97,596)", 507.9 ps, 318.4 ps
+   "``axi_clk`` at its 132 registers", "506.5 to 508.6 ps, mean 507.7", "299.0 to 300.9 ps, mean 300.1"
+   "``axi_clk`` against ``clk`` at the bridge (limit 30 ps)", +7.8 ps, -9.5 ps
 
 The first, second, fourth and fifth rows come from ``make clock-report``
 (``build/alloa_rtt/logs/clocks_SS.log`` and ``clocks_FF.log``), the third
-from ``make flat-timing``. The port registers stand within 12.3 ps of the mean
-arrival (S13).
+from ``make flat-timing``, all in the build of S102. The port registers stand
+within 16.4 ps of the mean arrival (S103).
 
 ``axi_clk`` reaches only the AXI column. The bridge between the two clocks is
 a set of ``clk`` registers in the slave, next to its ``axi_clk`` registers,
@@ -159,12 +167,12 @@ out (``build/alloa_rtt/logs/7_cts.log`` and ``9_route.log``).
 
 That balance assumes that the two pins see their rising edges at the same
 time. A skew between the pins adds one for one to the offset at the bridge,
-where the block's own check allows 30 ps and R9 uses 14.9 ps at SS and
-6.3 ps at FF. An ``axi_clk`` that comes late eats the hold margin of the
+where the block's own check allows 30 ps and R45 uses +7.8 ps at SS and
+-9.5 ps at FF. An ``axi_clk`` that comes late eats the hold margin of the
 counter word that ``clk`` registers hand to the read data, and one that
 comes early eats the hold margin into the bridge's ``clk`` copies of the
-select and control bits; the hold slack of the whole block at FF is 7.6 ps
-(S13). The sign-off timed the two pins with no offset, so any skew between
+select and control bits; the hold slack of the whole block at FF is 8.3 ps
+(S103). The sign-off timed the two pins with no offset, so any skew between
 them is spent from the uncertainty above. Taking both clocks from the
 divider's output stage over matched branches keeps it small.
 

@@ -2,6 +2,47 @@
 Alloa-RTT releases
 ==================
 
+Repairs after release 1.3 (not yet released)
+=============================================
+
+Three faults of release 1.3's top RTL are mended, and no feature is added.
+The tile's RTL and layout are release 1.3's. The top was laid out once more
+on the same floorplan (R45: DEF a3ec3a5e, GDS be490566) and both levels
+signed off again at 625 ps (Runs, "Sign-off of the levels", "The repaired
+top (R45)"; runs/resets-and-rate.rst).
+
+What changed and why
+--------------------
+
+.. csv-table::
+   :header: change, where, fault, test
+
+   "``leaf_ready`` and ``ray_ready`` are also cleared by ``rst_n`` itself", "``rtl/alloa_leaf_input.sv``, ``rtl/alloa_ray_input.sv``, ``rtl/alloa_stream.sv``, ``rtl/alloa_rtt.sv``", "the port buffers enter a core reset one edge late, so both readies took a transfer at the second reset edge, and at the first edge after a one-cycle reset, and lost it", "the bench judges the readies and ``hit_valid`` from the second reset edge through L+4 and offers transfers across resets of one cycle and longer (``reset_core``, ``directed``)"
+   "``a_write_age`` counts only reads since the latest reset", ``rtl/alloa_leaf_buffer.sv``, "after a reset that cut a streaming leaf, a new leaf's safe write failed the assertion", "``reset_core`` cuts a 300-triangle leaf and writes a new leaf behind the reset"
+   "a part is a run of one group's entries, and a bank of 18 or more entries is ready without a leaf's end", ``rtl/alloa_leaf_buffer.sv``, "one-triangle leaves gave 14.58 tests per cycle and long leaves down to 15.49, below the 15.8 of full rate", "``directed`` measures both shapes against 15.8, as do the stream unit bench's ``throughput_single`` and ``throughput_long``"
+
+The documents now state the resets, the leaf buffer, the register timing
+and the clock skew budget as built.
+
+What checked it
+---------------
+
+.. csv-table::
+   :header: check, result
+
+   "tile, whole run S101", "SIGNOFF PASS, 28 passed; 33.09 mW, setup +5.4 ps, hold +4.9 ps; mutants 29 of 30 and 18 of 20"
+   "top, whole runs S102 and S103", "SIGNOFF PASS, 30 passed each; 367.4 mW (goal 377.7), setup +2.1 ps, hold +8.3 ps, 16.0 tests per cycle; mutants 27 of 30 and 17 of 20 in S102 (survivor 104, since caught), 27 of 30 and 18 of 20 in S103"
+   "own checks", "``make check-base``, ``check-floorplan``, ``check-routed``, ``scan-shift``, ``reset-x``, ``flat-timing`` (+0.6 ps at SS, +6.5 ps at FF), ``clock-report`` and ``check-ir`` pass; ``make equivalence`` proves both routed netlists"
+   "unit benches", "``make units`` passes; the stream and result-side parts of ``make unit-mutants`` catch all of theirs (8 and 19)"
+
+What is open
+------------
+
+The top's margins are thin: setup +2.1 ps at SS and a VSS drop of 1.98%
+against 2%. Its DRC rests on the whole runs' draw of 348 of 1,740 windows.
+The rate of a unit with one tester per tile is not checked, since the bench
+has no such configuration. No release has been cut.
+
 Release 1.3
 ===========
 

@@ -915,9 +915,9 @@ no.    change                                                 test or reason
 12     tile 3's ``load_tester`` inverted                      the tile unit bench: ``load_tester_inverted`` in
                                                               ``tests/unit/tile/mutants.py``
 24     bank 1's hit table read enable stuck at 1              stays, as row 22
-25     bank 0's part 4 record loses its null flag             the stream bench's tag check at the pins, runs ``basic``
-                                                              and ``rewind``: ``part4_null_lost`` in
-                                                              ``tests/unit/stream/mutants.py``
+25     bank 0's part 4 record loses its null flag             the stream bench's tag check at the pins, run
+                                                              ``null_parts``, which writes every part record null:
+                                                              ``part4_null_lost`` in ``tests/unit/stream/mutants.py``
 93     the divide gate's term stuck at 1                      the exact unit bench's gate checks: ``divide_on_run``
 104    the stall taken from ``out_valid`` alone               the exact unit bench: ``stall_on_out_valid``
 109    the null flag of the reader window's entry 16          the stream bench's run ``null_rewind``:
@@ -970,6 +970,18 @@ t105, 93                   the accumulator and divide gates open while running  
 t101 (seed 14)             the epoch follows only processed entries               needs three rewinds held by ``PAUSE`` at points the ports do
                                                                                   not show; the tile unit bench's ``epoch_wrap`` catches it
 =========================  =====================================================  ==========================================================
+
+The repaired top
+----------------
+
+The tile's whole run S101 drew as S59 and left t8, t99 and t105 as above.
+The top's S102 left 1, 20, 22, 92 and 102 of the rows above, and 104:
+bank 1's second part record takes the group-end flag of an entry that waits
+at the head (the record's write condition stuck at 1). With a part per
+group, an entry waits on a full bank or a full part list only under traffic
+that no run drove. The directed run's last two parts drive both, and with
+104 the run fails, since lane 0 loses its hit. S103, with those parts, left
+1, 20, 22, 92 and 102, each a row above.
 
 Why the edge functions have no low bits
 ---------------------------------------

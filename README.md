@@ -11,130 +11,130 @@ the distance once to FP32. The block is hardened on ASAP7 at 1.47 GHz as two
 levels: the tile `rtt_tile`, placed eight times, and the top `alloa_rtt` with
 ten SRAMs.
 
-![Routed top level of release 1.3, run R43](runs/alloa_rtt_routed.png)
+![Routed top level after the repairs of release 1.3's top RTL, run R45](runs/alloa_rtt_routed.png)
 
-The routed top of release 1.3 (R43, as rebuilt in S60), drawn by cell kind
-with wires and fill left out: the eight tiles in yellow, the ten SRAMs in
-cyan, the hub's standard cells in green, and in gray the placement regions
-of the AXI slave (the column at the left edge with its bridge band at
-mid-height, and its read-out block in the hub).
+The routed top (R45, as built for S102), drawn by cell kind with wires and
+fill left out: the eight tiles in yellow, the ten SRAMs in cyan, the hub's
+standard cells in green, and in gray the placement regions of the AXI slave
+(the column at the left edge with its bridge band at mid-height, and its
+read-out block in the hub).
 
-The design is released as 1.3, the 1.6 GHz speed grade: `clk` at 625 ps
-and `axi_clk` at 1,250 ps at SS, 0.63 V, 100 C, with the function of
-release 1.2 cycle for cycle at every port. SIGNOFF PASS in the tile's and the top's whole runs (S59, S60) from a clean checkout of commit 2ac42bf, and `signoff/pending` is empty. The top's release bars, run with DRC seed 4 (S61), failed one check: that seed also drew other mutants, and 25 of 30 were caught (83.3%, bar 85%). The tile's release bars, run with DRC seed 5 (S62), passed. Release 1.2 (commit
-9207efd) ran at 680 ps; the 1.3 layouts were also timed at its clocks
-(S63, S64). What limited the clock and how each cause was fixed is in
-`runs/speed.rst`, and the release note in `doc/release.rst`. The RTL was
-frozen as of commit 4d6cc5d and changed since for releases 1.1, 1.2 and 1.3
-(specification, "RTL freeze"), with the strip outline 861.03 x 198.18 um.
+The design was released as 1.3, the 1.6 GHz speed grade: `clk` at 625 ps
+and `axi_clk` at 1,250 ps at SS, 0.63 V, 100 C. Since then three faults of
+the top's RTL have been mended (`runs/resets-and-rate.rst`): the readies
+took a transfer at the second edge of a core reset and lost it, the leaf
+buffer's write-age assertion fired after a core reset on legal input, and
+one-triangle and long leaves ran below full rate. The top was laid out once
+more on the same floorplan (R45); the tile is release 1.3's, bit for bit.
+Both levels are SIGNOFF PASS in their whole runs, the tile in S101 (commit
+510b58f) and the top in S103 (commit 3fc92ae, whose bench has two more
+parts than S102's), and `signoff/pending` is empty. No release has been
+cut from this state. Release 1.2 (commit 9207efd) ran at 680 ps. What
+limited the clock and how each cause was fixed is in `runs/speed.rst`, and
+the release notes are in `doc/release.rst`. The RTL was frozen as of commit
+4d6cc5d and changed since for releases 1.1, 1.2 and 1.3 and for these
+repairs (specification, "RTL freeze"), with the strip outline 861.03 x
+198.18 um.
 
 ## Targets and results
 
 S-runs are whole or partial runs of the sign-off command, R-runs the flow's
-own reports (`runs/runs.rst`, with records in `runs/`). S59 and S60 are the
-tile's and the top's whole runs of `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 2ac42bf, release 1.3 (`runs/signoff.rst`,
-"Release 1.3"). That build laid out the tile (R27) and the top (R43) and
-rebuilt release 1.2 with its MD5 sums; the own checks named beside them ran
-in the same build. Release 1.2's figures are those of S31 and S32.
+own reports (`runs/runs.rst`, with records in `runs/`). S101 and S102 are the
+tile's and the top's whole runs of `make signoff SIGNOFF_FLAGS=--record` in
+the working build at commit 510b58f, which laid out the top (R45), rebuilt
+the tile with release 1.3's sums and release 1.2 with its own, and ran the
+own checks named beside them. S103 is the top's whole run again at commit
+3fc92ae, after the bench gained two parts (`runs/signoff.rst`, "The repaired
+top (R45)"). Release 1.3's figures are those of S59 and S60.
 
-| target | limit | release 1.3 (625 ps) | release 1.2 (680 ps) | run |
+| target | limit | now (625 ps) | release 1.3 | run |
 |---|---|---|---|---|
-| clock period, both levels | at most 0.625 ns (goal); `axi_clk` at most 1.25 ns at the top (goal) | 0.625 ns; `axi_clk` 1.25 ns | 0.680 ns; 1.36 ns | S59, S60 goals |
-| setup slack, every mode and corner | not negative | tile +5.4 ps, top +7.4 ps | +17.2 ps, +14.5 ps | S59, S60 |
-| hold slack, every mode and corner | not negative | tile +4.9 ps, top +7.9 ps | +6.0 ps, +3.5 ps | S59, S60 |
-| flat timing across the hierarchy | not negative | +5.2 ps at SS (inside a tile; +5.4 ps from the top's inputs, +11.7 ps to its outputs), +6.5 ps at FF | +9.3 ps at SS, +4.3 ps at FF | `make flat-timing` in the S60 build |
-| 1.3 layouts at release 1.2's clocks | not negative | tile +60.4 ps setup, +4.9 ps hold; top +62.4 ps, +7.9 ps; both pass slack and clocks | | S63, S64 |
-| power on the workload, tile | at most 33.9 mW (goal) | 33.03 mW | 29.63 mW | S59 (1.2: S31) |
-| power on the workload, top | at most 377.7 mW (goal) | 368.2 mW | 333.3 mW | S60 (1.2: S32) |
-| energy per test | | top 14.42 pJ; one tile 10.35 pJ | top 14.19 pJ; one tile 10.09 pJ | power over tests per second |
-| tile power by group | | clock 4.72, registers 13.80, logic 14.41, leakage 0.09 mW | clock 4.34, registers 12.12, logic 13.11, leakage 0.06 mW | `make power-report` |
-| top's own power by group | | its own cells and memories 104.0 mW: clock 5.55, registers 9.94, logic 12.71, memories 74.39, leakage 1.38; the eight tiles 264.2 | its own cells and memories 96.2 mW; the eight tiles 237.1 | `make power-report` |
-| throughput, sustained workload | 15.8 tests per cycle | 15.964 a cycle, 25.54 G tests per second | 15.964, 23.48 G | S59, S60 goals check |
-| SLVT and RVT shares, tile | at most 25%, at least 35% | 8.8%, 59.7% (no recovery) | 5.2%, 68.4% | `make vt-mix` (`runs/vt-mix.rst`) |
-| SLVT and RVT shares, top | at most 25%, at least 35% | 8.7%, 59.7% after recovery (29.2% SLVT before) | 6.5%, 62.8% | `make vt-mix` (`runs/vt-mix.rst`) |
-| results against the reference model | bit for bit | every bench run passes on the RTL and on the synthesized and routed netlists of both levels | same | S59, S60 gatesim |
-| verdict latency and hit-table update | 16 cycles, one cycle | unchanged: no stage was added or moved; the stream's assertions `verdict_follows_input` and `testers_in_step` hold in every bench run | same | S59, S60 bench |
-| result arbiter, strict round robin | no tile served twice while another head waits | holds: unit bench `strict`, the arbiter's assertion in every top bench run | same | `make units`, S60 bench |
-| line and branch coverage | 90% | tile 100% and 100%, top 99.8% and 99.6% | tile 100%, top 99.8% and 99.6% | S59, S60 |
-| mutants caught | 85%, and 70% in control | tile 96.7% and 90% (29 of 30, 18 of 20), top 86.7% and 85% (26 of 30, 17 of 20) | tile 29 of 30 and 19 of 20, top 27 of 30 and 17 of 20 | S59, S60 |
-| clock gates' closed states and their mutants | every mutant caught | unit-bench gate checks, with mutants for the survivors of the release bars' draws; tester 18 of 18, exact unit 31 of 31, tile 37 of 37, stream 8 of 8, result side 19 of 19 in `make unit-mutants` on commit 939745d | tester 6, exact unit 11, tile 27 | `make units`, `make unit-mutants` |
-| clock skew at the registers | 10% of the period | tile 21.4 ps, top 49.9 ps | tile 26 ps, top 36.4 ps | S59, S60 clocks check |
-| port registers against the mean clock arrival | 5% or 30 ps | tile 9.5 ps, top 18.4 ps (func; the hit output's head, on its RVT leaf) | tile 11.8 ps, top 18.6 ps | S59, S60 clocks check |
-| axi_clk against clk at the bridge | within 30 ps | +8.6 ps at SS, +0.9 ps at FF | +12.4 ps at SS, -7.9 ps at FF | `make clock-report` |
-| static IR drop, tile | 1% | 0.45% | 0.40% | S59 |
-| static IR drop, top, at the command's tile node | 2% | 1.85% on VSS, 1.71% on VDD | 1.66% on VSS, 1.53% on VDD | S60 |
-| static IR drop, top's own grid | 2% | 1.46% on VSS and 1.07% on VDD at its cells; 0.70% and 1.04% where it lands on the tiles' pins | 1.20% and 0.99% | `make check-ir` |
-| DRC | no class beyond a stock block's | clean in every draw; top 1,055 of 1,740 windows in seven draws (S60, S61, S69 to S73), tile 152 of 160 in 14 (S59, S62, S65 to S68, S74 to S81) | both clean; tile 156 of 160 windows in 16 draws, top 348 of 1,740 | S59, S60, `make drc-seeds-LEVEL` |
-| LVS, router DRC, routing | clean | both levels clean | same | S59, S60 |
-| kept from 1.2 | ports, pins, pin order, outline | unchanged at both levels | | S59, S60 frozen check |
-| tile utilization | 68% routed | 69.2% | 69.1% | S59 |
-| strip aspect, outline | at least 4:1, frozen | 4.34 to 1, 170,639 um2 | same | S60 goals check |
-| routed netlists equal to the RTL | proved | both levels equivalent | same | `make equivalence`, S59, S60 equiv |
+| clock period, both levels | at most 0.625 ns (goal); `axi_clk` at most 1.25 ns at the top (goal) | 0.625 ns; `axi_clk` 1.25 ns | same | S101, S103 goals |
+| setup slack, every mode and corner | not negative | tile +5.4 ps, top +2.1 ps (the broadcast into tile 0) | +5.4 ps, +7.4 ps | S101, S103 |
+| hold slack, every mode and corner | not negative | tile +4.9 ps, top +8.3 ps | +4.9 ps, +7.9 ps | S101, S103 |
+| flat timing across the hierarchy | not negative | +0.6 ps at SS (between the top's registers, in the `BROADCASTS` counter; +5.9 ps from the inputs, +9.9 ps to the outputs), +6.5 ps at FF | +5.2 ps at SS, +6.5 ps at FF | `make flat-timing` in the S102 build |
+| layouts at release 1.2's clocks | not negative | not run on R45; the tile is release 1.3's (S63: +60.4 ps setup, +4.9 ps hold) | tile +60.4 ps, +4.9 ps; top +62.4 ps, +7.9 ps | S63, S64 |
+| power on the workload, tile | at most 33.9 mW (goal) | 33.09 mW | 33.03 mW | S101 (1.3: S59) |
+| power on the workload, top | at most 377.7 mW (goal) | 367.4 mW | 368.2 mW | S103 (1.3: S60) |
+| energy per test | | top 14.35 pJ; one tile 10.34 pJ | top 14.42 pJ; one tile 10.35 pJ | power over tests per second |
+| tile power by group | | clock 4.73, registers 13.82, logic 14.44, leakage 0.09 mW | clock 4.72, registers 13.80, logic 14.41, leakage 0.09 mW | `make power-report` |
+| top's own power by group | | its own cells and memories 102.7 mW: clock 5.30, registers 9.55, logic 12.07, memories 74.42, leakage 1.37; the eight tiles 264.7 | its own cells and memories 104.0 mW; the eight tiles 264.2 | `make power-report` |
+| throughput, sustained workload | 15.8 tests per cycle | 16.0 a cycle, 25.6 G tests per second | 15.964, 25.54 G | S101, S103 goals check |
+| throughput on one-triangle leaves and on leaves of 1 to 256 | 15.8 tests per cycle | 16.000 and 16.000 in the bench's `directed` run; 16.000 in the stream unit bench | 14.58 and 15.49 (the same parts on release 1.3's RTL) | S103 bench, `make units` |
+| SLVT and RVT shares, tile | at most 25%, at least 35% | 8.8%, 59.7% (no recovery) | same | `make vt-mix` (`runs/vt-mix.rst`) |
+| SLVT and RVT shares, top | at most 25%, at least 35% | 9.4%, 60.6% after recovery (28.1% SLVT before) | 8.7%, 59.7% | `make vt-mix` (`runs/vt-mix.rst`) |
+| results against the reference model | bit for bit | every bench run passes on the RTL and on the synthesized and routed netlists of both levels | same | S101, S103 gatesim |
+| ports in a core reset | no transfer taken from the second reset edge through L+4 | the bench judges `leaf_ready`, `ray_ready` and `hit_valid` at every such edge and offers transfers across resets of 1 to 40 cycles | not judged before the fifth reset edge; release 1.3's top fails the restored check | S103 bench |
+| verdict latency and hit-table update | 16 cycles, one cycle | unchanged: no stage was added or moved; the stream's assertions `verdict_follows_input` and `testers_in_step` hold in every bench run | same | S101, S103 bench |
+| result arbiter, strict round robin | no tile served twice while another head waits | holds: unit bench `strict`, the arbiter's assertion in every top bench run | same | `make units`, S103 bench |
+| line and branch coverage | 90% | tile 100% and 100%, top 99.8% and 99.6% | tile 100%, top 99.8% and 99.6% | S101, S103 |
+| mutants caught | 85%, and 70% in control | tile 96.7% and 90% (29 of 30, 18 of 20), top 90% and 90% (27 of 30, 18 of 20; S102: 27 of 30, 17 of 20) | tile 29 of 30 and 18 of 20, top 26 of 30 and 17 of 20 | S101, S103 |
+| clock gates' closed states and their mutants | every mutant caught | unit-bench gate checks, with mutants for the survivors of the sign-off's draws; stream 8 of 8 and result side 19 of 19 in the stream and result-side parts of `make unit-mutants` on this state; tester 18, exact unit 31 and tile 37, whose RTL and benches did not change, from commit 939745d | same | `make units`, `make unit-mutants` |
+| clock skew at the registers | 10% of the period | tile 21.4 ps, top 38.0 ps | tile 21.4 ps, top 49.9 ps | S101, S103 clocks check |
+| port registers against the mean clock arrival | 5% or 30 ps | tile 9.5 ps, top 16.4 ps (func; the hit output's head) | tile 9.5 ps, top 18.4 ps | S101, S103 clocks check |
+| axi_clk against clk at the bridge | within 30 ps | +7.8 ps at SS, -9.5 ps at FF | +8.6 ps at SS, +0.9 ps at FF | `make clock-report` |
+| static IR drop, tile | 1% | 0.45% | 0.45% | S101 |
+| static IR drop, top, by the command | 2% | 1.98% on VSS at a repair buffer of the hub, 1.71% on VDD at the tile node | 1.85% on VSS, 1.71% on VDD, both at the tile node | S103 |
+| static IR drop, top's own grid | 2% | 1.98% on VSS and 1.27% on VDD at its cells; 0.70% and 1.04% where it lands on the tiles' pins | 1.46% and 1.07%; 0.70% and 1.04% | `make check-ir` |
+| DRC | no class beyond a stock block's | clean in every draw: the tile's are release 1.3's (152 of 160 windows in 14 draws); the top's R45 in the whole runs' draw of 348 of its 1,740 windows (S102, S103) | top 1,203 of 1,740 windows in nine draws | S101, S102, S103, `make drc-seeds-LEVEL` |
+| LVS, router DRC, routing | clean | both levels clean | same | S101, S103 |
+| kept from 1.2 | ports, pins, pin order, outline | unchanged at both levels | same | S101, S103 frozen check |
+| tile utilization | 68% routed | 69.2% | same | S101 |
+| strip aspect, outline | at least 4:1, frozen | 4.34 to 1, 170,639 um2 | same | S103 goals check |
+| routed netlists equal to the RTL | proved | both levels equivalent | same | `make equivalence`, S101, S103 equiv |
 | scan chains shift, four-state reset | every chain, no unknown control output | 4 tile and 37 top chains shift; both levels come out of reset known | same | `make scan-shift reset-x` |
-| tile cells | about 38,000 (estimate); at most 76,000 | 52,616 synthesized | 52,829 | S59 |
-| top cells, own logic | about 28,000 (estimate); at most 56,000 | 19,228 synthesized, 39,166 placed | 19,206 synthesized | S60 |
-| release 1.2 rebuilt | its MD5 sums | tile and top match | | `make check-base` |
+| tile cells | about 38,000 (estimate); at most 76,000 | 52,616 synthesized | same | S101 |
+| top cells, own logic | about 28,000 (estimate); at most 56,000 | 19,303 synthesized, 38,695 placed | 19,228 synthesized, 39,166 placed | S103 |
+| release 1.2 rebuilt | its MD5 sums | tile and top match | same | `make check-base` |
 
 Energy per test is the level's power on the workload over its tests per
-second: 15.964 tests per cycle for the top, an eighth of it for one tile.
+second: 16.0 tests per cycle for the top, an eighth of it for one tile.
 The SRAMs have typical views only, so every timing and power figure whose
 paths pass through them is an estimate.
 
 ## Closed and open
 
-Closed in release 1.3:
+Closed since release 1.3, in the top's RTL and bench:
 
-- The 1.6 GHz grade: `clk` at 625 ps and `axi_clk` at 1,250 ps close at
-  both levels in every mode and corner, in flat timing, and in the clock,
-  skew and bridge checks (`[[goal]]` on `period_ns` and `period_axi_clk_ns`).
-  What limited the clock, by class, and each fix with its gain are in
-  `runs/speed.rst`.
-- The power goals of 1.3 (33.9 mW for the tile, 377.7 mW for the top), with
-  the tile below the 35.7 mW at which the command's lumped tile node would
-  reach the top's 2%.
-- The Vt mix has a record for the release's layouts (`runs/vt-mix.rst`,
-  written by `make vt-mix` with its inputs' sums), which the table above
-  quotes.
-- The clock gates are tested: each unit bench holds its gates' enables to
-  their specified closed states, the four edits of the exact unit that hold
-  a gate open are back in its mutant list and caught, and so are the top's
-  survivor 91 (the product gate stuck open) and the new survivors of the 1.3
-  draws (`make unit-mutants`). One edit stays out, the accumulator gate
-  without `run`, which gives the same enable on every cycle and so changes
-  neither an output nor a gate's activity (`tests/unit/exact/mutants.py`).
-- The five findings on the plan of release 1.3 are rows 18 to 22 of the
-  design review table, each with its test or run.
+- `leaf_ready` and `ray_ready` are cleared by `rst_n` itself as well as by
+  the hub's registered reset, so no leaf or ray transfer is taken from the
+  second edge of a core reset through edge L+4, at every reset length; the
+  bench judges the three core outputs at every such edge and offers
+  transfers across resets of one cycle and longer.
+- The leaf buffer's `a_write_age` counts only reads since the latest reset;
+  `reset_core` cuts a 300-triangle leaf with resets of one to four cycles
+  and writes a new leaf at once behind them. Only that assertion sees the
+  case: the results were right before the repair, and the gate-level runs,
+  which have no assertions, cannot see it.
+- A leaf-buffer part is a run of one group's entries, and a bank of 18 or
+  more entries is ready whether or not it holds a leaf's end: one-triangle
+  leaves and leaves of 1 to 256 reach 16.0 tests per cycle, checked against
+  15.8 in the bench's `directed` run and in the stream unit bench.
+- The whole runs' new survivor 104 (a part record taking the end flag of a
+  waiting entry) is caught by two new parts of `directed`; the stream unit
+  mutant `part4_null_lost`, which the part per group had let survive, is
+  caught by its new run `null_parts`.
+- The eleven places where the interfaces, the specification and the
+  integration notes were silent or false now state the design as built.
 
 `signoff/pending` is empty.
 
 Further limits of what was checked:
 
-- DRC covers part of each 1.3 layout: the top's seven draws (the whole
-  run's and six further seeds: 4 in the release run, 5, 2, 3, 6 and 7)
-  reached 1,055 of its 1,740 windows, which leaves 685 unchecked: 27 in the
-  AXI column, 37 in the hub and 621 over the tiles (323 over tiles 0 to 3,
-  298 over tiles 4 to 7). A draw takes about three hours of the machine, and
-  the last still added 67 windows; no more were run in the time left. The
-  tile's 14 draws reached 152 of its 160 windows, the last three adding one
-  between them; the 8 unchecked windows are listed in `runs/signoff.rst`,
-  "DRC windows of release 1.3".
-- The top's release bars with DRC seed 4 (S61) failed `mutants`: the seed
-  also drew another set of mutants, of which 25 of 30 were caught (83.3%,
-  bar 85%) and 17 of 20 in control. The failure stands as run; the top bench
-  is locked, so a rerun of that draw would fail the same way. Of its eight
-  survivors, seven are now caught by unit-bench mutants, each run alone: 4
-  `residual_bit7_stuck`, 93 `divide_on_run` and 104 `stall_on_out_valid` in
-  the exact unit, 12 `load_tester_inverted` in the tile, 9 `done_group_bit3`
-  in the result side, 25 `part4_null_lost` and 109 `window16_null_lost` in
-  the stream, the last by the stream bench's new run `null_rewind`. 24 is of
-  the kind of row 22, a read whose data nothing takes (specification,
-  "Surviving mutants"). The flag of 109 is read only by a rewind of the
-  full 17 entries to a null entry, which no stream run reached before
-  `null_rewind`; why the top bench misses 4 and 25 was not analysed.
-- The tile's release bars with DRC seed 5 (S62) passed (29 checks), with
-  one control survivor in that draw (19 of 20), which the tile unit bench
-  now catches (`space_next_kept_stuck`).
+- The top's setup slack is +2.1 ps at SS (release 1.3: +7.4 ps), on the
+  broadcast into tile 0, and flat timing +0.6 ps; the worst VSS drop by the
+  command is 1.98% against 2%, at a repair buffer of the hub. All pass, with
+  little to spare. The top was laid out once for the repairs; no further run
+  was made to win these margins back.
+- The repaired top's DRC rests on the whole runs' draw of 348 of its 1,740
+  windows. The further draws of release 1.3 (1,203 windows in nine draws,
+  `runs/signoff.rst`) read the 1.3 top and count for R45 only where its
+  wiring did not change, which was not measured. The tile's draws stand, its
+  layout being the same files.
+- The bench has no configuration with one tester per tile, so the 7.9 tests
+  per cycle of such a unit is not checked.
+- The layouts were not timed at release 1.2's clocks again; S64's +62.4 ps
+  is release 1.3's top.
 - Flat timing reads the top's port paths worse than the layout's own
   timing and the sign-off command's, which time each tile by its views: in
   flat timing the port budgets count from a tile's register. The flow does
@@ -149,11 +149,12 @@ Further limits of what was checked:
   antenna rules and no LVS deck: LVS traces metal and vias to the cells'
   pins.
 - Survivors of the sign-off's mutant draws that stay (specification,
-  "Surviving mutants", "Release 1.3"): at the tile the divider's shift count
-  (t8), shown equivalent; at the top `edge_v[8]` (1), shown equivalent, the
-  part gate on the inverted clock (20), a timing fault, the hit table's read
-  enable (22) and the rewound null entry's read (102), which change no
-  output. The others are caught by unit benches: t99, t105, 18, 91 and 92.
+  "Surviving mutants"): at the tile the divider's shift count (t8), shown
+  equivalent, and t99 and t105, caught by unit benches; at the top
+  `edge_v[8]` (1), shown equivalent, the part gate on the inverted clock
+  (20), a timing fault, the hit table's read enable (22) and the rewound
+  null entry's read (102), which change no output, and the arbiter's
+  `last_winner` (92), caught by the result unit bench.
 - One edit of the exact unit's gates stays out of its mutant list, the
   accumulator gate without `run`, which gives the same enable on every cycle
   after reset (`tests/unit/exact/mutants.py`).
@@ -167,8 +168,9 @@ Further limits of what was checked:
   by proof (`[[retimed]]` in `signoff/alloa_rtt.toml`), and at the tile 4 of
   its 34,600 compare points rest on random cycles; the flow's equivalence
   proof (`make equivalence`) covers both routed netlists.
-- The ECO stage is no longer in any level's build; `make eco-stage` and
-  `make arbiter-paths` run in the rebuilt release 1.2 tree.
+- No ECO stage is in either level's build, the repaired top's included;
+  `make eco-stage` and `make arbiter-paths` run in the rebuilt release 1.2
+  tree.
 
 ## Tools
 
