@@ -107,3 +107,13 @@ machine. All 20 steps passed in 1,465 s (from the clone's start to the
 log's last line). Step walls from its summary: function-alloa_rtt 1,000 s,
 units 613 s, route-alloa_rtt 427 s, early 402 s, function-rtt_tile 400 s,
 check-base 369 s, route-rtt_tile 160 s; the rest under 70 s each.
+
+C5, the repaired top
+====================
+
+Commit ef2bda9, run as ``env -i HOME=EMPTY PATH=$PATH sh .ci/run`` from a
+fresh clone on an otherwise idle machine. All 20 steps passed in 1,367 s.
+Step walls from its summary: function-alloa_rtt 1,009 s, units 585 s,
+function-rtt_tile 405 s, route-alloa_rtt 397 s, early 359 s, check-base
+311 s, route-rtt_tile 158 s; the rest under 70 s each. The clone's top
+layout has R45's sums (DEF a3ec3a5e, GDS be490566).
