@@ -166,9 +166,11 @@ state at each landing is in the README and in runs/.
      - A leaf crossing the end of a bank had no swap rule that worked, and
        its tail could stay in a bank that is never swapped in.
      - high
-     - Each bank records its part of a leaf separately, with the end flags
-       on the last part only. The banks swap when the read bank has drained
-       and the filling bank holds the end of a leaf or is full.
+     - Each bank records its part of a group separately, with the group's
+       end flag on the last part only. The banks swap when the read bank has
+       drained and the filling bank is full or its part list is, holds 18 or
+       more entries, or holds the end of a leaf with nothing waiting at the
+       leaf port.
      - bench run ``review``, a leaf crossing a bank end that ends its group
        with no later traffic
    * - 18

@@ -621,8 +621,8 @@ scan shift                 5 ns                    5 ns
 The neighbours' budgets at the top keep their absolute values, since their
 own paths do not get shorter with this block's clock. Every cycle count
 stays: no stage was added or moved, so the pipeline table holds at both
-grades. At 1.6 GHz the block runs 15.964 tests per cycle, 25.54 G tests per
-second (23.48 G at 1.47 GHz).
+grades. At 1.6 GHz the block runs 16.0 tests per cycle, 25.6 G tests per
+second (23.5 G at 1.47 GHz).
 
 Model checking
 ==============
